@@ -54,38 +54,6 @@ reason = "the chains are stitched after placement, and the RTL holds scan_out lo
 [[allow]]
 what = "unread_input"
 names = ["demod_desc_tdata[29]", "demod_desc_tdata[30]", "demod_desc_tdata[31]"]
-reason = "bits 31:29 of the descriptor are reserved, sent as 0 and ignored (the interface specification, section Descriptor)"
-
-# Resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cap_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes both resets past their synchronizers in scan shift, where the reset ports are timed as synchronous inputs"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset into the core reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["cap_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset into the capture reset synchronizer"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after placement, and the RTL holds scan_out low"
-
-# Reserved descriptor bits
-[[allow]]
-what = "unread_input"
-names = ["demod_desc_tdata[29]", "demod_desc_tdata[30]", "demod_desc_tdata[31]"]
 reason = "descriptor bits 31 to 29 are reserved, sent as 0 and ignored (the interface specification, section Descriptor)"
 
 # Resets
