@@ -537,3 +537,100 @@ clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS)
 		> $(CLOCK_DIR)/faulty.keys
 	diff $(CLOCK_FAULTS)/expected_failures.txt $(CLOCK_DIR)/faulty.keys
 	@grep -E "^FAIL" $(CLOCK_DIR)/faulty/verdict.log
+
+# Hand-off views
+# Each outline's views are written from the routed layout that lies in HANDOFF_FROM, as it is: the
+# target builds no layout. The timing models come from a copy of the functional constraints without
+# the port drivers, since the model would otherwise count the clock port's driver into every arc.
+HANDOFF_FROM ?= $(LAYOUT_DIR)
+HANDOFF_OUT := $(BUILD)/handoff/$(VARIANT)
+HANDOFF_WORK := $(HANDOFF_OUT)/work
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_WORK)/func_views.sdc \
+	KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane CELL_LIB_DIR=$(STD_CELLS)/lib \
+	$(FLOW_ENV)
+.PHONY: handoff handoff-views check-abstract-fails check-liberty check-liberty-fails
+
+# $(1) abstract, $(2) log
+check_abstract = ABSTRACT_DB=$(HANDOFF_OUT)/$(TOP).odb ABSTRACT_LEF=$(1) $(call run_router,scripts/check_abstract.tcl,$(2))
+
+handoff:
+	$(MAKE) VARIANT=base handoff-views
+	$(MAKE) VARIANT=narrow handoff-views
+
+handoff-views: $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
+	@for file in 6_eco.odb 6_eco.def $(TOP).gds; do \
+	  test -f $(HANDOFF_FROM)/$$file || { echo "handoff: $(HANDOFF_FROM)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/6_eco.odb $(HANDOFF_OUT)/$(TOP).odb
+	cp $(HANDOFF_FROM)/6_eco.def $(HANDOFF_OUT)/$(TOP).def
+	cp $(HANDOFF_FROM)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).gds
+	cp $(SDC_FUNC) $(HANDOFF_OUT)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_OUT)/$(TOP)_shift.sdc
+	sed '/^ *set_driving_cell /d' $(SDC_FUNC) > $(HANDOFF_WORK)/func_views.sdc
+	! grep -q set_driving_cell $(HANDOFF_WORK)/func_views.sdc
+	$(HANDOFF_ENV) $(call run_router,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log) || \
+		{ grep -E "^(FAIL|Error)" $(HANDOFF_WORK)/handoff.log || tail -n 20 $(HANDOFF_WORK)/handoff.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/handoff.log
+	$(call check_abstract,$(HANDOFF_OUT)/$(TOP).lef,$(HANDOFF_WORK)/check_abstract.log) || \
+		{ grep -E "^(FAIL|Error)" $(HANDOFF_WORK)/check_abstract.log; exit 1; }
+	@grep "^check_abstract" $(HANDOFF_WORK)/check_abstract.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call run_router,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$$corner.log) || \
+	    { tail -n 20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF_OUT)
+
+# An abstract without the pin host_result_tvalid, with VSS on met4, met3 open and met5 blocked must
+# fail on exactly those items.
+ABSTRACT_FAULTS := tests/cases/abstract_faults
+check-abstract-fails:
+	sh $(ABSTRACT_FAULTS)/make_faulty_lef.sh $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_WORK)/faulty.lef
+	! $(call check_abstract,$(HANDOFF_WORK)/faulty.lef,$(HANDOFF_WORK)/check_abstract_faulty.log)
+	sed -n 's/^FAIL \([^:]*\):.*\[\(abstract_[a-z]*\)\]$$/\1 \2/p' $(HANDOFF_WORK)/check_abstract_faulty.log | \
+		LC_ALL=C sort -u > $(HANDOFF_WORK)/check_abstract_faulty.keys
+	diff $(ABSTRACT_FAULTS)/expected_failures.txt $(HANDOFF_WORK)/check_abstract_faulty.keys
+	@grep -E "^FAIL" $(HANDOFF_WORK)/check_abstract_faulty.log
+
+# Liberty check
+# Each model, read as the only cell of a shell, must give every port the setup and hold slack of
+# the flat routed netlist on the same parasitics and constraints, at every corner. Each corner and
+# side is timed in a session of its own, and a session that fails leaves no table, which fails the
+# verdict. LIBERTY_MODELS names another folder of models and abstract for a test.
+LIBERTY_MODELS ?= $(HANDOFF_OUT)
+LIBERTY_CHECK := $(BUILD)/handoff/check/$(VARIANT)
+
+# $(1) folder of the models, $(2) output folder
+define liberty_sessions
+rm -rf $(2)
+mkdir -p $(2)
+for corner in $(HANDOFF_CORNERS); do \
+  for role in flat model; do \
+    LIBERTY_ROLE=$$role LIBERTY_CORNER=$$corner LIBERTY_MODELS=$(1) LIBERTY_OUT=$(2) $(HANDOFF_ENV) \
+      $(call run_router,scripts/check_liberty.tcl,$(2)/$${corner}_$$role.log) || tail -n 3 $(2)/$${corner}_$$role.log; \
+  done; \
+done
+endef
+liberty_verdict = LIBERTY_ROLE=verdict LIBERTY_OUT=$(1) tclsh scripts/check_liberty.tcl > $(1)/verdict.log 2>&1
+
+check-liberty:
+	$(call liberty_sessions,$(LIBERTY_MODELS),$(LIBERTY_CHECK)/models)
+	$(call liberty_verdict,$(LIBERTY_CHECK)/models) || { grep -E "^(FAIL|check_liberty)" $(LIBERTY_CHECK)/models/verdict.log; exit 1; }
+	@cat $(LIBERTY_CHECK)/models/verdict.log
+
+# Damaged models must fail on exactly their faults: a setup arc 0.2 ns late and a port's
+# clock-to-output arcs gone at the typical corner, and no fast model. A line that the check cannot
+# read is added to the slow corner's model table.
+LIBERTY_FAULTS := tests/cases/liberty_faults
+check-liberty-fails:
+	rm -rf $(LIBERTY_CHECK)/faulty_models
+	tclsh $(LIBERTY_FAULTS)/make_faulty_models.tcl $(LIBERTY_MODELS) $(TOP) $(LIBERTY_CHECK)/faulty_models
+	$(call liberty_sessions,$(LIBERTY_CHECK)/faulty_models,$(LIBERTY_CHECK)/faulty)
+	echo "host_result_tvalid 2.1 ns" >> $(LIBERTY_CHECK)/faulty/ss_100C_1v60_model.txt
+	! $(call liberty_verdict,$(LIBERTY_CHECK)/faulty)
+	sed -n 's/^FAIL \([^ ]* [^ ]* [^ :]*\):.*\[\(liberty_[a-z]*\)\]$$/\1 \2/p' $(LIBERTY_CHECK)/faulty/verdict.log | \
+		LC_ALL=C sort -u > $(LIBERTY_CHECK)/faulty.keys
+	diff $(LIBERTY_FAULTS)/expected_failures.txt $(LIBERTY_CHECK)/faulty.keys
+	@grep -E "^FAIL" $(LIBERTY_CHECK)/faulty/verdict.log
