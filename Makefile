@@ -8,7 +8,7 @@ FLOW_BUILD := $(BUILD)/flow
 , := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place groute cts repair route eco gds supply-feeds supply-feeds-update check-floorplan check-floorplan-fails ci-flow ci readme-picture xcheck xcheck-fails scan-flush scan-flush-fails ci-scan FORCE \
+.PHONY: all synth floorplan place groute cts repair route eco gds supply-feeds supply-feeds-update supply-feeds-fails check-floorplan check-floorplan-fails ci-flow ci readme-picture xcheck xcheck-fails scan-flush scan-flush-fails ci-scan FORCE \
 	model-test generated unit equiv signoff-function signoff-early ci-equiv ci-early ci-floorplan \
 	compare-pins compare-pins-fails signoff signoff-full
 all: place
@@ -185,6 +185,14 @@ supply-feeds: $(LAYOUT_DIR)/supply_feeds.toml
 supply-feeds-update: $(LAYOUT_DIR)/supply_feeds.toml
 	cp $< $(FEEDS)
 
+# A copy of the grid whose lowest VSS strap stops short of the east edge must be refused.
+FEED_FAULTS := tests/cases/feed_faults
+supply-feeds-fails: $(LAYOUT_DIR)/2_floorplan.odb
+	FEED_DB=$< FEED_FAULTY=$(LAYOUT_DIR)/feed_faulty.odb $(call run_router,$(FEED_FAULTS)/shorten_strap.tcl,$(LAYOUT_DIR)/feed_faulty_make.log)
+	! FEED_DB=$(LAYOUT_DIR)/feed_faulty.odb FEED_OUT=$(LAYOUT_DIR)/feed_faulty.toml VARIANT=$(VARIANT) \
+		$(call run_router,scripts/supply_feeds.tcl,$(LAYOUT_DIR)/feed_faulty.log)
+	grep "^FAIL VSS strap at y = 16.32 runs from x = 0.00" $(LAYOUT_DIR)/feed_faulty.log
+
 # Floorplan check
 CHECK_DEF ?= $(LAYOUT_DIR)/3_place.def
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
@@ -350,7 +358,7 @@ ci-early:
 	$(MAKE) VARIANT=narrow signoff-early
 
 ci-floorplan:
-	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails supply-feeds
+	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails
 	$(MAKE) VARIANT=narrow check-floorplan supply-feeds
 	$(MAKE) compare-pins compare-pins-fails
 
@@ -481,7 +489,7 @@ signoff:
 	$(call signoff_step,build_narrow,VARIANT=narrow eco gds,stop)
 	$(call signoff_step,signoff_base,VARIANT=base signoff-full)
 	$(call signoff_step,signoff_narrow,VARIANT=narrow signoff-full)
-	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails supply-feeds)
+	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails)
 	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
 	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv)

@@ -1,29 +1,48 @@
-# Outline, macros, pins, taps and grid; then every flop becomes a scan flop
+# Scan flops, outline, macros, pins, taps and grid
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 load_netlist
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Outline
-# The core is sized for 43% utilization of the frozen netlist with scan flops (0.528 mm2 of cells
-# over 1.227 mm2 left by the macros). The narrow revision gives the neighbour 69.46 um (3%) along
-# the east edge. Only the east end of the band, the east pins and the rows' east margin move.
+# The first revision's die is fixed at RTL freeze, sized for 43% utilization of the frozen netlist
+# with scan flops (0.528 mm2 of cells over 1.227 mm2 left by the macros). The narrow revision gives
+# the neighbour a strip along the east edge, as many whole sites wide as bring this netlist nearest
+# to 48.0%. Because the macros keep their area, that strip is wider than 3% of the die.
 set die_height 1444.32
 set die_width 2310.12
+set core_margin_x 2.76
+set core_margin_y 2.72
 set east_shift 0.0
 if {$variant eq "narrow"} {
-  set die_width 2240.66
-  set east_shift -69.46
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+  set core_width [expr {($cell_area / 0.48 + $macro_area) / $core_height}]
+  set strip_sites [expr {round(($die_width - 2 * $core_margin_x - $core_width) / 0.46)}]
+  set east_shift [expr {-0.46 * $strip_sites}]
+  set die_width [expr {round(100 * ($die_width + $east_shift)) / 100.0}]
+  puts [format "narrow outline: %d sites (%.2f um) off the east edge, die %.2f um wide" $strip_sites [expr {-$east_shift}] $die_width]
 }
 # The core stands one row and six sites inside the die, so that the rails stop short of the edge
 # and only the met5 straps become supply pins. The placement grid keeps its phase.
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 2.76 2.72 [expr {$die_width - 2.76}] [expr {$die_height - 2.72}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set site_width 0.46
 set row_height 2.72
 
@@ -137,11 +156,46 @@ create_blockage -soft -region [list $b_east [expr {$core_south + $capture_reach}
 # Rows and taps
 # Row pieces under 14 um, beside the macros at the die edge, get no taps and are dropped.
 cut_rows -row_min_width 14
+
+# Rows where only wires pass
+# Legalization does not see soft blockages, and it put a few band cells into the corridor's
+# crossing of the band and into the narrow outline's strip east of u_queue_high. Those rows are
+# taken out. The capture drivers keep the lowest rows of the crossing (see the placement script).
+proc remove_rows {x_low y_low x_high y_high} {
+  set dbu $::dbu
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($y_low * $dbu) || [$box yMin] >= round($y_high * $dbu)} continue
+    if {[$box xMax] <= round($x_low * $dbu) || [$box xMin] >= round($x_high * $dbu)} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+    set west_sites [expr {max(0, int(floor((round($x_low * $dbu) - $x) / double($spacing))))}]
+    set east_start [expr {min($count, int(ceil((round($x_high * $dbu) - $x) / double($spacing))))}]
+    set minimum [expr {round(14.0 * $dbu)}]
+    if {$west_sites * $spacing >= $minimum} {
+      odb::dbRow_create $::block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {($count - $east_start) * $spacing >= $minimum} {
+      odb::dbRow_create $::block ${name}_east $site [expr {$x + $east_start * $spacing}] $y $orient HORIZONTAL \
+        [expr {$count - $east_start}] $spacing
+    }
+  }
+}
+
+find_zones
+remove_rows $corridor_west $driver_strip_top $corridor_east $band_top
+if {$core_east - $queue_high_east > 14.0} {
+  remove_rows $queue_high_east $band_bottom $core_east $band_top
+}
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -row_min_width 14
 
 source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/power_grid.tcl
-source $::env(FLOW_DIR)/scan_swap.tcl
 
 report_design_area
 report_cell_area $out/2_floorplan_area.rpt

@@ -108,6 +108,7 @@ foreach bterm [$block getBTerms] {
 # macros the corridor also carries their read-address nets and was too crowded for them. Both are
 # spread over five bands so that their pins do not crowd one stretch of the corridor.
 set repeater_index 0
+set capture_drivers {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] {
   set name [get_full_name $cell]
   if {![string match u_capture_pipe/stage2_* $name]} continue
@@ -124,6 +125,17 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*
   set_dont_touch $receiver
   set_dont_touch $driver
   set_dont_touch [get_nets -of_objects $receiver_input]
+  lappend capture_drivers [get_full_name $driver]
+}
+
+# The drivers' strip is a fence of their own, so that legalization puts no other cell there.
+set driver_region [odb::dbRegion_create $block capture_drivers]
+$driver_region setRegionType EXCLUSIVE
+odb::dbBox_create $driver_region [expr {round($corridor_west * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round($corridor_east * $dbu)}] [expr {round($driver_strip_top * $dbu)}]
+set driver_group [odb::dbGroup_create $driver_region capture_drivers]
+foreach name $capture_drivers {
+  $driver_group addInst [$block findInst $name]
 }
 
 # Repair and legalization

@@ -16,6 +16,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
 add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+# The channels between the macro rows and the north and south die edges hold a VSS strap of the
+# pattern above but no VDD strap, and the grid generator then fills them with short VDD straps
+# that reach no die edge and get no feed. One full VDD strap in each channel takes their place.
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -nets VDD -pitch 1428.0 -offset 5.78 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 

@@ -38,6 +38,7 @@ proc find_zones {} {
   global core_west core_south core_east core_north south_row_bottom south_row_top north_row_bottom north_row_top
   global column_a_west column_a_east column_b_west column_b_east column_c_west column_c_east
   global queue_low_east queue_high_west band_bottom band_top band_west band_east corridor_west corridor_east
+  global driver_strip_top
   global zone_boxes
   set core [$::block getCoreArea]
   set core_west [expr {[$core xMin] / double($::dbu)}]
@@ -56,6 +57,8 @@ proc find_zones {} {
   set band_east $core_east
   set corridor_west $column_b_east
   set corridor_east $column_c_west
+  # The capture drivers stand in the lowest 110 um of the corridor's crossing of the band.
+  set driver_strip_top [expr {$band_bottom + 110.0}]
   set zone_boxes [dict create \
     band_west [list [list $core_west $band_bottom $queue_low_east $band_top]] \
     band_center [list [list $queue_low_east $band_bottom $queue_high_west $band_top]] \

@@ -52,14 +52,21 @@ proc on_grid {value pitch} {
 }
 
 # Outline
+# The first die is fixed at freeze. The narrow die gives up a whole number of sites on the east
+# edge, as many as the floorplan found for 48.0% (the utilization at freeze is checked below).
 set die [$block getDieArea]
-set die_width [expr {$variant eq "narrow" ? 2240.66 : 2310.12}]
-verdict outline [expr {abs([um [$die dx]] - $die_width) < 0.01 && abs([um [$die dy]] - 1444.32) < 0.01}] \
-  "die is [um [$die dx]] by [um [$die dy]] um (want $die_width by 1444.32)"
+set die_width [um [$die dx]]
+set east_shift [expr {$die_width - 2310.12}]
+if {$variant eq "narrow"} {
+  set width_ok [expr {$east_shift < 0 && [on_grid $east_shift 0.46]}]
+} else {
+  set width_ok [expr {abs($east_shift) < 0.01}]
+}
+verdict outline [expr {$width_ok && abs([um [$die dy]] - 1444.32) < 0.01}] \
+  [format "die is %.2f by %.2f um (want 2310.12 less a whole number of sites for the narrow one, by 1444.32)" $die_width [um [$die dy]]]
 
 # Macros: position of the lower-left corner before snapping, and orientation. The narrow revision
 # moves only the east queue macro.
-set east_shift [expr {$variant eq "narrow" ? -69.46 : 0.0}]
 set north_row [expr {1444.32 - 2.72 - 6 * 2.72 - 416.54}]
 set south_row [expr {2.72 + 6 * 2.72}]
 set band_y [expr {($south_row + 416.54 + 1009.12 - 397.5) / 2}]
@@ -118,8 +125,30 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]
-# The specification sizes the outline for 43% (48% narrow) at freeze; placement and repair may add
-# 10 points to that.
+
+# Utilization at freeze, from the floorplan's cell area: 43% for the first outline, whose die
+# stays as frozen while the netlist may change a little, and 48.0% for the narrow one
+set layout_dir [file dirname $::env(CHECK_DEF)]
+set area_report [open $layout_dir/2_floorplan_area.rpt]
+set freeze_area ""
+foreach line [split [read $area_report] \n] {
+  regexp {^cell_area_um2 ([0-9.]+)$} $line -> freeze_area
+}
+close $area_report
+if {$freeze_area eq ""} {
+  error "check_floorplan: no cell_area_um2 in $layout_dir/2_floorplan_area.rpt"
+}
+set freeze_utilization [expr {100.0 * $freeze_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]
+if {$variant eq "narrow"} {
+  set freeze_ok [expr {abs($freeze_utilization - 48.0) <= 0.05}]
+  set freeze_target "48.0% within 0.05"
+} else {
+  set freeze_ok [expr {abs($freeze_utilization - 43.0) <= 0.5}]
+  set freeze_target "43% within 0.5"
+}
+verdict freeze_utilization $freeze_ok [format "utilization at freeze %.2f%% (want %s)" $freeze_utilization $freeze_target]
+
+# Placement and repair may add 10 points to the utilization at freeze.
 set utilization_limit [expr {$variant eq "narrow" ? 58.0 : 53.0}]
 verdict utilization [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%% (at most %.0f%% once placed)" $utilization $utilization_limit]
 
@@ -160,6 +189,23 @@ foreach region [$block getRegions] {
   verdict region_[$region getName]_density [expr {$density <= $region_limit}] [format "region %s holds %.1f%% of its free area in its units' cells (at most %.0f%%)" [$region getName] $density $region_limit]
   verdict region_[$region getName]_members [expr {$outside == 0}] "region [$region getName]: $outside member cells outside it"
 }
+
+# Band density at freeze
+# Logic cells of no region over the band's rows, less the corridor's crossing, as the placement
+# stage reports it before any buffer is added. The budget comes from global route of both final
+# floorplans (the specification, section Floorplan).
+set band_budget 66.0
+set density_report [open $layout_dir/3_place_freeze_density.rpt]
+set band_density ""
+foreach line [split [read $density_report] \n] {
+  regexp {^band_logic\s+\S+\s+\S+\s+-\s+([0-9.]+)\s+-$} $line -> band_density
+}
+close $density_report
+if {$band_density eq ""} {
+  error "check_floorplan: no band_logic line in $layout_dir/3_place_freeze_density.rpt"
+}
+verdict band_density [expr {$band_density <= $band_budget}] \
+  [format "band holds %.1f%% of its free area at freeze (at most %.0f%%)" $band_density $band_budget]
 
 # Keep-outs: the soft blockages over the gaps, the edge channels and the corridor hold no logic but
 # buffers, taps, ties, the capture stages and the gates that drive or read the macro pins facing

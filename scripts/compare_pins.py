@@ -11,9 +11,9 @@ EDGES = ("west", "north", "south", "east")
 TOKEN = re.compile(r'"[^"]*"|[();]|[^\s();]+')
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
-# The narrow die may differ from the requirements' share of the width by the rounding to whole
-# sites and rows, which stays far below this many percentage points.
-STRIP_TOLERANCE = 0.1
+# The strip is sized by utilization in the floorplan, which the floorplan check holds. Here it
+# must be a whole number of placement sites, so that the east pins keep the site grid.
+SITE_WIDTH = Fraction("0.46")
 
 
 class DefError(Exception):
@@ -293,10 +293,9 @@ def is_supply(pin):
 # Comparison
 
 class Comparison:
-    def __init__(self, first, narrow, strip_percent):
+    def __init__(self, first, narrow):
         self.first = first
         self.narrow = narrow
-        self.strip_percent = strip_percent
         self.failures = []
         self.counts = {}
 
@@ -356,8 +355,8 @@ class Comparison:
             self.fail("die", "outline", f"the {' and '.join(kept)} edge moved: {self.die_text}")
         elif strip <= 0:
             self.fail("die", "outline", f"the narrow die is not narrower from the east: {self.die_text}")
-        elif abs(float(100 * strip / width) - self.strip_percent) > STRIP_TOLERANCE:
-            self.fail("die", "outline", f"the strip is not {self.strip_percent:g}% of the width: {self.die_text}")
+        elif (strip / SITE_WIDTH).denominator != 1:
+            self.fail("die", "outline", f"the strip is not a whole number of sites: {self.die_text}")
 
     def compare_kept(self, first, narrow):
         name = first.name
@@ -442,8 +441,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("first", help="DEF of the first outline")
     parser.add_argument("narrow", help="DEF of the narrow outline")
-    parser.add_argument("--strip-percent", type=float, default=3.0,
-                        help="share of the first die's width given up on the east edge")
     arguments = parser.parse_args()
 
     try:
@@ -454,7 +451,7 @@ def main():
         print("compare_pins: FAIL")
         return 1
 
-    comparison = Comparison(first, narrow, arguments.strip_percent)
+    comparison = Comparison(first, narrow)
     comparison.run()
     print(f"compare_pins: {first.path} against {narrow.path}")
     for line in comparison.failures:

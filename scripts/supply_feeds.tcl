@@ -8,19 +8,10 @@ set west [expr {[$die xMin] / double($dbu)}]
 set east [expr {[$die xMax] / double($dbu)}]
 
 # Straps
-# The grid generator adds short straps of its own where the channel between a macro row and the
-# die edge has no regular strap of a net. They meet the grid through the met4 straps in the macro
-# gaps and take no feed. Every strap between the lowest and highest macro edge must reach both
-# die edges.
+# Every met5 strap must reach both die edges, since each one is a supply pin with a feed point at
+# either end.
 set inset 0.8
 set failures 0
-set macro_bottom [expr {[$die yMax] / double($dbu)}]
-set macro_top 0.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
-  set macro_top [expr {max($macro_top, [[$inst getBBox] yMax] / double($dbu))}]
-}
 set lines {}
 foreach net {VDD VSS} {
   set centers {}
@@ -32,12 +23,8 @@ foreach net {VDD VSS} {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       if {$high - $low < [$box dy] / double($dbu)} continue
       if {$low > $west + $inset || $high < $east - $inset} {
-        if {$y > $macro_bottom && $y < $macro_top} {
-          puts [format "FAIL %s strap at y = %.2f runs from x = %.2f to %.2f, short of the die edges" $net $y $low $high]
-          incr failures
-        } else {
-          puts [format "note: %s channel strap at y = %.2f from x = %.2f to %.2f gets no feed" $net $y $low $high]
-        }
+        puts [format "FAIL %s strap at y = %.2f runs from x = %.2f to %.2f, short of the die edges" $net $y $low $high]
+        incr failures
         continue
       }
       lappend centers $y
