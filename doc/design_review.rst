@@ -243,19 +243,24 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
    * - DR21
      - When both held descriptors have no samples, no later tag matches either. Every window is
        dropped with code 3, both descriptors stay and ``demod_desc_tready`` stays low until a core
-       reset.
+       reset. With three held descriptors and first-sample matching, three stale descriptors in a
+       row still close the port, since the bank sends no window before its next descriptor has
+       been accepted.
      - serious
-     - Fixed, except for three stale descriptors in a row. Ingress holds three descriptors and
-       compares a first sample with all of them, oldest first. The first match is used and every
-       older one is dropped as an orphan (code 4 each, oldest first). A window that matches none
-       is dropped alone. Two stale descriptors are thus cleared by the next window, whose own
-       descriptor enters as the third. Still open: three stale descriptors close the port until
-       a core reset (the specification, section Error handling).
+     - Fixed. Ingress holds three descriptors and compares a first sample with all of them, oldest
+       first. The first match is used and every older one is dropped as an orphan (code 4 each,
+       oldest first), and a window that matches none is dropped alone. Three stale descriptors are
+       released by waiting time. After 4,096 counted cycles with three held, a fourth on offer and
+       the sample port idle between windows, the oldest is dropped as an orphan and the fourth
+       enters (the interface specification, section Descriptor release). Three, four and sixteen
+       stale descriptors take one, two and fourteen releases, and the packet's window then drops
+       the last two at its match and decodes.
      - ``tests/test_model.py`` (ingress descriptor rule, stream errors). The ingress unit
-       testbench: two stale descriptors, a stray window, three stale descriptors, a shared tag,
-       one-sample windows and an overflow with two orphans. ``+test=errors`` (passes): two
-       stranded descriptors, a one-sample window that none claims (dropped alone), then the next
-       window, whose descriptor entered third, drops both with two code-4 records.
+       testbench: two stale descriptors, a stray window, three, four and sixteen stale descriptors
+       before a packet with the release timing at the ports, a shared tag, one-sample windows and
+       an overflow with two orphans. ``+test=errors`` (passes): two stranded descriptors, a
+       one-sample window that none claims (dropped alone), then the next window, whose descriptor
+       entered third, drops both with two code-4 records.
    * - DR22
      - The plan gave 40 cycles for the sort, decision and set-up and a 12-cycle fill. The built
        units need a fill of 16, a transform of 651, a set-up of 23, 21 for peak search after the
@@ -426,6 +431,17 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        once more from its own wires if violations are left.
      - the router's slew report over every net and sign-off's electrical check (runs L8, S7 and
        S8).
+   * - DR38
+     - A one-sample window that matches a descriptor is followed at full rate by a long window.
+       The long window's first sample is accepted in the next cycle but waits in the input buffer
+       while the match pops the descriptor FIFO, its second sample fills the skid register, and
+       ``demod_sample_tready`` falls for one cycle inside the window, which the interface rules
+       out.
+     - moderate
+     - Fixed. The sample port takes no first sample in the cycle after a one-sample window, so the
+       pop is done before the next first sample reaches the match. One-sample windows sent at full
+       rate are now accepted one every three cycles, where they alternated between one and four.
+     - the ingress unit testbench (one-sample window followed at full rate by a long window).
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

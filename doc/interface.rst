@@ -310,14 +310,14 @@ The window is matched against the descriptors that are held when its first sampl
 demodulator bank must therefore have its descriptor accepted before it offers the window's first
 sample. A descriptor takes part in the match from the second cycle after its transfer, and a
 sample reaches the match two cycles after its own transfer, so a first sample offered after its
-descriptor has been accepted always meets it. ``demod_sample_tready`` only falls between windows. After the sample with ``tlast`` has
-been accepted (and after reset) it stays low until the next window can start, which needs the
-previous window to be taken in, at least one descriptor to be held and a sample bank to be free.
-That costs a few cycles between any two windows, and longer while both sample banks are taken by
-the engine or no descriptor is held, also before a window that will be dropped. Once the first
-sample of a window has been accepted, ``demod_sample_tready`` stays high until its ``tlast`` has
-been accepted. After a first sample that matched a descriptor, no window starts in the next
-cycle, which costs one cycle only between one-sample windows sent at full rate.
+descriptor has been accepted always meets it. ``demod_sample_tready`` only falls between windows.
+After the sample with ``tlast`` has been accepted (and after reset) it stays low until the next
+window can start, which needs the previous window to be taken in, at least one descriptor to be
+held and a sample bank to be free. That costs a few cycles between any two windows, and longer
+while both sample banks are taken by the engine or no descriptor is held, also before a window
+that will be dropped. Once the first sample of a window has been accepted, ``demod_sample_tready``
+stays high until its ``tlast`` has been accepted. After a one-sample window it stays low for at
+least two cycles, so one-sample windows sent at full rate are accepted one every three cycles.
 
 The first sample's tag is compared with every held descriptor, oldest first:
 
@@ -368,11 +368,60 @@ window's length. One first sample can give up to three error records, two orphan
 length error of its window. The orphans' records come oldest first and ahead of the window's own.
 They reach the error FIFO one cycle after the sample, and room in the FIFO is judged then. Error
 records otherwise follow window order. A descriptor that is still held when traffic stops
-produces no record, since only a later window can show that it has no samples.
+produces no record, since only a later window or the release below can show that it has no
+samples.
 
-Three held descriptors whose windows never come close the descriptor port until a core reset,
-because no later descriptor can enter to be matched. A window sent without its descriptor is
-then dropped alone (code 3), and the port stays closed.
+Descriptor release
+------------------
+
+Three held descriptors whose windows never come would keep ``demod_desc_tready`` low for good,
+because the demodulator bank sends no window before its descriptor has been accepted. Ingress
+therefore drops the oldest held descriptor once a fourth has waited long enough with ingress
+ready for a window. A cycle is counted when, at its rising edge:
+
+* ``demod_desc_tready`` is low and ``demod_desc_tvalid`` is high,
+* ``demod_sample_tready`` is high and the sample port is between windows, that is, the last
+  sample accepted since the core reset had ``tlast`` or none has been accepted, and
+* ``demod_sample_tvalid`` is low.
+
+The count restarts from zero at every descriptor transfer, at every transfer of a window's first
+sample and at every release. In any other cycle that is not counted it keeps its value, so the
+cycles inside a window and those in which ingress waits for a free sample bank neither count nor
+restart it. The release follows the 4,096th counted cycle, called c here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Behaviour
+   * - c
+     - The 4,096th counted cycle.
+   * - c + 1
+     - The oldest held descriptor is dropped. Its code-4 record goes the way of an orphan found by
+       a first sample: room in the error FIFO is judged in this cycle, a record that finds none is
+       lost and counted in ``LOST_RECORDS``, and ``ORPHANS`` counts the descriptor.
+       ``demod_desc_tready`` is still low, and the cycle is not counted.
+   * - c + 2
+     - ``demod_desc_tready`` is high, so the descriptor on offer transfers at the end of this cycle.
+   * - c + 3
+     - ``demod_desc_tready`` is low again with three held, and counting resumes.
+
+A bank that goes on waiting thus sees a release every 4,098 cycles. The error record joins the
+other error records in detection order.
+
+The demodulator bank has this obligation: once three of its descriptors are held and it offers a
+fourth, it must offer the window of the oldest held descriptor within 4,096 counted cycles, or
+that descriptor is dropped and its window, when it comes, is dropped with code 3. The limit is
+about 48 us at 85 MHz, about 1% of an SF9 symbol time of 4.096 ms. A bank that streams each
+window right behind its descriptor waits only its own few cycles of latency, and cycles in which
+ingress is not ready do not count, so such a bank never reaches the limit.
+
+For example, a bank whose last three descriptors lost their windows sends a packet's descriptor
+and waits for it to be accepted. After one release the descriptor enters as the third held, the
+packet's window matches it, and the two stale descriptors left are dropped as orphans at the
+match (three code-4 records in all, oldest first). Four stale descriptors take two releases and
+sixteen take fourteen, and in each case the packet's windows are then decoded as usual.
 
 Host streams
 ============

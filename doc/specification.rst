@@ -909,10 +909,23 @@ reset in mid-window. Two stale descriptors are cleared by the next window whose 
 enters as the third. Two held descriptors with the same tag are matched oldest first, so the
 older one is used and the younger waits for the next window (the design review, row DR25).
 
-One case still closes the descriptor port. When three descriptors in a row get no samples, the
-port stays low, and a demodulator bank that waits for its next descriptor to be accepted stalls
-until a core reset. A window sent without its descriptor is dropped alone (code 3) and the port
-stays closed (the design review, row DR21).
+Three stale descriptors need a rule of their own. With three held the descriptor port is low,
+and a demodulator bank that keeps the interface sends no window before its next descriptor has
+been accepted, so no window comes to clear them. Ingress therefore counts the cycles in which
+three descriptors are held, a fourth is on offer and the sample port waits between windows with
+no sample offered. After 4,096 such cycles the oldest held descriptor is dropped as an orphan,
+through the same error path as the orphans of a match, and the fourth can enter. Each stale
+descriptor beyond two costs one such release, and the packet's window then clears the last two at
+the match. The count, its timing at the ports and the bank's obligation
+are in the interface specification, section Descriptor release (the design review, row DR21).
+
+We release by waiting time because the other rules fail. A rule at a window's first sample never
+acts, since a bank that keeps the interface never offers that sample, and waiting inside a window
+would break the rule that the sample port stalls only between windows. Dropping the oldest held
+descriptor whenever a window matches none of three fails when the bank runs ahead of its windows.
+After one lost descriptor, it would drop the good descriptors queued behind it one after another,
+and their windows with them. The 4,096 cycles are far above the wait of a bank that streams each
+window right behind its descriptor, so such a bank never loses one.
 
 Floorplan
 =========
@@ -931,15 +944,16 @@ center. The strips themselves made the wire, so the logic now shares one compact
 Utilization
 -----------
 
-The specification's utilization is the standard-cell area, tap cells included, divided by the
-core area less the macro area. This is the figure placement tools usually report. Sign-off's
-``utilisation_pct`` counts the macros as cells, which puts it above 80% in both outlines, so it
-is not this figure and is never compared with the target. At RTL freeze we take the cell area of
-the synthesized netlist with every flop counted as its scan flop and without tap cells, as the
-floorplan stage reports it (``2_floorplan_area.rpt``, after the scan swap). After placement the
-floorplan check (``scripts/check_floorplan.tcl``) reports the cell area with taps and repair
-buffers over the core area less the macro area, and fails above 53% in the first outline and 58%
-in the narrow one.
+The specification's utilization is the standard-cell area divided by the core area less the
+macro area. This is the figure placement tools usually report. Sign-off's ``utilisation_pct``
+counts the macros as cells, which puts it above 80% in both outlines, so it is not this figure and
+is never compared with the target. At RTL freeze we take the cell area of the synthesized netlist
+with every flop counted as its scan flop and without tap cells, as the floorplan stage reports it
+(``2_floorplan_area.rpt``, after the scan swap). The floorplan check
+(``scripts/check_floorplan.tcl``) holds this figure to 43% within half a point in the first
+outline, whose die is fixed, and to 48.0% within 0.05 points in the narrow one. After placement it
+also reports the cell area with taps and repair buffers over the core area less the macro area,
+and fails above 53% in the first outline and 58% in the narrow one.
 
 Outline
 -------
@@ -963,11 +977,21 @@ row at the top and bottom, so that no rail reaches the die edge, which gives a d
     527,747 / (2,304.60 × 1,438.88 - 2,088,656) = 527,747 / 1,227,387 = 43.00%    first outline
     527,747 / (2,235.14 × 1,438.88 - 2,088,656) = 527,747 / 1,127,442 = 46.81%    narrow outline
 
-The narrow revision gives the east neighbour 3% of the die's width, 69.46 um (151 sites), and
-keeps the height, so its die is 2,240.66 by 1,444.32 um. Because the macros keep their area, 3% of
-the width takes 8% of the free area, and utilization rises to 46.8%, not to the 48% that the
-requirements estimate. These outlines are fixed at RTL freeze and join the locked limits as die
-areas.
+The requirements give the east neighbour a strip of about 3% of the width and put the narrow
+revision at 48% utilization. The two figures do not agree, because the macros keep their area: a
+strip takes core area only from the free area, so 3% of the width (69.46 um) takes 8% of the free
+area and gives 46.8%. We build the narrow outline at 48.0%, which is the figure the requirements
+give for the result. The floorplan script computes the strip from the netlist that goes into it,
+as the whole number of sites that brings the utilization at freeze nearest to 48.0%:
+
+::
+
+    2,304.60 - (527,747 / 0.48 + 2,088,656) / 1,438.88 = 88.9 um, taken as 193 sites = 88.78 um
+    527,747 / (2,215.82 × 1,438.88 - 2,088,656) = 527,747 / 1,099,643 = 47.99%    narrow outline
+
+The strip is 3.84% of the die's width, and the narrow die is 2,221.34 by 1,444.32 um. The first
+outline joins the locked limits as its die area, and the narrow one has a goal on its die area in
+its own sign-off configuration.
 
 Macro placement
 ---------------
@@ -1003,7 +1027,7 @@ address and control are on the east edge.
      - 524.96
      - R0
    * - ``u_queue_high``
-     - 1,815.62 / 1,727.76
+     - 1,815.62 / 1,708.44
      - 524.96
      - R0
    * - ``u_work_bank3``
@@ -1033,7 +1057,7 @@ the east margin, and the read-address sides of banks 0 and 3 the west margin.
 
 Only ``u_queue_high``, the east pins and the rows' east margin move in the narrow revision.
 There ``u_queue_high`` stands 30 um inside the core's east edge, not 12 um, and the strip beside
-it is soft-blocked. The write nets of ``u_sample_bank0`` run through that strip from the ingress
+it has no rows. The write nets of ``u_sample_bank0`` run through that strip from the ingress
 to the east margin, and in a 12 um strip some of them went round the macro through the band (1.9
 mm of wire for 0.5 mm of distance, over the slew limit).
 
@@ -1075,10 +1099,10 @@ are counted from the macros' pins. A write side has 44 nets and a read-address s
      - 245
      - 40%
    * - east margins of the rows
-     - 107.18 first, 37.72 narrow
+     - 107.18 first, 18.40 narrow
      - 44
-     - 107 (narrow)
-     - 41%
+     - 52 (narrow)
+     - 85%
    * - south and north edge channels
      - 16.32, 15.94
      - up to 38 at a write corner
@@ -1092,7 +1116,9 @@ are counted from the macros' pins. A write side has 44 nets and a read-address s
 
 The edge channels, the write gap and the rows' east margins are soft-blocked, so global
 placement leaves them to the macro nets while repair buffers and ties may still go in. Row pieces
-under 14 um are dropped, which empties the west margins. The channels beside the queue macros are
+under 14 um are dropped, which empties the west margins. Legalization does not see soft
+blockages, and it put a few band cells into the corridor's crossing of the band and into the
+narrow outline's strip east of ``u_queue_high`` (run L8), so those two places have no rows. The channels beside the queue macros are
 part of the band and carry logic. The remaining overflow of the global-route trial lies in them
 (the design review, row DR30).
 
@@ -1107,12 +1133,15 @@ because the bus takes 40% of its vertical tracks there.
 
 Between the stages each bit runs about 1.2 mm, mostly on met4. Into a flop's data input (0.16 um2
 of gate) such a wire takes met4's side-area antenna ratio to about twice the kit's limit, so each
-bit gets a ``buf_8`` just past stage 1 that drives the whole run and a ``buf_8`` just before stage
-2 that receives it (``capture_driver*`` and ``capture_receiver*``). The long wire then meets 0.74
-um2 of gate and 1.8 um2 of drain, which holds the ratio under the limit with room. Repair must not
-touch the pair or the wire between, since the buffers that it would add have small inputs of their
-own. The corridor is 86 um wide, 20 um more than the other gap, to give these 194 buffers room
-beside the two register stages and the port buffers.
+bit gets a ``buf_12`` that drives the whole run and a ``buf_8`` just before stage 2 that receives
+it (``capture_driver*`` and ``capture_receiver*``). The long wire then meets 0.74 um2 of gate and
+2.7 um2 of drain, which holds the ratio under the limit with room. Repair must not touch the pair
+or the wire between, since the buffers that it would add have small inputs of their own. The
+drivers stand in the lowest 110 um of the corridor's crossing of the band, spread over five
+heights, because beside the south macros the corridor also carries their read-address nets. That
+strip is a fence of the drivers' own, and the rest of the crossing has no rows, so that
+legalization can put no other cell into the corridor. The corridor is 86 um wide, 20 um more than
+the other gap, to give the receivers room beside the stage 2 registers and the port buffers.
 
 Pins
 ----
@@ -1238,10 +1267,12 @@ joined to each macro's met4 supply pins. The block's supply pins are its met5 st
 IR drop is analysed with the supply fed at the strap ends on the west and east edges, where the
 chip's grid meets the block. Each active SRAM counts 2.5 mW on top of its Liberty power. Signals
 use met1 to met4 only. The feed points are taken from the built grid by
-``scripts/supply_feeds.tcl``: both ends of each of the 52 VDD and 53 VSS straps that span the die.
-Where a channel between a macro row and the die edge has no regular strap of a net, the grid
-generator adds a short strap of its own, which meets the grid through the met4 straps in the macro
-gaps and takes no feed.
+``scripts/supply_feeds.tcl``: both ends of each of the 54 VDD and 53 VSS straps, all of which span
+the die. The regular pattern leaves the channels between the macro rows and the north and south
+die edges with a VSS strap but no VDD strap, and the grid generator then fills them with short
+VDD straps that reach no die edge. One full VDD strap in each of those channels (y = 8.50 and
+1,436.50 um) takes their place, and the script fails on any met5 strap that stops short of a die
+edge.
 
 The met4 straps also cross the capture corridor. The first floorplan kept them out of its
 corridor, whose met4 tracks carried the far-side write nets of two banks. The corridor of this

@@ -622,11 +622,17 @@ class Resolver:
         return next((index for index, descriptor in enumerate(held) if descriptor.tag == tag), None)
 
     def take_descriptors(self, descriptors, window):
+        """Accept the descriptors that the window waits for; returns those dropped on the way."""
+        expired = []
         while self.accepted < window.required or not self.held:
             if self.accepted >= len(descriptors):
                 raise ValueError("window waits for a descriptor that never comes")
+
+            # With three held, the descriptor on offer waits 4,096 ready cycles and then the
+            # oldest is dropped. The bank offers the window only after its own descriptor has
+            # entered, so every such wait ends in a drop.
             if len(self.held) == self.depth:
-                raise ValueError("window needs more descriptors than ingress can hold")
+                expired.append(self.held.pop(0))
             self.held.append(Descriptor.from_word(descriptors[self.accepted]))
             self.accepted += 1
 
@@ -639,6 +645,7 @@ class Resolver:
             later = descriptors[self.accepted:self.accepted + room]
             if any(Descriptor.from_word(word).tag == window.tag for word in later):
                 raise ValueError("window outcome depends on descriptor timing")
+        return expired
 
     def run(self, descriptors, windows, max_passes=3, tolerance=4):
         self.reset()
@@ -646,9 +653,15 @@ class Resolver:
         errors = []
         traces = []
         for number, window in enumerate(windows):
-            self.take_descriptors(descriptors, window)
-            trace = {"window": number, "tag": window.tag, "length": len(window.samples)}
+            expired = self.take_descriptors(descriptors, window)
+            trace = {"window": number, "tag": window.tag, "length": len(window.samples),
+                     "expired": expired}
             traces.append(trace)
+
+            # descriptors dropped by the waiting time, ahead of the window's own records
+            for orphan in expired:
+                errors.append(error_record(ERROR_ORPHAN, orphan.tag, orphan))
+                self.counters["orphans"] += 1
 
             # tag match, every older descriptor dropped as an orphan
             position = self.match(self.held, window.tag)

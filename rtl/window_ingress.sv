@@ -1,9 +1,9 @@
 // Window ingress from the demodulator bank. Descriptors wait in a three-entry FIFO, and the first sample
-// of each window is matched by its tag against every held descriptor, oldest first. The first match is
-// used and every older descriptor is dropped as an orphan, while a window that matches none is dropped
-// alone. A good window is written to the free sample bank through port 0 and offered to the pass
-// sequencer with its descriptor, and every dropped window or descriptor is reported through a four-entry
-// error FIFO.
+// of each window is matched by its tag against them, oldest first. The first match is used and every
+// older descriptor is dropped as an orphan, a window that matches none is dropped alone, and the oldest
+// is also dropped when a fourth descriptor has waited 4,096 cycles for a window that is not offered.
+// Good windows go to the free sample bank and on to the pass sequencer, and every drop is reported
+// through a four-entry error FIFO.
 module window_ingress (
     input  logic        clk,
     input  logic        rst_n,
@@ -66,6 +66,7 @@ module window_ingress (
   logic [60:0] arriving_descriptor;
   logic [2:0]  descriptor_total_next;
   logic        descriptor_ready;
+  logic        release_due;
 
   // A descriptor is registered at the port and joins the FIFO in the next cycle, so the port
   // only drives an enable. It still counts as held there, and no first sample can reach the
@@ -93,7 +94,7 @@ module window_ingress (
       descriptor_count <= descriptor_count_next;
       descriptor_push <= descriptor_accept;
       descriptor_ready <= descriptor_total_next < 3'd3;
-      descriptor_pop <= match_pop;
+      descriptor_pop <= release_due ? 2'd1 : match_pop;
     end
   end
 
@@ -168,6 +169,30 @@ module window_ingress (
 
   assign demod_sample_tready = sample_ready;
 
+  // descriptor release after a long wait
+  logic [11:0] release_count;
+  logic        release_wait;
+  logic        release_restart;
+
+  // A cycle counts when three descriptors are held, a fourth is offered and the port waits for a
+  // first sample that is not offered. The count holds in any other cycle and restarts when a
+  // descriptor enters or leaves or a window starts. The 4,096th counted cycle drops the oldest
+  // descriptor through the orphan path.
+  assign release_wait = ~descriptor_ready & demod_desc_tvalid & sample_ready & port_boundary
+                      & ~demod_sample_tvalid;
+  assign release_restart = descriptor_accept | sample_accept & port_boundary | descriptor_pop != 2'd0;
+  assign release_due = release_wait & release_count == 12'hfff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 12'd0;
+    end else if (release_restart) begin
+      release_count <= 12'd0;
+    end else if (release_wait) begin
+      release_count <= release_count + 12'd1;
+    end
+  end
+
   logic [31:0] sample_data;
   logic [7:0]  sample_tag;
   logic        sample_last;
@@ -224,9 +249,12 @@ module window_ingress (
   assign matched_sf_good = entry_sf_good[matched_position];
   assign matched_last_index = {matched_sf == 4'd9, matched_sf >= 4'd8, 7'h7f};
 
+  // No first sample is let in right behind a one-sample window. That window's match pops the
+  // FIFO a cycle later, which would hold the new first sample in the buffer and drop tready
+  // inside the new window.
   assign window_start = window_state == WINDOW_START;
-  assign start_open = window_start & ~buffer_valid & ~skid_valid & descriptor_remaining != 2'd0
-                    & fill_bank_free;
+  assign start_open = window_start & ~buffer_valid & ~skid_valid & ~sample_accept
+                    & descriptor_remaining != 2'd0 & fill_bank_free;
   assign sample_take = buffer_valid & (~window_start
                      | (descriptor_pop == 2'd0 & descriptor_count != 2'd0 & fill_bank_free));
   assign match_pop = sample_take & window_start & descriptor_matched ? matched_position + 2'd1 : 2'd0;
@@ -245,7 +273,8 @@ module window_ingress (
   assign index_at_end = sample_index == last_index;
   assign write_sample = sample_take & (start_good | window_state == WINDOW_FILL);
   assign window_good = sample_take & window_state == WINDOW_FILL & sample_last & index_at_end;
-  assign orphan_count = sample_take & window_start & descriptor_matched ? matched_position : 2'd0;
+  assign orphan_count = release_due ? 2'd1
+                      : sample_take & window_start & descriptor_matched ? matched_position : 2'd0;
   assign error_tag = sample_take & window_start & ~descriptor_matched;
   assign error_sf = sample_take & window_start & descriptor_matched & ~matched_sf_good;
   assign error_length = sample_take & (start_good & sample_last
@@ -382,11 +411,13 @@ module window_ingress (
   end
 
   always_ff @(posedge clk) begin
+    if (sample_take || release_due) begin
+      staged_fields[0] <= record_fields(descriptor_entry[0]);
+    end
     if (sample_take) begin
       staged_tag_error <= error_tag;
       staged_sf_error <= error_sf;
       staged_tag <= sample_tag;
-      staged_fields[0] <= record_fields(descriptor_entry[0]);
       staged_fields[1] <= record_fields(descriptor_entry[1]);
       staged_fields[2] <= record_fields(record_descriptor);
     end
