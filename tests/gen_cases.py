@@ -329,6 +329,21 @@ def case_errors():
     stream.add_descriptor(model.Descriptor.from_word(good.descriptors[13]))
     stream.add_window(lost.tag, noise(312))
     stream.add_window(good.windows[13].tag, good.windows[13].samples, good.truth[13])
+
+    # Three, four and sixteen descriptors of packets whose samples never come, each followed by
+    # a window of packet 78 with its own descriptor. That descriptor waits at the port while
+    # releases drop all but the last two stale ones, and its window drops those two at the
+    # match. Packet 78 has a generator of its own, so the draws above stay as they were.
+    late_traffic = Traffic(seed=108)
+    late_traffic.add(Packet(5, 8, 78, start16(9000, 11), -6, 2500.0,
+                            symbols(late_traffic.random, 3, 8)), noise=30.0)
+    late = traffic_stream(late_traffic)
+    for index, (channel, packet, count) in enumerate([(11, 79, 3), (12, 80, 4), (13, 81, 16)]):
+        for symbol in range(count):
+            stream.add_descriptor(model.Descriptor(channel, 8, packet, symbol, symbol == count - 1,
+                                                   start16(9000 + 256 * symbol), 0))
+        stream.add_descriptor(model.Descriptor.from_word(late.descriptors[index]))
+        stream.add_window(late.windows[index].tag, late.windows[index].samples, late.truth[index])
     return stream
 
 

@@ -491,23 +491,31 @@ def check_table(result_pair):
         "victim decoded wrongly"
 
 
-def check_errors(result_pair, expected_codes=(1, 1, 2, 2, 3, 4, 4, 4, 3, 3)):
+# error codes of the errors case in order, ending with the orphans of 3, 4 and 16 stale descriptors
+ERRORS_CODES = (1, 1, 2, 2, 3, 4, 4, 4, 3, 3) + (4,) * (3 + 4 + 16)
+
+
+def check_errors(result_pair, expected_codes=ERRORS_CODES):
     stream, result = result_pair
     codes = tuple((word >> 32) & 15 for word in result.errors)
     assert codes == tuple(expected_codes), f"error codes {codes}"
     fields = [model.decode_record(word) for word in result.errors]
-    orphans = [field["packet"] for field in fields if field["code"] == model.ERROR_ORPHAN]
-    assert orphans == [75, 76, 77], f"orphaned packets {orphans}"
+    orphans = [(field["packet"], field["symbol"]) for field in fields
+               if field["code"] == model.ERROR_ORPHAN]
+    stale = [(79, symbol) for symbol in range(3)] + [(80, symbol) for symbol in range(4)] \
+        + [(81, symbol) for symbol in range(16)]
+    assert orphans == [(75, 9), (76, 6), (77, 2)] + stale, f"orphaned descriptors {orphans}"
     strays = [field["tag"] for field in fields if field["code"] == model.ERROR_TAG]
     assert strays == [0xC5, 0x32, 0x78], f"dropped tags {[hex(tag) for tag in strays]}"
     counters = {name: result.counters[name] for name in ("windows", "dropped", "tag_errors", "orphans")}
-    assert counters == {"windows": 13, "dropped": 4, "tag_errors": 3, "orphans": 3}, f"counters {counters}"
+    assert counters == {"windows": 16, "dropped": 4, "tag_errors": 3, "orphans": 26}, f"counters {counters}"
     rows = decoded(stream, result)
-    assert len(rows) == 13 and len(result.symbols) == 13, f"{len(rows)} good windows"
+    assert len(rows) == 16 and len(result.symbols) == 16, f"{len(rows)} good windows"
     for _, fields, sent in rows:
         assert fields["value"] == sent, f"symbol {fields['symbol']}: {fields['value']} for {sent}"
-    symbols = [fields["symbol"] for _, fields, _ in rows]
-    assert symbols == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13], f"symbol indices {symbols}"
+    symbols = [(fields["packet"], fields["symbol"]) for _, fields, _ in rows]
+    assert symbols == [(70, symbol) for symbol in list(range(12)) + [13]] \
+        + [(78, symbol) for symbol in range(3)], f"decoded windows {symbols}"
 
 
 # ingress descriptor rule on short SF7 streams
@@ -555,19 +563,72 @@ def check_ingress_rule(resolver_class):
                               [(3, good[0].tag), (4, good[1].tag), (5, good[2].tag)])
     assert outcome == ([4, 4], [11, 12], [24, 25, 26]), f"two stale descriptors: {outcome}"
 
+    # a stray window with a stale head and two good descriptors held is dropped alone, and the
+    # stale one goes at the next match
+    outcome = ingress_outcome(resolver_class, [stale[0]] + good[:2],
+                              [(3, stray), (3, good[0].tag), (3, good[1].tag)])
+    assert outcome == ([3, 4], [11], [24, 25]), f"stray window with a full hold: {outcome}"
+
     # a match in the middle drops the head and keeps the youngest
     outcome = ingress_outcome(resolver_class, [stale[0]] + good[:2],
                               [(3, good[0].tag), (3, good[1].tag)])
     assert outcome == ([4], [11], [24, 25]), f"match in the middle: {outcome}"
 
-    # three stale descriptors keep the fourth out
+    # three stale descriptors go one at a time while the window waits for its own
     outcome = ingress_outcome(resolver_class, stale + good[:1], [(4, good[0].tag)])
-    assert outcome == "window needs more descriptors than ingress can hold", \
-        f"three stale descriptors: {outcome}"
+    assert outcome == ([4, 4, 4], [11, 12, 13], [24]), f"three stale descriptors: {outcome}"
 
     # a mismatch that a descriptor taken early would turn into a match is refused
     outcome = ingress_outcome(resolver_class, good[:2], [(1, good[1].tag), (2, good[0].tag)])
     assert outcome == "window outcome depends on descriptor timing", f"early descriptor: {outcome}"
+
+
+def stale_descriptors(count):
+    """Descriptors of channels 8 to 11 whose windows never come, none with a tag of channel 4."""
+    return [model.Descriptor(8 + k % 4, 7, 30 + k, k, False, 0, 0) for k in range(count)]
+
+
+def check_stale_descriptors(resolver_class):
+    good = [model.Descriptor(4, 7, 24, symbol, False, 0, 0) for symbol in range(2)]
+
+    # any number of stale descriptors, then a packet whose windows decode
+    for count in (3, 4, 16):
+        stale = stale_descriptors(count)
+        outcome = ingress_outcome(resolver_class, stale + good,
+                                  [(count + 1, good[0].tag), (count + 2, good[1].tag)])
+        expected = ([4] * count, [descriptor.packet for descriptor in stale], [24, 24])
+        assert outcome == expected, f"{count} stale descriptors: {outcome}"
+
+    # The window's own descriptor is two behind the stale ones, so the one between them is
+    # dropped with the last stale ones at the match, in order.
+    stale = stale_descriptors(3)
+    second = model.Descriptor(5, 7, 25, 0, False, 0, 0)
+    outcome = ingress_outcome(resolver_class, stale + [second, good[0]], [(5, good[0].tag)])
+    assert outcome == ([4, 4, 4, 4], [30, 31, 32, 25], [24]), f"match behind the stale ones: {outcome}"
+
+    # a stray window with three good descriptors held costs only itself
+    held = [model.Descriptor(channel, 7, 20 + channel, 0, False, 0, 0) for channel in (4, 5, 6)]
+    stray = model.make_tag(9, 0, 0)
+    outcome = ingress_outcome(resolver_class, held,
+                              [(3, stray), (3, held[0].tag), (3, held[1].tag), (3, held[2].tag)])
+    assert outcome == ([3], [], [24, 25, 26]), f"stray window with a full hold: {outcome}"
+
+    # A stray window with three stale descriptors held is dropped alone, and the next packet's
+    # descriptor then waits for a release.
+    stale = stale_descriptors(3)
+    outcome = ingress_outcome(resolver_class, stale + good[:1], [(3, stray), (4, good[0].tag)])
+    assert outcome == ([3, 4, 4, 4], [30, 31, 32], [24]), f"stray window before a release: {outcome}"
+
+    # counters of the sixteen
+    words = [descriptor.word() for descriptor in stale_descriptors(16) + good[:1]]
+    samples = [(100 * (n % 7), -50 * (n % 5)) for n in range(128)]
+    try:
+        result = resolver_class().run(words, [model.Window(17, good[0].tag, samples)])
+    except ValueError as error:
+        raise AssertionError(f"sixteen stale descriptors: {error}") from error
+    counters = {name: result.counters[name] for name in ("windows", "dropped", "tag_errors", "orphans")}
+    assert counters == {"windows": 1, "dropped": 0, "tag_errors": 0, "orphans": 16}, \
+        f"counters after sixteen stale descriptors: {counters}"
 
 
 def check_load(stream, windows=64):
@@ -650,7 +711,7 @@ def check_gain_least_bit(name, table):
 
 
 # symbols decoded as sent, per generated case
-CASE_COUNTS = {"smoke": 6, "sizes": 24, "collision": 40, "table": 39, "errors": 13,
+CASE_COUNTS = {"smoke": 6, "sizes": 24, "collision": 40, "table": 39, "errors": 16,
                "workload": 29, "load": 54}
 
 
@@ -721,13 +782,18 @@ def main():
 
     errors = run_case("errors")
     expect_pass("stream errors", check_errors, errors)
-    expect_fail("stream errors", check_errors, errors, (1, 1, 2, 2, 3, 4, 3, 4, 3, 3))
+    expect_fail("stream errors", check_errors, errors, (1, 1, 2, 2, 3, 4, 3, 4, 4, 3) + ERRORS_CODES[10:])
     stream, result = errors
     newest_first = result.errors[:5] + result.errors[5:8][::-1] + result.errors[8:]
+    expect_fail("stream errors", check_errors, (stream, result._replace(errors=newest_first)))
+    newest_first = result.errors[:-16] + result.errors[-16:][::-1]
     expect_fail("stream errors", check_errors, (stream, result._replace(errors=newest_first)))
     expect_pass("ingress descriptor rule", check_ingress_rule, model.Resolver)
     expect_fail("ingress descriptor rule", check_ingress_rule, HeadOnlyResolver)
     expect_fail("ingress descriptor rule", check_ingress_rule, TwoDeepResolver)
+    expect_pass("stale descriptors", check_stale_descriptors, model.Resolver)
+    expect_fail("stale descriptors", check_stale_descriptors, HeadOnlyResolver)
+    expect_fail("stale descriptors", check_stale_descriptors, TwoDeepResolver)
 
     workload = run_case("workload")
     expect_pass("workload passes", check_workload, workload)

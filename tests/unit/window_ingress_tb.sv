@@ -82,6 +82,9 @@ module window_ingress_tb;
   logic [40:0]  sample_list [$];
   int           window_first [$];
   int           window_before [$];
+  int           window_gate [$];
+  longint       window_not_before [$];
+  bit           window_takes [$];
   logic [7:0]   held_tags [$];
   logic [63:0]  held_descs [$];
   good_window_t expect_windows [$];
@@ -161,19 +164,29 @@ module window_ingress_tb;
     held_descs.push_back(descriptor);
   endfunction
 
-  // Appends one window and works out what ingress must do with it, with the
-  // descriptors pushed so far all held when its first sample is taken.
+  // Appends one window and works out what ingress must do with it. Every descriptor
+  // pushed so far is accepted before its first sample is offered. Beyond three, each
+  // one waits at the port until the release drops the oldest held descriptor.
   function automatic void add_window(logic [7:0] tag, int length);
     logic [63:0] matched;
     int          position;
     int          sf;
     int          size;
 
-    if (held_descs.size() > 3) $fatal(1, "scenario holds more than three descriptors");
     window_first.push_back(sample_list.size());
     window_before.push_back(desc_list.size());
+    window_gate.push_back(desc_list.size());
+    window_not_before.push_back(0);
+    window_takes.push_back(1'b0);
     for (int i = 0; i < length; i++) begin
       sample_list.push_back({i == length - 1, tag, 32'($urandom)});
+    end
+
+    // releases, oldest first
+    while (held_descs.size() > 3) begin
+      expect_error(error_word(held_descs[0], 4, 8'd0));
+      expect_orphans++;
+      void'(held_descs.pop_front());
     end
 
     // first match, oldest first, and every older descriptor an orphan
@@ -184,6 +197,7 @@ module window_ingress_tb;
       expect_tag_errors++;
       return;
     end
+    window_takes[$] = 1'b1;
     repeat (position) begin
       expect_error(error_word(held_descs[0], 4, 8'd0));
       expect_orphans++;
@@ -224,6 +238,9 @@ module window_ingress_tb;
     sample_list.delete();
     window_first.delete();
     window_before.delete();
+    window_gate.delete();
+    window_not_before.delete();
+    window_takes.delete();
     held_descs.delete();
     expect_windows.delete();
     expect_errors.delete();
@@ -247,6 +264,9 @@ module window_ingress_tb;
     orphans_seen = 0;
     lost_seen = 0;
     writes_seen = 0;
+    desc_stall_longest = 0;
+    releases_seen = 0;
+    windows_in = 0;
   endfunction
 
   // descriptor driver
@@ -275,11 +295,16 @@ module window_ingress_tb;
     end
   end
 
+  // bench cycles, for windows held back to a given cycle
+  longint cycle_count;
+
+  always @(posedge clk) cycle_count <= cycle_count + 1;
+
   // sample driver; a window's first sample waits for its descriptors
   function automatic bit sample_allowed(int index, int accepted);
     if (index >= sample_list.size()) return 1'b0;
     for (int w = 0; w < window_first.size(); w++) begin
-      if (window_first[w] == index) return accepted >= window_before[w];
+      if (window_first[w] == index) return accepted >= window_gate[w] && cycle_count >= window_not_before[w];
       if (window_first[w] > index) break;
     end
     return 1'b1;
@@ -386,6 +411,81 @@ module window_ingress_tb;
     lost_seen <= lost_seen + 32'(event_lost_records);
   end
 
+  // Once a window's first sample is in, every sample to its tlast is taken without
+  // a stall.
+  bit inside_window;
+
+  always @(posedge clk) if (powered) begin
+    if (!rst_n) begin
+      inside_window <= 1'b0;
+    end else begin
+      if (inside_window && !sample_tready) $error("sample tready low inside a window");
+      if (sample_tvalid && sample_tready) inside_window <= !sample_tlast;
+    end
+  end
+
+  // Release count of the descriptor port. A cycle is counted while a descriptor
+  // waits at the closed port and the sample port is ready between windows with no
+  // sample offered. Descriptor and first-sample transfers and each release restart
+  // the count. The port must open exactly two cycles after the 4,096th counted cycle,
+  // and at no other time unless a window that uses a descriptor or a reset has come
+  // since the last descriptor.
+  int release_count;
+  int release_phase;
+  int releases_seen;
+  bit port_between;
+  bit emptied_since_descriptor;
+  int windows_in;
+  bit last_waiting;
+
+  always @(posedge clk) if (powered) begin
+    bit counted;
+    bit first_transfer;
+    bit desc_transfer;
+    if (!rst_n) begin
+      release_count = 0;
+      release_phase = 0;
+      port_between = 1'b1;
+      emptied_since_descriptor = 1'b1;
+    end else begin
+      counted = !desc_tready && desc_tvalid && sample_tready && port_between && !sample_tvalid;
+      first_transfer = sample_tvalid && sample_tready && port_between;
+      desc_transfer = desc_tvalid && desc_tready;
+      if (release_phase == 1 && desc_tready)
+        $error("descriptor port open in the cycle after the 4,096th counted cycle");
+      if (release_phase == 2 && !desc_tready)
+        $error("descriptor port still closed two cycles after the 4,096th counted cycle");
+      if (desc_tready && last_waiting && release_phase != 2 && !emptied_since_descriptor)
+        $error("descriptor port opened after %0d counted cycles, with no window since the last descriptor",
+               release_count);
+      if (release_phase == 2) releases_seen++;
+      if (desc_transfer || first_transfer || release_phase == 1) release_count = 0;
+      else if (counted) release_count++;
+      release_phase = release_phase == 1 ? 2 : 0;
+      if (release_count == 4096) release_phase = 1;
+      if (first_transfer) begin
+        if (windows_in < window_takes.size() && window_takes[windows_in]) emptied_since_descriptor = 1'b1;
+        windows_in++;
+      end
+      if (desc_transfer) emptied_since_descriptor = 1'b0;
+      if (sample_tvalid && sample_tready) port_between = sample_tlast;
+    end
+    last_waiting = desc_tvalid && !desc_tready;
+  end
+
+  // longest wait of an offered descriptor
+  int desc_stall_run;
+  int desc_stall_longest;
+
+  always @(posedge clk) if (powered) begin
+    if (rst_n && desc_tvalid && !desc_tready) begin
+      desc_stall_run <= desc_stall_run + 1;
+      if (desc_stall_run + 1 > desc_stall_longest) desc_stall_longest <= desc_stall_run + 1;
+    end else begin
+      desc_stall_run <= 0;
+    end
+  end
+
   // no transfer while the core is in reset
   always @(posedge clk) if (powered) begin
     if (!rst_n && (desc_tready || sample_tready))
@@ -429,6 +529,18 @@ module window_ingress_tb;
     if (writes_seen != expect_writes) $error("%s: %0d bank writes, expected %0d", name, writes_seen, expect_writes);
     $display("%s: %0d windows, %0d error records, dropped %0d, tag errors %0d, orphans %0d, lost %0d, writes %0d",
              name, windows_seen, errors_seen, dropped_seen, tag_errors_seen, orphans_seen, lost_seen, writes_seen);
+  endtask
+
+  // every descriptor in, the port open again, and the releases that it took
+  task automatic check_port_open(string name, int releases);
+    if (desc_sent != desc_list.size())
+      $error("%s: %0d of %0d descriptors accepted", name, desc_sent, desc_list.size());
+    if (held_descs.size() < 3 && !desc_tready)
+      $error("%s: demod_desc_tready low with %0d descriptors held", name, held_descs.size());
+    if (releases_seen != releases)
+      $error("%s: %0d releases, expected %0d", name, releases_seen, releases);
+    $display("%s: %0d releases, longest descriptor wait at the port %0d cycles",
+             name, releases_seen, desc_stall_longest);
   endtask
 
   task automatic start_phase();
@@ -508,6 +620,13 @@ module window_ingress_tb;
     raw_rst_n = 1'b1;
     wait (rst_n);
   endtask
+
+  typedef struct {
+    int count;
+    bit blocked;
+  } stale_run_t;
+
+  stale_run_t stale_runs [4] = '{'{3, 1'b0}, '{4, 1'b0}, '{16, 1'b0}, '{16, 1'b1}};
 
   int seed;
 
@@ -732,6 +851,19 @@ module window_ingress_tb;
       start_phase();
       wait_done("one-sample windows", 100000);
       check_totals("one-sample windows");
+
+      // a long window right behind a matched one-sample window
+      drivers_on = 1'b0;
+      clear_scenario();
+      for (int i = 0; i < 2; i++) begin
+        waiting[i] = distinct_descriptor(7);
+        push_descriptor(waiting[i]);
+      end
+      add_window(tag_of(waiting[0]), 1);
+      add_window(tag_of(waiting[1]), 128);
+      start_phase();
+      wait_done("long window behind a one-sample window", 100000);
+      check_totals("long window behind a one-sample window");
     end
     sink_always_ready = 1'b0;
 
@@ -758,39 +890,177 @@ module window_ingress_tb;
       check_totals("shared tag");
     end
 
-    // Three descriptors without samples fill the FIFO, and the next one cannot
-    // enter. This is the specified limit: a demodulator bank that waits for
-    // that descriptor stalls until a core reset, and a window sent without it
-    // is dropped alone.
+    // Stale descriptors ahead of a packet whose first window waits for its own
+    // descriptor. Each release drops the oldest held descriptor and lets the next one
+    // in, until the packet's descriptor is the third held and its window drops the
+    // last two at the match. With the sink blocked over sixteen, the error FIFO keeps
+    // the first four records and the other twelve are lost and counted.
+    foreach (stale_runs[run]) begin
+      int          count;
+      string       name;
+      logic [63:0] packet [2];
+      count = stale_runs[run].count;
+      name = $sformatf("%0d stale descriptors", count);
+      if (stale_runs[run].blocked) name = {name, ", sink blocked"};
+      drivers_on = 1'b0;
+      clear_scenario();
+      valid_gap_percent = 10;
+      ready_gap_percent = 10;
+      hold_max = 50;
+      sink_blocked = stale_runs[run].blocked;
+      packet[0] = new_descriptor(8);
+      packet[1] = packet[0];
+      packet[1][27:16] = packet[0][27:16] + 12'd1;
+      packet[1][63:32] = $urandom;
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] stale;
+        do stale = new_descriptor(7);
+        while (tag_of(stale) == tag_of(packet[0]) || tag_of(stale) == tag_of(packet[1]));
+        push_descriptor(stale);
+      end
+      push_descriptor(packet[0]);
+      add_window(tag_of(packet[0]), 256);
+      push_descriptor(packet[1]);
+      add_window(tag_of(packet[1]), 256);
+      if (expect_orphans != count || expect_tag_errors != 0 || expect_windows.size() != 2
+          || expect_lost != (sink_blocked ? count - 4 : 0))
+        $fatal(1, "%s: scenario does not recover at the packet's first window", name);
+      start_phase();
+      repeat (2000) @(posedge clk);
+      if (desc_sent != 3 || desc_tready || sample_sent != 0)
+        $error("%s: %0d descriptors accepted and tready %b after 2,000 cycles, expected 3 and the port closed",
+               name, desc_sent, desc_tready);
+      wait (sample_sent == sample_list.size());
+      if (sink_blocked) begin
+        repeat (50) @(posedge clk);
+        if (lost_seen != count - 4) $error("%s: %0d records lost, expected %0d", name, lost_seen, count - 4);
+        sink_blocked = 1'b0;
+      end
+      wait_done(name, 100000);
+      check_totals(name);
+      check_port_open(name, count - 2);
+    end
+
+    // Three stale descriptors and a window whose descriptor was lost. The window is
+    // dropped alone. The next packet's descriptor then enters at a release, and its
+    // window drops the other two stale ones at the match.
+    drivers_on = 1'b0;
+    clear_scenario();
+    begin
+      logic [63:0] packet;
+      logic [7:0]  stray;
+      for (int i = 0; i < 3; i++) push_descriptor(distinct_descriptor(7));
+      stray = unused_tag();
+      add_window(stray, 128);
+      do packet = distinct_descriptor(8); while (tag_of(packet) == stray);
+      push_descriptor(packet);
+      add_window(tag_of(packet), 256);
+      if (expect_orphans != 3 || expect_tag_errors != 1 || expect_windows.size() != 1)
+        $fatal(1, "lost descriptor behind three stale: scenario does not recover");
+      start_phase();
+      wait_done("lost descriptor behind three stale", 100000);
+      check_totals("lost descriptor behind three stale");
+      check_port_open("lost descriptor behind three stale", 1);
+    end
+
+    // A stray window in mid-count, while three stale descriptors are held and the next
+    // packet's descriptor waits. The stray is dropped alone, and its first sample
+    // restarts the count, so the release comes 4,096 counted cycles after the stray.
+    drivers_on = 1'b0;
+    clear_scenario();
+    begin
+      logic [63:0] packet;
+      logic [7:0]  stray;
+      for (int i = 0; i < 3; i++) push_descriptor(distinct_descriptor(7));
+      stray = unused_tag();
+      add_window(stray, 128);
+      do packet = distinct_descriptor(8); while (tag_of(packet) == stray);
+      push_descriptor(packet);
+      add_window(tag_of(packet), 256);
+      window_before[0] = 4;
+      window_gate[0] = 3;
+      window_not_before[0] = cycle_count + 2000;
+      if (expect_orphans != 3 || expect_tag_errors != 1 || expect_windows.size() != 1)
+        $fatal(1, "stray window in mid-count: scenario does not recover");
+      start_phase();
+      wait_done("stray window in mid-count", 100000);
+      check_totals("stray window in mid-count");
+      check_port_open("stray window in mid-count", 1);
+      if (desc_stall_longest < 2000 + 4096)
+        $error("stray window in mid-count: the packet's descriptor waited only %0d cycles", desc_stall_longest);
+    end
+
+    // A stray window while three good descriptors wait is dropped alone, and each of
+    // the three is then matched by its own window.
+    drivers_on = 1'b0;
+    clear_scenario();
+    begin
+      logic [63:0] waiting [3];
+      for (int i = 0; i < 3; i++) begin
+        waiting[i] = distinct_descriptor(7);
+        push_descriptor(waiting[i]);
+      end
+      add_window(unused_tag(), 90);
+      for (int i = 0; i < 3; i++) add_window(tag_of(waiting[i]), 128);
+      if (expect_orphans != 0 || expect_tag_errors != 1 || expect_windows.size() != 3)
+        $fatal(1, "stray window with three held: scenario drops more than the stray");
+      start_phase();
+      wait_done("stray window with three held", 100000);
+      check_totals("stray window with three held");
+      check_port_open("stray window with three held", 0);
+    end
+
+    // Stale descriptors while both sample banks wait for the sequencer. Ingress is not
+    // ready for a window then, so no cycle is counted and the release comes only once
+    // a bank is free again.
+    drivers_on = 1'b0;
+    clear_scenario();
+    valid_gap_percent = 0;
+    ready_gap_percent = 100;
+    hold_max = 10;
+    begin
+      logic [63:0] descriptor;
+      for (int i = 0; i < 2; i++) begin
+        descriptor = distinct_descriptor(7);
+        push_descriptor(descriptor);
+        add_window(tag_of(descriptor), 128);
+      end
+      for (int i = 0; i < 3; i++) push_descriptor(distinct_descriptor(7));
+      descriptor = distinct_descriptor(8);
+      push_descriptor(descriptor);
+      add_window(tag_of(descriptor), 256);
+      if (expect_orphans != 3 || expect_windows.size() != 3)
+        $fatal(1, "stale descriptors with both banks full: scenario does not recover");
+      start_phase();
+      wait (sample_sent == 256);
+      repeat (6000) @(posedge clk);
+      if (sample_tready || desc_sent != 5 || desc_tready || releases_seen != 0)
+        $error("stale descriptors with both banks full: %0d accepted, tready %b, %0d releases, expected 5, 0 and none",
+               desc_sent, desc_tready, releases_seen);
+      ready_gap_percent = 0;
+      wait_done("stale descriptors with both banks full", 100000);
+      check_totals("stale descriptors with both banks full");
+      check_port_open("stale descriptors with both banks full", 1);
+    end
+
+    // Three stale descriptors and a fourth waiting, cleared by a core reset before any
+    // release. The next packet's descriptor enters at once after the reset.
     drivers_on = 1'b0;
     clear_scenario();
     valid_gap_percent = 0;
     ready_gap_percent = 0;
     hold_max = 10;
     begin
-      logic [63:0] blocked;
+      logic [63:0] packet;
       for (int i = 0; i < 3; i++) push_descriptor(distinct_descriptor(7));
-      blocked = distinct_descriptor(7);
-      desc_list.push_back(blocked);
-      window_first.push_back(0);
-      window_before.push_back(4);
-      for (int i = 0; i < 128; i++) sample_list.push_back({i == 127, tag_of(blocked), 32'($urandom)});
+      packet = distinct_descriptor(7);
+      push_descriptor(packet);
+      add_window(tag_of(packet), 128);
       start_phase();
       repeat (2000) @(posedge clk);
       if (desc_sent != 3 || desc_tready || !desc_tvalid)
-        $error("three stale descriptors: %0d accepted and tready %b, expected 3 and the port stalled",
+        $error("stale descriptors before a reset: %0d accepted and tready %b, expected 3 and the port closed",
                desc_sent, desc_tready);
-      if (sample_sent != 0 || errors_seen != 0 || windows_seen != 0)
-        $error("three stale descriptors: traffic moved while the window waited for its descriptor");
-
-      // the demodulator bank gives up waiting
-      expect_errors.push_back(error_word(64'd0, 3, tag_of(blocked)));
-      expect_tag_errors = 1;
-      window_before[0] = 3;
-      wait (sample_sent == 128);
-      repeat (50) @(posedge clk);
-      if (desc_sent != 3 || desc_tready) $error("three stale descriptors: port opened after the window");
-      check_totals("three stale descriptors");
 
       drivers_on = 1'b0;
       streams_abandon = 1'b1;
@@ -798,12 +1068,13 @@ module window_ingress_tb;
       streams_abandon = 1'b0;
       clear_scenario();
       clear_monitors();
-      blocked = new_descriptor(7);
-      push_descriptor(blocked);
-      add_window(tag_of(blocked), 128);
+      packet = new_descriptor(7);
+      push_descriptor(packet);
+      add_window(tag_of(packet), 128);
       drivers_on = 1'b1;
-      wait_done("after three stale descriptors", 100000);
-      check_totals("after three stale descriptors");
+      wait_done("after a reset with stale descriptors", 100000);
+      check_totals("after a reset with stale descriptors");
+      check_port_open("after a reset with stale descriptors", 0);
     end
 
     // Core reset after 200 samples of a window. The demodulator bank goes on
@@ -838,6 +1109,9 @@ module window_ingress_tb;
       push_descriptor(following[0]);
       window_first.push_back(0);
       window_before.push_back(1);
+      window_gate.push_back(1);
+      window_not_before.push_back(0);
+      window_takes.push_back(1'b0);
       foreach (rest[i]) sample_list.push_back(rest[i]);
       expect_errors.push_back(error_word(64'd0, 3, tag_of(first)));
       expect_tag_errors = 1;
