@@ -255,12 +255,15 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        enters (the interface specification, section Descriptor release). Three, four and sixteen
        stale descriptors take one, two and fourteen releases, and the packet's window then drops
        the last two at its match and decodes.
-     - ``tests/test_model.py`` (ingress descriptor rule, stream errors). The ingress unit
-       testbench: two stale descriptors, a stray window, three, four and sixteen stale descriptors
-       before a packet with the release timing at the ports, a shared tag, one-sample windows and
-       an overflow with two orphans. ``+test=errors`` (passes): two stranded descriptors, a
-       one-sample window that none claims (dropped alone), then the next window, whose descriptor
-       entered third, drops both with two code-4 records.
+     - ``tests/test_model.py`` (ingress descriptor rule, stale descriptors, stream errors). The
+       ingress unit testbench: two stale descriptors, a stray window, three, four and sixteen
+       stale descriptors before a packet with the release timing at the ports, sixteen with the
+       error sink blocked (four records kept, twelve lost and counted), a stray window in
+       mid-count, stale descriptors while both sample banks are taken, a reset with three stale
+       held, a shared tag, one-sample windows and an overflow with two orphans. ``+test=errors``
+       (passes): two stranded descriptors, a one-sample window that none claims (dropped alone),
+       the next window dropping both with two code-4 records, and then three, four and sixteen
+       stale descriptors, each followed by a packet window that decodes right (17 releases).
    * - DR22
      - The plan gave 40 cycles for the sort, decision and set-up and a 12-cycle fill. The built
        units need a fill of 16, a transform of 651, a set-up of 23, 21 for peak search after the
