@@ -280,7 +280,9 @@ module reconstructor (
     end
   end
 
-  logic                     sweep_valid [SWEEP_LATENCY];
+  // sweep_valid is packed because synthesis and the sign-off comparison number the bits of a
+  // one-bit unpacked array in opposite orders, and the comparison then pairs its stages wrongly.
+  logic [SWEEP_LATENCY-1:0] sweep_valid;
   logic [8:0]               sweep_index [SWEEP_LATENCY];
   logic [31:0]              sweep_sample [SWEEP_LATENCY-1];
   logic [1:0]               sweep_member [2];

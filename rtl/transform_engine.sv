@@ -189,7 +189,9 @@ module transform_engine #(
 
   // read pipeline control
   // Index 0 is the cycle of the address on port 1, index 3 the cycle of the read register.
-  logic                read_valid [DEPTH];
+  // read_valid is packed because synthesis and the sign-off comparison number the bits of a
+  // one-bit unpacked array in opposite orders, and the comparison then pairs its stages wrongly.
+  logic [DEPTH-1:0]    read_valid;
   logic                bin_valid [4];
   logic [1:0]          bin_select [4];
   logic [LANES*2-1:0]  lane_select [4];

@@ -76,11 +76,3 @@ scheme = "reset"
 from = ["cap_rst_n"]
 modes = ["func"]
 reason = "asynchronous capture reset into its synchronizer"
-
-# Registers that the register-by-register comparison with the RTL cannot pair
-# From matching but arbitrary start states, the comparison finds the next states of some registers
-# of these units different, while the project's equivalence check proves the netlist equal to the
-# RTL from reset (make equiv). The difference can only come from states that reset never reaches.
-[[retimed]]
-registers = ["u_transform.*", "u_dechirper.*", "u_reconstructor.*", "u_sequencer.*"]
-reason = "synthesis simplifies their next-state logic with register values that never occur after reset, which the project's equivalence check proves from reset"
