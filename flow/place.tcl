@@ -142,11 +142,33 @@ foreach name $capture_drivers {
 # A second round of repair after legalization catches the nets whose buffers moved. The nets of
 # ports under case analysis (test_mode, scan_en) are constant in both modes, so repair would pass
 # over them, while sign-off holds them to the slew limit too.
+# Legalization does not see soft blockages, and in a full band it moved logic into the write gaps
+# and the rows' east margins. The rows that lie wholly in those channels are held back while the
+# logic is first legalized, and come back for the repair buffers of later rounds and stages.
+set held_rows {}
+foreach box [concat [dict get $zone_boxes write_gaps] [dict get $zone_boxes east_margins]] {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x_low y_low x_high y_high
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x_low || [$row_box xMax] > $x_high ||
+        [$row_box yMin] < $y_low || [$row_box yMax] > $y_high} continue
+    lappend held_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+puts "place: [llength $held_rows] channel rows held back for the first legalization"
+
 pad_cells
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_design -case_ports
   detailed_placement
+  foreach held $held_rows {
+    lassign $held name site x y orient count spacing
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+  }
+  set held_rows {}
 }
 check_placement -verbose
 estimate_parasitics -placement
