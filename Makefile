@@ -498,7 +498,10 @@ signoff:
 	$(call signoff_step,scan_narrow,VARIANT=narrow SCAN_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
-	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails)
+	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
+	$(call signoff_step,handoff,handoff,stop)
+	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails)
+	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails)
 	@echo; cat $(SIGNOFF_LOG)/summary.txt
 	@if grep -q "^[^ ]* *FAIL " $(SIGNOFF_LOG)/summary.txt; then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"
@@ -642,3 +645,28 @@ check-liberty-fails:
 		LC_ALL=C sort -u > $(LIBERTY_CHECK)/faulty.keys
 	diff $(LIBERTY_FAULTS)/expected_failures.txt $(LIBERTY_CHECK)/faulty.keys
 	@grep -E "^FAIL" $(LIBERTY_CHECK)/faulty/verdict.log
+
+# Pin and supply tables of the integration notes
+# The tables are written again from the routed DEFs and must equal the committed ones, and the
+# generator must refuse a narrow DEF whose pins break the comparison.
+PIN_TABLE_DEFS := $(FLOW_BUILD)/base/6_eco.def $(FLOW_BUILD)/narrow/6_eco.def
+PIN_TABLES := $(PINS_DIR)/tables
+.PHONY: pin-tables pin-tables-update pin-tables-fails
+
+pin-tables:
+	@mkdir -p $(PIN_TABLES)
+	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEFS) --pins $(PIN_TABLES)/pin_table.inc --supplies $(PIN_TABLES)/supply_table.inc
+	diff $(PIN_TABLES)/pin_table.inc doc/pin_table.inc
+	diff $(PIN_TABLES)/supply_table.inc doc/supply_table.inc
+
+pin-tables-update:
+	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEFS) --pins doc/pin_table.inc --supplies doc/supply_table.inc
+
+pin-tables-fails:
+	@mkdir -p $(PIN_TABLES)
+	rm -f $(PIN_TABLES)/faulty_*
+	$(PYTHON) $(PIN_FAULTS)/make_faulty_def.py $(FLOW_BUILD)/narrow/6_eco.def $(PIN_TABLES)/faulty_narrow.def
+	! $(PYTHON) scripts/pin_table.py $(FLOW_BUILD)/base/6_eco.def $(PIN_TABLES)/faulty_narrow.def \
+		--pins $(PIN_TABLES)/faulty_pins.inc --supplies $(PIN_TABLES)/faulty_supplies.inc > $(PIN_TABLES)/faulty.log 2>&1
+	test ! -e $(PIN_TABLES)/faulty_pins.inc
+	@grep "^pin_table:" $(PIN_TABLES)/faulty.log
