@@ -112,17 +112,21 @@ $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_repair.odb $(SCENE_FLOW) flow/route
 	$(call update_stamp,$^,$(VARIANT))
 
 # The last repair, on the routed wires, in two rounds
-$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(SCENE_FLOW) flow/eco.tcl FORCE
+# The repair extracts the routed wires as sign-off does at the slow corner.
+RCX_MAX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_MAX_RULES=$(RCX_MAX_RULES) $(FLOW_ENV)
+
+$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(SCENE_FLOW) flow/eco.tcl $(TECH_LEF) $(RCX_MAX_RULES) FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
-$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(SCENE_FLOW) flow/eco.tcl FORCE
+$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(SCENE_FLOW) flow/eco.tcl $(TECH_LEF) $(RCX_MAX_RULES) FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
 $(LAYOUT_DIR)/6_eco_first.odb: $(LAYOUT_DIR)/6_eco_first.stamp
-	ECO_FROM=6_route ECO_TO=6_eco_first $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
+	ECO_FROM=6_route ECO_TO=6_eco_first $(ECO_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
 
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
-	ECO_FROM=6_eco_first ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+	ECO_FROM=6_eco_first ECO_TO=6_eco $(ECO_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.stamp
 	$(FLOW_ENV) $(call run_router,flow/$(word 2,$(subst _, ,$*)).tcl,$(LAYOUT_DIR)/$*.log)
@@ -670,3 +674,31 @@ pin-tables-fails:
 		--pins $(PIN_TABLES)/faulty_pins.inc --supplies $(PIN_TABLES)/faulty_supplies.inc > $(PIN_TABLES)/faulty.log 2>&1
 	test ! -e $(PIN_TABLES)/faulty_pins.inc
 	@grep "^pin_table:" $(PIN_TABLES)/faulty.log
+
+# Proofs of the mutants that no bench run catches
+# Each proof holds a unit as written beside a patched copy and runs for up to half an hour. The
+# failing inputs are mutants that the ports show, and each must end in a counterexample.
+MUTANT_PROOFS := $(BUILD)/mutants
+PEAK_UNIT := pass_sequencer transform_engine reset_sync clock_gate
+SEQUENCER_UNIT := peak_search transform_engine reset_sync clock_gate
+SWEEP_UNIT := pass_sequencer reconstructor reset_sync clock_gate
+PEAK_SEARCH_MUTANT := -DSEQUENCER_GATE=pass_sequencer -DPEAK_SEARCH_GATE=peak_search_gate -DCONTROL_ONLY
+SEQUENCER_MUTANT := -DSEQUENCER_GATE=pass_sequencer_gate -DPEAK_SEARCH_GATE=peak_search
+RETURN_VALID := -DEXPOSED=return_valid -DEXPOSED_WIDTH=2
+prove_mutant = tests/mutants/prove.sh $(MUTANT_PROOFS)/$(1) $(2) "$(3)" tests/mutants/$(4).patch $(5) "$(6)" "$(7)"
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs:
+	tests/mutants/prove.sh $(MUTANT_PROOFS)/classifier_window classifier_window "classifier reset_sync"
+	$(call prove_mutant,111,sweep_miter,$(SWEEP_UNIT),111,dechirper,,phase increment)
+	$(call prove_mutant,110,peak_miter,$(PEAK_UNIT),110,peak_search,$(PEAK_SEARCH_MUTANT) $(RETURN_VALID),return_valid)
+	$(call prove_mutant,09,peak_miter,$(PEAK_UNIT),09,peak_search,$(PEAK_SEARCH_MUTANT) -DOWN_TRANSFORM)
+	$(call prove_mutant,109,peak_miter,$(SEQUENCER_UNIT),109,pass_sequencer,$(SEQUENCER_MUTANT))
+
+mutant-proofs-fails:
+	tests/mutants/prove.sh $(MUTANT_PROOFS)/classifier_visible classifier_window "classifier reset_sync" \
+		tests/mutants/classifier_visible.patch; test $$? -eq 1
+	$(call prove_mutant,111_visible,sweep_miter,$(SWEEP_UNIT),111_visible,dechirper,,phase increment); test $$? -eq 1
+	$(call prove_mutant,110_visible,peak_miter,$(PEAK_UNIT),110_visible,peak_search,$(PEAK_SEARCH_MUTANT) $(RETURN_VALID),return_valid); test $$? -eq 1
+	$(call prove_mutant,09_visible,peak_miter,$(PEAK_UNIT),09_visible,peak_search,$(PEAK_SEARCH_MUTANT) -DOWN_TRANSFORM); test $$? -eq 1
+	$(call prove_mutant,109_visible,peak_miter,$(SEQUENCER_UNIT),109_visible,pass_sequencer,$(SEQUENCER_MUTANT)); test $$? -eq 1

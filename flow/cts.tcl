@@ -17,10 +17,12 @@ pad_cells
 # from spending skew on data paths. Leaves aim at 0.15 ns at the slow corner because routing adds
 # about 40% and sign-off holds clock pins to 150 ps at the typical corner. The trees get no
 # non-default rules, since on sky130 those have stopped global routing during repair (heap
-# underflow on a clock net).
+# underflow on a clock net). Leaf clusters are held to 100 um. Unbounded, one leaf of run L10
+# took 22 result-queue flops on both sides of the south-west corner of u_queue_high, and its wire
+# round the macro gave them 163 ps at the typical corner.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
-  -max_skew 0.15 -max_slew 0.15 -apply_ndr none
+  -max_skew 0.15 -max_slew 0.15 -apply_ndr none -sink_clustering_max_diameter 100
 
 # Small gated clocks
 # The tree builder may leave a clock of ten registers or fewer without a buffer. Each such net

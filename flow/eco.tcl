@@ -14,7 +14,14 @@ find_zones
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_cells
-read_spef $out/$from.spef
+
+# Parasitics for the repair
+# Sign-off judges slew and load at the slow corner on the kit's maximum RC rules with resistive
+# cuts, so the repair extracts the same way. The router's extraction still gave 10% less wire
+# on one macro read net than sign-off's (25.0 against 27.6 fF, run E2), so the repair keeps 15%
+# in hand.
+set_cut_resistance $::env(KIT_TECH_LEF)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_MAX_RULES)
 
 # Cells as routed
 set routed [dict create]
@@ -37,11 +44,14 @@ set_mode shift
 unset_case_analysis [get_ports test_mode]
 set_mode func
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 5 -cap_margin 5 -case_ports
+repair_design -slew_margin 15 -cap_margin 15 -case_ports
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
 set_case_analysis 1 [get_ports test_mode]
 set_mode func
+
+# Setup on the extracted wires, where the route's repair saw only global routes
+repair_timing -setup -setup_margin 0.05
 
 # Legalization of the new and resized cells
 # Every cell that repair left alone is locked, so only the changed ones move.

@@ -1,5 +1,6 @@
 # Hand-off views of the routed layout: netlists, parasitics at each corner and the abstract
 
+source $::env(FLOW_DIR)/setup.tcl
 set top $::env(TOP)
 set handoff $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
@@ -13,30 +14,7 @@ write_verilog $handoff/$top.v
 write_verilog -include_pwr_gnd $handoff/${top}_power.v
 
 # Cut resistance
-# The platform's technology LEF, which the layout reads, gives the cuts no resistance. Every corner
-# takes the nominal figures of the kit's own technology LEF, as sign-off does.
-set cut_ohms [dict create]
-set channel [open $::env(KIT_TECH_LEF)]
-set layer ""
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-    set layer ""
-  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set found [$tech findLayer $layer]
-    if {$found ne "NULL" && [$found getType] eq "CUT"} {
-      dict set cut_ohms $layer $ohms
-    }
-  }
-}
-close $channel
-if {[dict size $cut_ohms] != 5} {
-  error "handoff: expected five cut layers with a resistance in $::env(KIT_TECH_LEF), found [dict keys $cut_ohms]"
-}
-dict for {layer ohms} $cut_ohms {
-  [$tech findLayer $layer] setResistance $ohms
-}
+set cut_ohms [set_cut_resistance $::env(KIT_TECH_LEF)]
 puts "handoff: cut resistance [join [lmap {layer ohms} $cut_ohms {list $layer $ohms}] {, }] ohm"
 
 # Parasitics

@@ -26,6 +26,35 @@ proc set_wire_figures {} {
   set_wire_rc -clock -layer met3
 }
 
+# The platform's technology LEF, which the layout reads, gives the cuts no resistance. Extraction
+# for sign-off's view takes the nominal figures of the kit's own technology LEF, as sign-off does.
+proc set_cut_resistance {kit_lef} {
+  set tech [ord::get_db_tech]
+  set cut_ohms [dict create]
+  set channel [open $kit_lef]
+  set layer ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set found [$tech findLayer $layer]
+      if {$found ne "NULL" && [$found getType] eq "CUT"} {
+        dict set cut_ohms $layer $ohms
+      }
+    }
+  }
+  close $channel
+  if {[dict size $cut_ohms] != 5} {
+    error "setup: expected five cut layers with a resistance in $kit_lef, found [dict keys $cut_ohms]"
+  }
+  dict for {layer ohms} $cut_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  return $cut_ohms
+}
+
 # Cells that the flow never adds
 proc set_flow_dont_use {} {
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
