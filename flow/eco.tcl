@@ -19,7 +19,9 @@ pad_cells
 # Sign-off judges slew and load at the slow corner on the kit's maximum RC rules with resistive
 # cuts, so the repair extracts the same way. The router's extraction still gave 10% less wire
 # on one macro read net than sign-off's (25.0 against 27.6 fF, run E2), so the repair keeps 15%
-# in hand.
+# of each load limit in hand. It keeps only 5% of the slew limit: at 15% it split 29 nets of the
+# narrow outline, and the reroute of one of them in the channel below u_queue_low went round the
+# macro, 2.06 mm for 0.24 mm (run S11).
 set_cut_resistance $::env(KIT_TECH_LEF)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_MAX_RULES)
 
@@ -44,7 +46,7 @@ set_mode shift
 unset_case_analysis [get_ports test_mode]
 set_mode func
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 15 -cap_margin 15 -case_ports
+repair_design -slew_margin 5 -cap_margin 15 -case_ports
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
 set_case_analysis 1 [get_ports test_mode]
