@@ -378,6 +378,7 @@ ci:
 	$(call ci_step,scan,ci-scan)
 	$(call ci_step,early,ci-early)
 	$(call ci_step,floorplan,ci-floorplan)
+	$(call ci_step,mutants,mutant-proofs-fails)
 	@echo "CI passed"; cat $(CI_LOG)/summary.txt
 
 # Four-state reset check
@@ -503,6 +504,7 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
+	$(call signoff_step,mutants,mutant-proofs-fails)
 	$(call signoff_step,handoff,handoff,stop)
 	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails)
 	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails)

@@ -8,7 +8,8 @@ were found while the specification's cases were worked by arithmetic and run thr
 reference model with synthetic windows of a few packets, and rows DR30 to DR32 in the first
 synthesis and placement of the real netlist. Row DR33 is the rearranged floorplan, a change of
 the architecture, reviewed in the same way. Rows DR34 to DR37 came from the first whole sign-off
-runs of the routed layout. Revision 2 of the classification rules answers rows
+runs of the routed layout, and rows DR38 to DR46 from a reading of the first sign-off and the
+reworked descriptor rule. Revision 2 of the classification rules answers rows
 DR16 to DR29 where it can. Rows DR11 to DR15 begin their fix with the outcome of the case:
 fixed, already handled, still open, or wrong. A row whose fix is open is not settled in the
 specification either, and must come back through this review when it is.
@@ -445,6 +446,69 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        pop is done before the next first sample reaches the match. One-sample windows sent at full
        rate are now accepted one every three cycles, where they alternated between one and four.
      - the ingress unit testbench (one-sample window followed at full rate by a long window).
+   * - DR39
+     - The first sign-off passed the RTL comparison only with ``[[retimed]]`` entries on four
+       units, although synthesis keeps every register and retimes nothing. 407 registers and two
+       macro enables then rested on random runs, and the entries named a cause that was not true.
+     - serious
+     - Fixed. The comparison numbers the bits of a one-bit unpacked array the other way round
+       from synthesis, so it paired the stages of ``read_valid`` (transform) and ``sweep_valid``
+       (reconstructor) in reverse. Both declarations are packed, and the entries are gone.
+     - sign-off's rtl check with no entry (runs Q1 to Q3, and S10 and S11).
+   * - DR40
+     - The requirements put the narrow revision at 48% utilization, and the narrow outline of
+       3% of the width gave 46.81%, because the macros keep their area.
+     - moderate
+     - Fixed. The floorplan takes as many whole sites from the east edge as bring the netlist
+       nearest 48.0% (187 sites, 86.02 um, 3.72% of the width), with the east pins in the same
+       order and offsets. The narrow configuration has a goal on its die area, and the
+       specification, section Outline, says why 48% and "about 3%" differ.
+     - the floorplan check (utilization at freeze), the pin comparison and sign-off's goals
+       (runs L12, S11).
+   * - DR41
+     - Both sign-off configurations listed their scan, reserved-bit and reset entries twice, in
+       different words.
+     - minor
+     - Fixed. One of each is kept.
+     - ``signoff validate`` on both configurations.
+   * - DR42
+     - The logic band held 60.5% and 63.1% of its rows against the plan's 60%, listed as a miss
+       with no measure of what routing needs.
+     - moderate
+     - Fixed. The budget is derived again from global route of both final floorplans and set at
+       66% (the specification, section Placement in the band), and the floorplan check holds
+       both outlines to it.
+     - the floorplan check (run L10: 60.7% and 65.4%, both routed with no violation).
+   * - DR43
+     - ``signoff/pending`` listed the locked 76,000 cells as a miss against the requirements'
+       estimate of 38,000.
+     - minor
+     - Fixed. The locked figure is a ceiling on the netlist, and the specification's size
+       section gives the measured count with ``LANES = 4`` (51,131 cells and the macros).
+     - sign-off's size check (runs S10 and S11).
+   * - DR44
+     - Legalization, which does not see soft blockages, put band cells into the corridor's
+       crossing of the band, into the narrow outline's strip east of ``u_queue_high`` and, in a
+       full band, into the first row of a write gap.
+     - moderate
+     - Fixed. The crossing above the capture drivers and the strip have no rows, the drivers have
+       a fence of their own, and the rows of the write gaps and the rows' east margins are held
+       back while the logic is first legalized.
+     - the floorplan check (runs T1, L10 and L12: no logic cell in a channel).
+   * - DR45
+     - The grid generator filled the edge channels with short VDD straps that reached no die edge
+       and got no feed point.
+     - moderate
+     - Fixed. Each edge channel has a full VDD strap with feed points at both ends, and the feed
+       table's generator fails on any met5 strap that stops short of a die edge.
+     - ``make supply-feeds`` and ``supply-feeds-fails``; IR drop in runs S10 and S11.
+   * - DR46
+     - The run records gave the sign-off slack without the worst paths, so the margin and what
+       limits it could not be seen.
+     - minor
+     - Fixed. The record of the second freeze gives the worst setup and hold path of each mode
+       in both outlines, what limits each, and what would be tried next.
+     - run records of S10 and S11.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per
@@ -457,8 +521,17 @@ Mutation check
 ==============
 
 Sign-off's mutant check runs the bench against altered copies of the RTL. Its first run left 8
-survivors. Four of them showed gaps in the tests, which now catch them. The other four change
-nothing that can be seen at the ports.
+survivors. Four of them showed gaps in the tests, which now catch them. The other four, numbered
+9 and 109 to 111 since the RTL changed, no bench run can catch, and we answer them with proofs
+instead (``make mutant-proofs``, with the harnesses and a note on them in ``tests/mutants``).
+
+A proof holds the unit that contains the mutant twice, as written and with the mutant applied,
+feeds both copies the same free inputs and proves with SBY that their outputs agree from reset,
+for every input sequence. The clock gates and the asynchronous resets are modelled as they are,
+and the only assumption on the block's ports is the reset's minimum length. Registers start at
+zero with the reset asserted, so a reset at any later step is covered, but other power-up states
+are not. Each proof rejects a nearby mutant that the ports show (``make mutant-proofs-fails``,
+run P6, five counterexamples in under a minute).
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +542,11 @@ nothing that can be seen at the ports.
      - What became of it
    * - 9
      - ``peak_search``, ``bin_read_valid`` not reset
-     - No effect at the ports. The flop clears at the first clock edge inside any reset, while
-       its only reader is still held in reset.
+     - Not settled, so it still counts as a survivor. By reading, the flop differs only from the
+       assertion of a reset to the first clock edge inside it. Its reader, the transform, is in
+       reset then, and the read address that it may load is loaded again by the next enabled
+       read. The proof (run P4, a transform for each copy of the peak search) was undecided
+       after 30 minutes.
    * - 15
      - reconstructor gain table, least bit
      - Caught. The collision case now holds an SF7 collision whose short segment has
@@ -486,18 +562,30 @@ nothing that can be seen at the ports.
      - Caught. ``+test=table`` now checks every entry's age through the window-start update, both
        when the scan passes an ended entry on its way to a packet that it finds and when a window
        meets a full table and stays untracked.
-   * - 107
-     - peak search clock enable
-     - No effect at the ports. It only changes power.
-   * - 108
-     - ``peak_search``, ``transform_ended``
-     - No effect at the ports. Bin data can only return after the last transform beat has set the
-       flag.
    * - 109
-     - dechirper growth
-     - No effect at the ports. The size is registered a cycle before the start and stays constant
-       through the sweep.
+     - peak search clock enable, tail term inverted
+     - Not settled, so it still counts as a survivor. By reading, the mutant clocks the peak
+       search while it idles and stops it for the two cycles after ``done``, and at those edges
+       the unit only refreshes pipeline registers that are written again before they are read.
+       That holds because every bin read has returned before ``done``. The proof (run P5) was
+       undecided after 30 minutes.
+   * - 110
+     - ``peak_search``, ``transform_ended`` ignored by ``return_valid``
+     - Not settled, so it still counts as a survivor. By reading, bin data return only between
+       the last transform beat, which sets the flag, and the next start, again because every bin
+       read has returned before ``done``. The proof (run P3) was undecided after 30 minutes.
+   * - 111
+     - dechirper growth loaded outside the start
+     - Proved invisible (run P2, 132 s). With the sweep units and the sequencer around both
+       copies of the dechirper, ``out_valid``, ``out_index``, the phase and the increment agree
+       at every step, and the products follow from the phase. The proof lets the window size
+       change only at a window start, which run P1 proves of the classifier.
 
-In the landing check of run L2 the check passes with 29 of 30 mutants caught over all modules and
-17 of 20 in control logic. Mutant 9 still survives, and those of 107 to 109 survive again as 109
-to 111, since the mutants are numbered anew for the changed RTL.
+Runs P1 to P6 ran on the RTL of commit d24687f, through ``make mutant-proofs`` and ``make
+mutant-proofs-fails``, which keep each proof's ``sby.log`` under ``build/mutants``. Runs P3 to P5 were stopped by the script's limit of
+1,800 s on a loaded machine, after 844, 756 and 607 s of solver time. The proofs of mutants 109
+and 110 rest on the fact that every bin read has returned before ``done``, which ties the read
+counters of the peak search to the transform's read pipeline, and that of mutant 9 on a match
+between the registers of two whole transform controllers. The solver had found neither in that
+time. Sign-off still
+counts all four as survivors, within its bars (29 of 30 and 17 of 20 caught in run S7).

@@ -1,0 +1,19 @@
+// Latch and AND of the kit's gating cell, for the proofs only
+module sky130_fd_sc_hd__sdlclkp_4 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
