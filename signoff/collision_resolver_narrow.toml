@@ -16,10 +16,10 @@ keep = ["logic"]
 except = ["*$_DFF*", "scan_out*"]
 reason = "the narrow revision is built from the first revision's synthesized netlist, which stays frozen. As in the first revision, every flop becomes its scan flop at the floorplan and the chains, which drive scan_out, are stitched after placement; equiv proves the netlist equal to the synthesized one with scan_en held at 0"
 
-# Narrow outline: 48.0% of the netlist at freeze, 2,224.10 by 1,444.32 um (3,212,272 um2)
+# Narrow outline: 48.0% of the netlist at freeze, 2,224.10 by 1,444.32 um (3,212,312 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 3212300
+max = 3212400
 
 [[mode]]
 name = "func"
