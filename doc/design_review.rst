@@ -454,7 +454,7 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Fixed. The comparison numbers the bits of a one-bit unpacked array the other way round
        from synthesis, so it paired the stages of ``read_valid`` (transform) and ``sweep_valid``
        (reconstructor) in reverse. Both declarations are packed, and the entries are gone.
-     - sign-off's rtl check with no entry (runs Q1 to Q3, and S10 and S11).
+     - sign-off's rtl check with no entry (runs Q1 to Q3, S12 and S13).
    * - DR40
      - The requirements put the narrow revision at 48% utilization, and the narrow outline of
        3% of the width gave 46.81%, because the macros keep their area.
@@ -464,7 +464,7 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        order and offsets. The narrow configuration has a goal on its die area, and the
        specification, section Outline, says why 48% and "about 3%" differ.
      - the floorplan check (utilization at freeze), the pin comparison and sign-off's goals
-       (runs L12, S11).
+       (runs L13 and S12).
    * - DR41
      - Both sign-off configurations listed their scan, reserved-bit and reset entries twice, in
        different words.
@@ -478,14 +478,14 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Fixed. The budget is derived again from global route of both final floorplans and set at
        66% (the specification, section Placement in the band), and the floorplan check holds
        both outlines to it.
-     - the floorplan check (run L10: 60.7% and 65.4%, both routed with no violation).
+     - the floorplan check (run L13: 60.7% and 65.4%, both routed with no violation).
    * - DR43
      - ``signoff/pending`` listed the locked 76,000 cells as a miss against the requirements'
        estimate of 38,000.
      - minor
      - Fixed. The locked figure is a ceiling on the netlist, and the specification's size
        section gives the measured count with ``LANES = 4`` (51,131 cells and the macros).
-     - sign-off's size check (runs S10 and S11).
+     - sign-off's size check (runs S12 and S13).
    * - DR44
      - Legalization, which does not see soft blockages, put band cells into the corridor's
        crossing of the band, into the narrow outline's strip east of ``u_queue_high`` and, in a
@@ -494,21 +494,21 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Fixed. The crossing above the capture drivers and the strip have no rows, the drivers have
        a fence of their own, and the rows of the write gaps and the rows' east margins are held
        back while the logic is first legalized.
-     - the floorplan check (runs T1, L10 and L12: no logic cell in a channel).
+     - the floorplan check (runs T1, L10 and L13: no logic cell in a channel).
    * - DR45
      - The grid generator filled the edge channels with short VDD straps that reached no die edge
        and got no feed point.
      - moderate
      - Fixed. Each edge channel has a full VDD strap with feed points at both ends, and the feed
        table's generator fails on any met5 strap that stops short of a die edge.
-     - ``make supply-feeds`` and ``supply-feeds-fails``; IR drop in runs S10 and S11.
+     - ``make supply-feeds`` and ``supply-feeds-fails``; IR drop in runs S12 and S13.
    * - DR46
      - The run records gave the sign-off slack without the worst paths, so the margin and what
        limits it could not be seen.
      - minor
      - Fixed. The record of the second freeze gives the worst setup and hold path of each mode
        in both outlines, what limits each, and what would be tried next.
-     - run records of S10 and S11.
+     - run records of S12 and S13.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

@@ -331,3 +331,203 @@ outline of RTL freeze, and their utilization is after the route and its repair.
      - 0 (deck)
      - 52.48% / 57.01%
      - `frozen-outline.rst`
+   * - T1
+     - first / narrow
+     - route and repair, netlist of the first freeze, new floorplan
+     - +0.217 / +0.301 (router)
+     - 0
+     - +0.105 / +0.114
+     - n/a
+     - 0 / 0 (router)
+     - 51.87% / 57.81%
+     - `second-freeze.rst`
+   * - Q1
+     - first
+     - RTL comparison without ``[[retimed]]``, FAIL (409 registers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - Q2
+     - first
+     - RTL comparison, bit-named synthesis, FAIL (193 registers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - Q3
+     - first
+     - RTL comparison, packed arrays, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - F1
+     - first
+     - function sign-off of the new RTL, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - L9
+     - first / narrow
+     - route and repair, netlist of the second freeze
+     - +0.571 / +0.303 (router)
+     - 0
+     - +0.110 / +0.106
+     - n/a
+     - 0 / 0 (router)
+     - n/a / 58.33%
+     - `second-freeze.rst`
+   * - L10
+     - first / narrow
+     - route and repair, channel rows held back
+     - +0.132 / +0.316 (router)
+     - 0
+     - +0.089 / +0.110
+     - 3,087 / 4,067
+     - 0 / 0 (router)
+     - 51.92% / 58.05%
+     - `second-freeze.rst`
+   * - S9
+     - first
+     - sign-off of L10, stopped after IR, FAIL (clocks, electrical)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 51.92%
+     - `second-freeze.rst`
+   * - L11
+     - first / narrow
+     - route and repair, leaf clusters of 100 um
+     - -0.017 / +0.020 (router)
+     - n/a
+     - +0.108 / +0.109
+     - n/a
+     - 0 / 0 (router)
+     - n/a
+     - `second-freeze.rst`
+   * - E2
+     - first
+     - sign-off electrical and clocks of L11, FAIL (one load)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - L12
+     - first / narrow
+     - route and repair, extraction on the kit's rules, 15% margins, setup repair
+     - +0.133 / +0.089 (router)
+     - 0
+     - +0.107 / +0.109
+     - n/a
+     - 0 / 0 (router)
+     - n/a
+     - `second-freeze.rst`
+   * - S10
+     - first
+     - sign-off of L12, PASS
+     - +0.265
+     - 0
+     - +0.099
+     - n/a
+     - 0 (deck)
+     - n/a
+     - `second-freeze.rst`
+   * - S11
+     - narrow
+     - sign-off of L12, stopped after electrical, FAIL (two slew pins)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - `second-freeze.rst`
+   * - L13
+     - first / narrow
+     - route and repair, 5% slew margin (the released layouts)
+     - +0.132 / +0.108 (router)
+     - 0
+     - +0.107 / +0.109
+     - 3,218 / 4,295
+     - 0 / 0 (router)
+     - 51.58% / 57.58%
+     - `second-freeze.rst`
+   * - P1
+     - n/a
+     - proof of the classifier's window rule, PROVED
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - P2
+     - n/a
+     - proof of mutant 111, PROVED
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - P3
+     - n/a
+     - proof of mutant 110, undecided after 1,800 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - P4
+     - n/a
+     - proof of mutant 9, undecided after 1,800 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - P5
+     - n/a
+     - proof of mutant 109, undecided after 1,800 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`
+   * - P6
+     - n/a
+     - proofs on five visible mutants, five counterexamples
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `second-freeze.rst`

@@ -1,0 +1,188 @@
+=================================================
+Second freeze, narrow outline at 48% and sign-off
+=================================================
+
+Three findings of a reading of the first sign-off changed the RTL: three stale descriptors still
+closed the descriptor port, the sample port could drop ``tready`` inside a window, and the
+``[[retimed]]`` entries that let the RTL comparison pass were not true. The RTL was frozen again,
+synthesized once, and both outlines were rebuilt from that one netlist, the narrow one now at 48.0%
+of it. These runs took the block from the first freeze (commit d40f82b, runs L8, S7 and S8) to the
+second.
+
+RTL comparison without ``[[retimed]]``
+======================================
+
+Run Q1 ran sign-off's RTL comparison on the frozen netlist with no ``[[retimed]]`` entry::
+
+   FAIL  rtl
+           fail registers: 409 registers differ from the RTL (u_transform read_valid, written_count,
+           write_stage, write_beat, bank_p0_*, result_*; u_dechirper phase, increment, valid_delayed;
+           u_reconstructor.sweep_valid; u_sequencer state, peak_start, transform_start, ...)
+           fail macros: 2 of 468 macro inputs differ from the RTL: u_sample_bank1.u_macro/csb0,
+           u_sample_bank0.u_macro/csb0
+
+Synthesis keeps every register (its register record shows no join), and the netlist's
+``read_valid[k]`` loads ``read_valid[k-1]`` as the RTL says. The comparison reads the RTL with
+Yosys's SystemVerilog front end, which numbers the bits of a one-bit unpacked array the other way
+round: its ``read_valid[0]`` is stage 8. It therefore paired stage k of the transform's nine-stage
+``read_valid`` and of the reconstructor's seven-stage ``sweep_valid`` with stage N-1-k, and
+every register after them inherited the wrong pairing. A four-stage one-bit chain of 20 lines,
+synthesized with the project's script, fails the same way in a register-by-register comparison
+and passes once the chain is packed.
+
+Synthesis that names the bits as the front end does (run Q2) still failed on 193 registers, since
+other arrays kept two-level names, and it renamed registers that drive ports, which the placement
+scripts find by name. The two declarations were packed instead (``logic [DEPTH-1:0] read_valid``).
+Every use indexes one bit, so nothing changes at the ports, and the units' testbenches pass. On the
+netlist of that RTL the comparison passes with no entry (run Q3): 7 of 7 items, 8,050 of 8,676
+registers proved, the 626 left (multiplier products and partial sums, the reconstructor's
+rotation and spread, six crossbar address and data bits) matched over 64 random runs, and the
+equivalence check proves the netlist equal to the RTL. Eleven more one-bit unpacked arrays have the
+same naming; the comparison paired them right, since each of their bits has the same next-state
+logic in either order.
+
+Descriptor release
+==================
+
+A rule acting at a window's first sample could not end the lock-up of row DR21 of the design
+review, because a bank that keeps the interface sends no window while its descriptor waits. Ingress
+now counts the cycles in which three descriptors are held, a fourth waits and the sample port waits
+between windows with no sample offered, and drops the oldest held descriptor after 4,096 of them
+(the interface specification, section Descriptor release). While checking that, a probe found
+``demod_sample_tready`` low for one cycle inside a window that follows a one-sample window at full
+rate (row DR38); no first sample is taken in the cycle after a sample now.
+
+Run F1 ran the function checks on the new RTL: bench 16 of 16 items, coverage, and mutants (29 of
+30 and 17 of 20 caught, the same four survivors as before). ``+test=errors`` now plays three, four
+and sixteen stale descriptors, each followed by a packet window that decodes (17 releases, 94,423
+core cycles, 0.65 s). The ingress unit testbench fails on the RTL before the change and on two
+altered copies of it (no restart of the count at a first sample, a release one cycle early).
+
+Netlist of the second freeze
+============================
+
+One synthesis of the new RTL (run L9, commit 37b31d8 and its parent, the same netlist byte for
+byte) gives 51,131 cells without the macros, 8,683 of them flops, and 529,729 um2 with scan flops:
+43.16% of the first outline's fixed core, and 187 sites (86.02 um) taken from the east edge for
+48.00% in the narrow outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - cells (with the macros)
+     - area (um2)
+     - ``wns.rpt`` (ns)
+   * - first freeze, d40f82b
+     - 50,868
+     - 2,562,140
+     - -2.980
+   * - descriptor release
+     - 51,167
+     - 2,564,377
+     - -3.356
+   * - descriptor release and packed arrays (second freeze)
+     - 51,139
+     - 2,564,046
+     - -2.725
+
+Synthesis times its netlist without the clock tree and with its own wire estimate, so its WNS is
+not the layout's.
+
+Floorplan
+=========
+
+Run T1 tried the new floorplan on the netlist of the first freeze: the narrow strip computed for
+48.0% (193 sites then), the rows taken out of the corridor's crossing of the band above the
+capture drivers and out of the strip east of ``u_queue_high``, the capture drivers in a fence of
+their own, and a full VDD strap in each edge channel. Both outlines routed with no violation, no
+logic cell stood in a channel and every met5 strap spanned the die (setup +0.217 and +0.301 ns,
+hold +0.105 and +0.114 ns on the router's extraction).
+
+On the new netlist (run L9) the narrow outline still had one transform flop in the first row of the
+north write gap, where legalization had pushed it out of the full band below. The rows that lie
+wholly in the write gaps and the rows' east margins are now held back while the logic is first
+legalized and given back for the repair buffers of later rounds (run L10, no logic cell in any
+channel in either outline).
+
+Sign-off of the first outline of run L10 (run S9, stopped after the IR check because the layout
+was rebuilt)::
+
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2 pins over; worst antbuf18856/A 0.8411 ns (at most 0.75),
+           u_config_port/load_slew18702/A 0.797 ns (at most 0.75)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 162.74 ps (at most 150),
+           u_result_queue/write_data[51]$_DFFE_PP_/CLK; 22 of 8683 pins over
+   PASS  lock, design, size, bench, structure, grid, placement, crossings, antenna, macros,
+         parasitics, slack, corners, equiv, coverage, exceptions, constrained, sdc, gatesim,
+         mutants, power, routing, ir
+
+The 22 clock pins were one leaf of the tree that took result-queue flops on both sides of the
+south-west corner of ``u_queue_high`` (a cluster of 85 by 122 um), whose wire went round the macro.
+Leaf clusters are now held to 100 um (run L11). Sign-off's electrical and clock checks on run L11
+(run E2) then passed the clocks and found one macro read net 0.01 fF over its load limit::
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_work_bank1/u_macro/dout1[23]
+           27.57 fF (at most 27.56)
+
+The last repair read the route's extraction, made on the platform's nominal rules without cut
+resistance. On the kit's maximum rules with the cuts' resistance, as sign-off extracts the slow
+corner, the router gave 25.0 fF for that net against sign-off's 27.6 fF. The last repair now
+extracts that way, keeps 15% of slew and load in hand, and also repairs setup on the extracted
+wires (run L12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, first / narrow (ns, router)
+     - Hold, first / narrow (ns, router)
+     - Detailed-route violations
+     - Logic cells in channels
+   * - L9
+     - +0.571 / +0.303
+     - +0.110 / +0.106
+     - 0 / 0
+     - 0 / 1
+   * - L10
+     - +0.132 / +0.316
+     - +0.089 / +0.110
+     - 0 / 0
+     - 0 / 0
+   * - L11
+     - -0.017 / +0.020
+     - +0.108 / +0.109
+     - 0 / 0
+     - 0 / 0
+   * - L12
+     - +0.133 / +0.089
+     - +0.107 / +0.109
+     - 0 / 0
+     - 0 / 0
+
+The clock tree with smaller leaves (L11) arrived 0.3 ns earlier on average and left the
+transform's multiplier paths at -0.017 ns on the router's extraction. The setup repair of the last
+stage took them back to +0.133 ns.
+
+Band budget
+===========
+
+The plan's 60% for the logic band was a guard for routing chosen before any layout. With all the
+logic in one band it cannot hold at 48%. The global route of both final floorplans (run L10) is in
+the specification, section Placement in the band: 3,087 and 4,067 tracks over capacity, the
+fullest gcells at the channels' mouths, and no detailed-route violation in either outline. The
+band's budget is now 66%, the narrow band's 65.4% with half a point in hand, and the floorplan
+check holds both outlines to it.
+
+Mutant proofs
+=============
+
+Runs P1 to P6 are the proofs of the four mutants that survive the bench (the design review,
+section Mutation check). Each harness holds the enclosing unit twice, as written and with the
+mutant, and SBY proves that the outputs agree from reset. Mutant 111 is proved invisible (P2, 132
+s) under the classifier's window rule, itself proved (P1). The proofs of 110, 9 and 109 (P3 to
+P5) stopped undecided at the limit of 1,800 s, so those mutants still count as survivors. Every
+harness finds a counterexample on a nearby mutant that the ports show (P6, five in under a
+minute), which CI repeats.
