@@ -10,27 +10,38 @@ on the same edge. The channelizer's 96-bit capture bus and its valid cross the b
 edge to the north edge through two registers on their own clock, on the way to the capture buffer.
 
 The block is one flat level, ``collision_resolver``, in sky130hd with eight SRAM macros from
-sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. It comes in two revisions built from one
-synthesized netlist:
+sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. The RTL is frozen at commit 37b31d8, and its
+synthesized netlist has 51,131 standard cells, 8,683 of them flops, besides the eight macros. The
+block comes in two revisions built from that one netlist:
 
-.. list-table:: Outlines of run L8
+.. list-table:: Outlines of run L13
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 18 22 16 44
 
    * - Revision
      - Die (um)
+     - Utilization at freeze
      - Difference
    * - first outline
      - 2,310.12 by 1,444.32
+     - 43.16%
      -
    * - narrow outline
-     - 2,240.66 by 1,444.32
-     - a strip of 69.46 um along the east edge given to the demodulator bank. The east pins and
-       ``u_queue_high`` move west. Placement, clock trees, buffering, routing and scan order were
-       redone.
+     - 2,224.10 by 1,444.32
+     - 48.00%
+     - a strip of 86.02 um (187 sites, 3.72% of the width) along the east edge given to the
+       demodulator bank. The east pins move west with the edge, and ``u_queue_high`` moves
+       104.42 um west. Placement, clock trees, buffering, routing and scan order were redone.
 
-Both revisions passed the whole sign-off (runs S7 and S8), and ``make signoff`` from a clean
-checkout rebuilt both layouts byte for byte (run M1). The README's table compares the
+Utilization at freeze is the netlist's 529,729 um2 of cells, with every flop counted as its scan
+flop, over the core area less the macro area. The narrow revision is sized for 48.0% of that
+netlist, and its strip follows from that figure rather than from a share of the width (the
+specification, section Outline).
+
+The first outline ended the whole sign-off in SIGNOFF PASS (run S13). The narrow outline passed
+every check of run S12 except its goal on the die area, which had been written 12 um2 below the
+die's own area from a wrong product and has since been corrected. The release is rebuilt from a
+clean checkout of the release commit by ``make signoff`` (run M2). The README's table compares the
 specification's targets with the measured figures.
 
 Because the cells, the clock trees and the scan order differ, each revision is a block of its own.
@@ -40,7 +51,7 @@ the two.
 Delivered views
 ===============
 
-``make handoff`` writes the views of each revision from its signed-off routed database into
+``make handoff`` writes the views of each revision from its routed database into
 ``build/handoff/base`` (first outline) and ``build/handoff/narrow`` (narrow outline). It builds no
 layout itself, so ``make signoff`` or the layout targets must have run first. Each folder holds the
 same set of files, and its ``work`` folder holds only intermediate files:
@@ -85,6 +96,37 @@ The SRAM macros have a typical Liberty view only. Every input of the block goes 
 every output comes from one, and the macros' clock pins are sinks of the register tree, so no arc
 of the timing models passes through a macro.
 
+``make handoff`` checks the abstract against the routed database (outline, signal pins, supply
+pins on met5 and the blockage of met1 to met4). ``make check-liberty``, which ``make signoff`` runs
+after the hand-off, reads each timing model as the only cell of a shell. The model must give every
+port the setup and hold slack of the flat routed netlist within 20 ps, on the same parasitics and
+constraints, at every corner. The views of run L13 passed both checks in both revisions. The
+models' worst difference from the flat timing was 9.6 ps in the first outline and 6.9 ps in the
+narrow one, both at ss_100C_1v60.
+
+The SPEF files, and the timing models built on them, come from the router's own extraction with
+the kit's maximum, nominal and minimum rules, not from sign-off's extraction. The router's
+extraction gives the wires more capacitance than sign-off's does, so the views show less setup
+margin than sign-off measured:
+
+.. list-table:: Worst setup slack at ss_100C_1v60 (ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Timing
+     - First
+     - Narrow
+   * - routed netlist on the delivered SPEF, ``make handoff`` of run L13
+     - +0.053
+     - +0.062
+   * - sign-off, runs S13 (first) and S12 (narrow)
+     - +0.265
+     - +0.242
+
+A chip timing run with these views therefore sees the block about 0.2 ns tighter than it was
+signed off. A path into or out of the block that fails in that run by less than the difference
+should be compared with sign-off's timing before it is repaired.
+
 Pins
 ====
 
@@ -93,17 +135,16 @@ Every port meets a buffer of its own inside the block, and the capture ports' bu
 their registers.
 
 In the narrow revision the west, south and north pins keep their exact places, shapes and layers.
-Every east pin moves west with the edge and keeps its layer, shape, y position and order.
+Every east pin moves 86.02 um west with the edge and keeps its layer, shape, y position and order.
 ``scripts/compare_pins.py`` checks both rules on the routed DEFs in ``make signoff``.
 
 The tables below, and the supply table in section Supplies and IR drop, are generated by
-``scripts/pin_table.py`` from the routed DEFs of run L8. The script runs the same comparison first
+``scripts/pin_table.py`` from the routed DEFs of run L13. The script runs the same comparison first
 and writes no table when it fails, so one table describes both revisions. Positions are pin centres
 in the block's coordinates, with the origin at the lower-left corner of the die, and the spacing is
-taken between neighbouring pins of one layer. To write them again::
-
-    python3 scripts/pin_table.py build/flow/base/6_eco.def build/flow/narrow/6_eco.def \
-        --pins doc/pin_table.inc --supplies doc/supply_table.inc
+taken between neighbouring pins of one layer. ``make pin-tables-update`` writes them again, and
+``make pin-tables``, which ``make signoff`` runs, fails when the committed tables differ from the
+routed DEFs.
 
 .. include:: pin_table.inc
 
@@ -125,7 +166,7 @@ Clocks
      - 11.764 ns (85 MHz)
      - 40 ns (25 MHz)
      - 0.35 ns and 0.05 ns (0.5 ns setup in shift)
-     - 8,475 registers and the 16 clock pins of the eight macros
+     - 8,487 registers and the 16 clock pins of the eight macros
    * - cap_clk
      - ``cap_clk``, south edge, in the capture corridor
      - 16.666 ns (60 MHz)
@@ -147,7 +188,7 @@ The clock tree report (``make clock-report``) gives the arrival at every sink of
 at each corner, in both modes. The shift mode gives the same figures as the functional mode,
 because the tree is the same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks, clock tree report of run L8 (ns)
+.. list-table:: Insertion delay and skew over all sinks, clock tree report of run L13 (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -159,46 +200,46 @@ because the tree is the same and only the period differs.
      - Narrow, skew
    * - core_clk
      - ss_100C_1v60
-     - 4.045 to 4.308
-     - 0.263
-     - 4.001 to 4.358
-     - 0.357
+     - 3.637 to 3.881
+     - 0.244
+     - 3.659 to 3.897
+     - 0.238
    * - core_clk
      - tt_025C_1v80
-     - 2.322 to 2.498
-     - 0.175
-     - 2.283 to 2.513
-     - 0.230
+     - 2.104 to 2.259
+     - 0.155
+     - 2.090 to 2.257
+     - 0.167
    * - core_clk
      - ff_n40C_1v95
-     - 1.597 to 1.735
-     - 0.139
-     - 1.560 to 1.730
-     - 0.171
+     - 1.456 to 1.580
+     - 0.123
+     - 1.435 to 1.559
+     - 0.124
    * - cap_clk
      - ss_100C_1v60
-     - 1.974 to 1.991
-     - 0.017
-     - 1.856 to 1.912
-     - 0.057
+     - 1.804 to 1.843
+     - 0.038
+     - 1.946 to 1.998
+     - 0.052
    * - cap_clk
      - tt_025C_1v80
-     - 1.147 to 1.161
-     - 0.014
-     - 1.073 to 1.112
-     - 0.039
+     - 1.056 to 1.083
+     - 0.027
+     - 1.130 to 1.163
+     - 0.033
    * - cap_clk
      - ff_n40C_1v95
-     - 0.794 to 0.807
-     - 0.013
-     - 0.741 to 0.772
-     - 0.031
+     - 0.733 to 0.753
+     - 0.021
+     - 0.781 to 0.807
+     - 0.026
 
 The report extracts the wires with the router's single rule set at every corner. Sign-off extracts
 each corner with its own rules, so its arrivals are later at the slow corner and earlier at the
 fast one. The port budgets count from sign-off's mean arrival at the registers:
 
-.. list-table:: Clock figures of sign-off, runs S7 (first) and S8 (narrow)
+.. list-table:: Clock figures of sign-off, runs S13 (first) and S12 (narrow)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -207,40 +248,56 @@ fast one. The port budgets count from sign-off's mean arrival at the registers:
      - Narrow
      - Limit
    * - core_clk mean arrival at the registers, ss_100C_1v60
-     - 4.396 ns
-     - 4.333 ns
+     - 4.024 ns
+     - 3.935 ns
      -
    * - core_clk mean arrival, tt_025C_1v80
-     - 2.436 ns
-     - 2.391 ns
+     - 2.221 ns
+     - 2.185 ns
      -
    * - core_clk mean arrival, ff_n40C_1v95
-     - 1.604 ns
-     - 1.571 ns
+     - 1.447 ns
+     - 1.436 ns
      -
    * - cap_clk mean arrival, ss_100C_1v60
-     - 2.125 ns
-     - 1.982 ns
+     - 1.980 ns
+     - 2.112 ns
      -
    * - cap_clk mean arrival, tt_025C_1v80
-     - 1.187 ns
-     - 1.108 ns
+     - 1.114 ns
+     - 1.174 ns
      -
    * - cap_clk mean arrival, ff_n40C_1v95
-     - 0.774 ns
-     - 0.724 ns
+     - 0.731 ns
+     - 0.766 ns
      -
-   * - largest distance of a port register's arrival from the mean, func, any corner
-     - 0.116 ns
-     - 0.198 ns
+   * - largest distance of a port register's arrival from the mean, func, ss_100C_1v60
+     - 0.122 ns
+     - 0.126 ns
      - 0.5 ns
-   * - the same in shift, where every scan flop is a port register
-     - 0.141 ns
-     - 0.216 ns
+   * - the same, func, tt_025C_1v80
+     - 0.077 ns
+     - 0.082 ns
+     - 0.5 ns
+   * - the same, func, ff_n40C_1v95
+     - 0.049 ns
+     - 0.053 ns
+     - 0.5 ns
+   * - the same in shift, where every scan flop is a port register, ss_100C_1v60
+     - 0.159 ns
+     - 0.181 ns
+     - 1.2 ns
+   * - the same, shift, tt_025C_1v80
+     - 0.092 ns
+     - 0.095 ns
+     - 1.2 ns
+   * - the same, shift, ff_n40C_1v95
+     - 0.059 ns
+     - 0.056 ns
      - 1.2 ns
    * - worst clock-pin slew, tt_025C_1v80
-     - 117.0 ps
-     - 113.9 ps
+     - 109.9 ps
+     - 117.8 ps
      - 150 ps
 
 Port budgets
@@ -358,27 +415,27 @@ section Reset at the ports.
 Supplies and IR drop
 ====================
 
-The block has one supply pair, VDD and VSS, and both pins are its horizontal met5 straps. The
-straps of one net stand 27.2 um apart, and VSS and VDD alternate every 13.6 um. Most of them run
-from the west edge to the east edge of the die:
+The block has one supply pair, VDD and VSS, and both pins are its horizontal met5 straps. All 54
+VDD and 53 VSS straps run from the west edge to the east edge of the die. The straps of one net
+stand 27.2 um apart, and VSS and VDD alternate every 13.6 um. The outermost VDD straps, at y = 8.50
+and 1,436.50 um, lie off that pitch in the channels between the macro rows and the south and north
+edges, so that those channels have a full VDD strap as well as a VSS strap:
 
 .. include:: supply_table.inc
 
 Below the straps lie met1 rails along the rows and vertical met4 straps (1.6 um wide, 27.14 um
-pitch), which meet met5 and every macro's met4 supply pins. A shorter strap, where the table lists
-one, lies in a channel between a macro row and the south or north edge. It meets the grid through
-the met4 straps in the macro gaps and takes no feed.
+pitch), which meet met5 and every macro's met4 supply pins.
 
-The chip's grid must meet the block at both ends of every strap that spans the die, on the west
-and east edges. Each feed point lies on a strap's centre line, 0.8 um inside the die edge, in both
-revisions. The points are listed in ``signoff/supply_feeds_base.toml`` and
-``signoff/supply_feeds_narrow.toml``, which ``scripts/supply_feeds.tcl`` writes from each outline's
-grid. Sign-off analysed the static IR drop
+The chip's grid must meet the block at both ends of every strap, on the west and east edges, which
+gives 108 feed points on VDD and 106 on VSS. Each feed point lies on a strap's centre line, 0.8 um
+inside the die edge, in both revisions. The points are listed in
+``signoff/supply_feeds_base.toml`` and ``signoff/supply_feeds_narrow.toml``, which
+``scripts/supply_feeds.tcl`` writes from each outline's grid. Sign-off analysed the static IR drop
 with ideal sources at exactly these points. A block fed from one edge only was not analysed, so the
 chip's grid must reach the east ends too, also in the narrow revision, where the demodulator bank's
 strip lies beside them.
 
-.. list-table:: Static IR drop, sign-off runs S7 (first) and S8 (narrow)
+.. list-table:: Static IR drop, sign-off runs S13 (first) and S12 (narrow)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -387,20 +444,20 @@ strip lies beside them.
      - Narrow
      - Limit
    * - VDD drop from a 1.80 V supply
-     - 0.338% (6.08 mV)
-     - 0.327% (5.88 mV)
+     - 0.338% (6.09 mV)
+     - 0.326% (5.86 mV)
      - 3%
    * - VSS drop
-     - 0.328% (5.90 mV)
-     - 0.320% (5.76 mV)
+     - 0.327% (5.89 mV)
+     - 0.318% (5.72 mV)
      - 3%
    * - power at tt_025C_1v80 in the bench's workload run
-     - 110.9 mW
-     - 110.3 mW
+     - 109.6 mW
+     - 109.3 mW
      -
 
 The power counts 2.5 mW for every active SRAM on top of its Liberty power. At 1.80 V the first
-outline's power is about 62 mA per rail, or about 0.6 mA per feed point on average. Both the
+outline's power is about 61 mA per rail, or about 0.6 mA per feed point on average. Both the
 power and the drop rest on the typical-only SRAM views and are estimates.
 
 The drops of the chip's levels add. A cell in the block sees the drop of the chip's grid from the
@@ -438,14 +495,15 @@ Routing layers
 
 The routed DEFs of both revisions hold no met5 in any signal net, and the SRAM macros have no met5
 shape, so met5 carries nothing but the supply straps. Sign-off found no net above met4 and no supply
-above met5 (runs S7 and S8). The abstract therefore blocks met1 to met4 over the whole die and
+above met5 (runs S13 and S12). The abstract therefore blocks met1 to met4 over the whole die and
 leaves met5 open apart from the supply pins.
 
-Between two neighbouring straps that span the die, 12.0 um of met5 is free. At the kit's met5 width
-and spacing of 1.6 um and its 3.4 um track pitch, each of these gaps takes two or three wires
-running west to east, depending on where the chip's met5 tracks fall. met5 is the top routing
-layer, so no wire can cross the block from south to north, and every chip connection to the block
-ends at a pin on its edge.
+Between two neighbouring straps on the regular pitch, 12.0 um of met5 is free. At the kit's met5
+width and spacing of 1.6 um and its 3.4 um track pitch, each of these gaps takes two or three
+wires running west to east, depending on where the chip's met5 tracks fall. The outermost VDD
+straps leave narrower gaps. The south one leaves 6.22 um, which takes at most one wire, and the
+north one leaves 4.18 um, which takes none. met5 is the top routing layer, so no wire can cross the
+block from south to north, and every chip connection to the block ends at a pin on its edge.
 
 A chip wire over the block is not part of the block's sign-off. Its coupling to the block's met4
 wires below is small, since they cross at right angles, but the chip must extract and time those
@@ -463,7 +521,7 @@ core_clk flops and chain 7 the cap_clk flops, so no chain changes clock and none
 latch. The scan ports are on the west edge, chain 7's included, although its flops lie in the
 capture corridor.
 
-.. list-table:: Scan chains of the routed netlists, run L8
+.. list-table:: Scan chains of the routed netlists, run L13
    :header-rows: 1
    :widths: 12 16 22 22 14 14
 
@@ -477,44 +535,44 @@ capture corridor.
      - core_clk
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,210
-     - 1,210
+     - 1,212
+     - 1,212
    * - 1
      - core_clk
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,211
-     - 1,211
+     - 1,212
+     - 1,212
    * - 2
      - core_clk
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,211
-     - 1,211
+     - 1,213
+     - 1,213
    * - 3
      - core_clk
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,210
-     - 1,210
+     - 1,212
+     - 1,212
    * - 4
      - core_clk
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,211
-     - 1,211
+     - 1,213
+     - 1,213
    * - 5
      - core_clk
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,211
-     - 1,211
+     - 1,212
+     - 1,212
    * - 6
      - core_clk
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,211
-     - 1,211
+     - 1,213
+     - 1,213
    * - 7
      - cap_clk
      - ``scan_in[7]``
@@ -525,7 +583,7 @@ capture corridor.
 The lengths are traced from each routed netlist by ``scripts/scan_chains.py``, and the scan flush
 (``make scan-flush``) shifts a signature through every chain of both routed netlists at 25 MHz and
 sees it at each scan output after exactly its chain's length. No chain inverts. A full load takes
-as many shift cycles as the longest chain has flops, about 48 us at 25 MHz.
+as many shift cycles as the longest chain has flops, here 1,213, or about 48.5 us at 25 MHz.
 
 ``test_mode`` must be 1 for the whole test and 0 in functional operation. It makes both resets
 bypass their synchronizers, so the reset pins reach the flops directly. ``scan_en`` selects the
@@ -537,47 +595,51 @@ The two revisions hold the same flops, but their chains visit them in a differen
 patterns must therefore be made from each revision's own routed netlist. No patterns have been
 made yet, and the flush shows only that every chain shifts.
 
-Open items
-==========
+Open items and limitations
+==========================
 
-The block is signed off in both revisions. These items stay listed in ``signoff/pending`` and in the
-specification, section Status. None of them changes a pin, a budget or a feed point.
+No miss is listed in ``signoff/pending``. The limitations below remain in both revisions, and none
+of them changes a pin, a budget or a feed point.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 24 56 20
 
    * - Item
      - Figure or cause
      - Source
-   * - logic band at freeze, at most 60% of its free area
-     - 60.5% in the first outline and 63.1% in the narrow one. Sign-off does not judge this
-       floorplan target, and both revisions route with no violation.
-     - run L8
-   * - logic cells legalized into soft blockages
-     - one in the first outline (the capture corridor's crossing of the band) and two in the
-       narrow one (that crossing and the strip east of ``u_queue_high``)
-     - run L8
-   * - planned size
-     - 50,860 cells with the eight macros, against the locked limits' 76,000 and the requirements'
-       estimate of about 38,000
-     - run L5
+   * - surviving mutants
+     - Mutants 9, 109 and 110 survive the bench, and their proofs stopped undecided after
+       1,800 s, so they still count as survivors. Mutant 111 survives the bench too but is proved
+       invisible at the ports. Sign-off catches 29 of 30 mutants in all and 17 of 20 control
+       mutants.
+     - runs P1 to P5, S13 and S12
+   * - classification
+     - An interferer at the own packet's position is taken for the own packet, with the resolved
+       bit set (the design review, row DR19). When an interferer's short segment has no peak among
+       the four largest, its tone can be rebuilt over the whole window, and the cancellation then
+       stops at about -8 dB (row DR27). The specification, sections Ownership and decision and
+       Reconstruction, describes both cases.
+     - design review
    * - SRAM views
-     - typical Liberty only, so SRAM timing, the power and the IR drop are estimates
+     - The macros have typical Liberty views only, so SRAM timing, the power and the IR drop are
+       estimates. Their LEFs give the inputs no gate area, so the layout and sign-off's antenna
+       check assume 0.06 um2 of gate on every macro input.
      - the kit
+   * - hand-off parasitics
+     - The SPEF files and timing models come from the router's extraction, on which the worst
+       setup slack at the slow corner is about 0.2 ns below sign-off's (section Delivered views).
+     - ``make handoff`` of run L13
+   * - global route of the narrow outline
+     - 6% of the die is flagged above 115% of capacity, up to 140%, at the mouths of the queue
+       macros' channels. The detailed route closes with no violation, and sign-off's routing,
+       DRC and LVS checks pass.
+     - run L13
    * - DRC and LVS
      - DRC ran without the density rules and without Magic's rules, and both take the SRAMs as
-       black boxes
-     - runs S7 and S8
-   * - descriptor port
-     - Three descriptors in a row without samples close the port until a core reset (the
-       specification, section Error handling). A demodulator bank that sends a window for every
-       descriptor never meets this case.
-     - design review
-   * - classification
-     - The rules still fail in known cases, listed in the specification, section Ownership and
-       decision.
-     - design review
+       black boxes.
+     - runs S13 and S12
 
-Layout figures come from run L8, the flow of both outlines, and sign-off figures from runs S7
-(first outline) and S8 (narrow outline). The runs and their records are in ``runs/``.
+Layout figures come from run L13, the flow of both outlines from the netlist of the second freeze,
+and sign-off figures from runs S13 (first outline) and S12 (narrow outline). The runs and their
+records are in ``runs/``.

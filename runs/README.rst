@@ -461,6 +461,16 @@ outline of RTL freeze, and their utilization is after the route and its repair.
      - not run
      - n/a
      - `second-freeze.rst`
+   * - T2
+     - narrow
+     - route and repair, ``u_queue_low`` turned (MY), rejected
+     - -0.195 (router)
+     - n/a
+     - +0.083
+     - 4,240
+     - 0 (router)
+     - n/a
+     - `second-freeze.rst`
    * - L13
      - first / narrow
      - route and repair, 5% slew margin (the released layouts)

@@ -186,3 +186,31 @@ s) under the classifier's window rule, itself proved (P1). The proofs of 110, 9 
 P5) stopped undecided at the limit of 1,800 s, so those mutants still count as survivors. Every
 harness finds a counterexample on a nearby mutant that the ports show (P6, five in under a
 minute), which CI repeats.
+
+Release layouts
+===============
+
+Sign-off of the first outline of run L12 (run S10) passed every check, and that of the narrow
+outline (run S11, stopped once it had failed) found two buffer pins far over the slew limit::
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew20445/A 1.447 ns (at most 0.75),
+           load_slew20444/X 1.101 ns (at most 0.75)
+
+Both buffers came from the last repair, which with 15% of the slew limit in hand split 29 nets of
+the narrow outline. The write data of ``u_queue_low`` run from the result queue's registers near
+``u_queue_high`` to the macro's write pins at its south-west corner, through the channel below
+the macro, and the reroute of one split piece could not pass that channel: it went round the
+macro by the west margin, 2.06 mm for 0.24 mm. A third round split it again and the new piece did
+the same. With 5% of the slew limit in hand (and 15% of the load limit, for the read net of run
+E2) the first round splits 8 nets, and both outlines end with no net over either limit on the
+router's extraction (run L13). Turning ``u_queue_low`` so that its write pins face the band was
+tried on the narrow outline (run T2) and was worse: -0.195 ns of setup and eight pins over the slew limit
+after the repair.
+
+The figures of run L13 are in the specification, section Placement and routing figures. The
+congestion picture of the narrow outline's global route (white crosses over capacity) shows the
+crowding at the mouths of the queue channels, most of all beside the south-east corner of
+``u_queue_low``, and at the capture pins' mouth at the north edge:
+
+.. image:: images/l13_narrow_congestion.png
