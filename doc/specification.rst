@@ -1350,10 +1350,11 @@ um of the north pins, so the long wires of the bus, about 1.17 mm, run between t
 and have a whole cap_clk cycle.
 
 The tree's leaves are built for a slew of 0.15 ns at the slow corner, so that every register's
-clock pin stays under 150 ps at the typical corner. In the routed first outline (run L8) core_clk
-reaches its 8,491 sinks after 4.045 to 4.308 ns at the slow corner, macro clock pins included, and
-sign-off measures 0.261 ns of skew and a worst clock-pin slew of 117.0 ps at the typical corner
-(run S7). ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each
+clock pin stays under 150 ps at the typical corner. Leaf clusters are held to 100 um, since one
+that wrapped the corner of a macro left its 22 flops over 150 ps (run S9). In the routed first
+outline (run L13) core_clk reaches its 8,503 sinks after 3.637 to 3.881 ns at the slow corner, by
+the router's extraction, macro clock pins included, and sign-off measures 0.286 ns of skew and a
+worst clock-pin slew of 109.9 ps at the typical corner (run S13). ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each
 corner in both modes, and fails if a sink has no arrival, a macro clock pin is missing or hangs
 off the register tree, or a register is not a sink.
 

@@ -214,3 +214,67 @@ crowding at the mouths of the queue channels, most of all beside the south-east 
 ``u_queue_low``, and at the capture pins' mouth at the north edge:
 
 .. image:: images/l13_narrow_congestion.png
+
+Sign-off of the release layouts
+===============================
+
+Runs S13 (first outline) and S14 (narrow outline) signed off the layouts of run L13::
+
+   S13  SIGNOFF PASS collision_resolver: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+        figures: setup_slack_ns=0.2654 hold_slack_ns=0.099463 power_mw=109.63 ir_drop_pct=0.338
+   S14  (narrow, see below)
+
+Run S12, the first sign-off of the narrow layout, passed every check but one goal: the narrow
+configuration's goal on the die area had been written from a wrong product (3,212,300 against the
+die's 3,212,312 um2). The goal was corrected and the run repeated as S14.
+
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 32 30
+
+   * - Outline, mode
+     - Check
+     - Slack
+     - Path
+     - What limits it
+   * - first, func
+     - setup
+     - +0.265 ns (ss)
+     - ``u_dechirper/sample_delayed[1][18]`` to ``u_dechirper/u_complex_multiplier/product_ic[30]``
+     - the dechirper's one-cycle complex multiply, whose carry runs through five full adders of
+       about 1.1 ns at the slow corner
+   * - first, func and shift
+     - hold
+     - +0.099 ns (ff)
+     - ``cap_in_valid`` to ``u_capture_pipe/stage1_valid``
+     - the capture input's minimum delay of 0 ns against 0.73 ns of cap_clk tree, padded by the
+       repair to its margin of 0.1 ns
+   * - first, shift
+     - setup
+     - +15.234 ns (ss)
+     - ``u_queue_high/u_macro/dout1[2]`` to ``u_queue_high/p1_read_data[2]``
+     - the SRAM's read data after the falling edge, half of the 40 ns shift period
+   * - narrow, func
+     - setup
+     - +0.242 ns (ss)
+     - ``u_reconstructor/theta_increment[0][0]`` to ``u_reconstructor/theta[0][13]``
+     - the reconstructor's phase accumulator, a ripple-carry sum through 13 full adders
+   * - narrow, func and shift
+     - hold
+     - +0.086 ns (ff)
+     - ``cap_in_data[65]`` to ``u_capture_pipe/stage1_data[65]``
+     - as in the first outline, a capture input against the cap_clk tree
+   * - narrow, shift
+     - setup
+     - +15.012 ns (ss)
+     - ``scan_en`` to ``u_sweep_gate/u_cell/SCE``
+     - scan enable into a clock gate through five hold delay cells
+
+For more setup margin we would first map the two long sums (the multipliers' final adders and the
+phase accumulator) to carry-lookahead adders in synthesis and let the last repair size their full
+adders, and only then open the RTL for a second multiplier stage. For more hold margin on the
+capture inputs the repair's hold margin would go from 0.1 to 0.15 ns, which costs about a buffer
+per capture input.

@@ -12,42 +12,69 @@ cross the block from the south edge to the north edge through two registers on t
 
 The block is one flat level, `collision_resolver`, in sky130hd with eight SRAM macros
 (sky130_sram_macros), at 85 MHz at ss_100C_1v60. It is built twice from one synthesized netlist:
-in the first outline, and in one 3% narrower from the east edge.
+in the first outline, and in a narrower one that gives the east neighbour a strip of 86.02 um.
 
 ![Routed first outline](doc/images/layout.png)
 
-The picture is the routed first outline of run L8 (`build/flow/base/6_eco.png`, scaled by
+The picture is the routed first outline of run L13 (`build/flow/base/6_eco.png`, scaled by
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit d40f82b. Both outlines are built from the one synthesized netlist to
-GDS, and both have been through the whole sign-off in both modes (runs S7 and S8). Both end in SIGNOFF PASS, and the project's own scripts pass on both routed layouts. The misses that remain are the floorplan's own targets listed below, which sign-off does not judge.
+This is release 1.0 of both outlines. The RTL is frozen at commit 37b31d8, and the figures below
+come from the layouts of run L13, built at commit 51c78d0 from the one netlist of that RTL, and
+from their sign-off runs S13 (first) and S14 (narrow), both SIGNOFF PASS. The release run is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release commit (run M2 in
+`runs/`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| core_clk 85 MHz (11.764 ns), 0.35 ns setup uncertainty, at ss_100C_1v60 with 5% OCV | sign-off setup slack, worst of both modes: +0.456 ns first, +0.292 ns narrow (extracted, propagated clocks); after placement -0.163 ns and +0.159 ns | S7, S8, L8 |
-| cap_clk 60 MHz (16.666 ns), 0.5 ns setup uncertainty | within the sign-off slack above; +7.696 ns first and +7.706 ns narrow after placement | S7, S8, L8 |
-| hold 50 ps at the slow and fast corners | worst of both modes and all corners: +0.089 ns first, +0.100 ns narrow | S7, S8 |
-| clock-pin slew at most 150 ps at the typical corner | 117.0 ps first, 113.9 ps narrow | S7, S8 |
-| pass of at most 1,300 cycles (`bench_max_pass_cycles`) | 1,242 | S7, bench run `+test=workload` |
-| outline about 1.6 times as wide as tall at 43% utilization at RTL freeze | die 2,310.12 x 1,444.32 um (1.60), 43.00% of 527,747 um2 of cells with scan flops | L5 |
-| narrow outline, 3% of the width, 48% (the requirements' estimate) | die 2,240.66 um wide (69.46 um, 3.0% less), 46.81%: the macros keep their area, so 3% of the width is 8% of the free area | L5 |
-| logic band at most 60% of its free area at freeze | 60.5% first, 63.1% narrow (open, in `signoff/pending`) | L8 |
-| routing on met1 to met4, DRC, LVS, antennas | no router violation, no DRC marker, LVS clean and no antenna violation in either outline | S7, S8 |
-| port budgets: east 5.3 ns, west 5.9 ns, capture bus 7.5 ns | constrained against the mean clock arrival; port skew 0.141 ns first, 0.216 ns narrow | S7, S8 |
-| static IR drop within 3% per rail, 2.5 mW per SRAM | VDD 0.338% and VSS 0.328% first, 0.327% and 0.320% narrow, at 110.9 and 110.3 mW (estimates: typical-only SRAM views) | S7, S8 |
-| planned size about 38,000 cells | 50,860 cells with the eight macros (the locked limits' 76,000 is listed in `signoff/pending`) | L5 |
-| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass; mutants 29 of 30 and 17 of 20 caught; 98.4% of lines and 97.2% of branches; the routed netlists proved equal to the RTL and to the synthesized netlist; all eight chains flushed through both routed netlists | S7, S8, L8 |
-| narrow outline from the same netlist, kept pins | frozen logic unchanged but for scan; west, north and south pins exact and east pins in the same order and offsets on the routed DEFs | S8, L8 |
+| core_clk 85 MHz (11.764 ns), 0.35 ns setup uncertainty, at ss_100C_1v60 with 5% OCV | sign-off setup slack, worst of both modes: +0.265 ns first, +0.242 ns narrow (extracted, propagated clocks) | S13, S14 |
+| cap_clk 60 MHz (16.666 ns), 0.5 ns setup uncertainty | within the sign-off slack above | S13, S14 |
+| hold 50 ps at the slow and fast corners | worst of both modes and all corners: +0.099 ns first, +0.086 ns narrow | S13, S14 |
+| clock-pin slew at most 150 ps at the typical corner | 109.9 ps first, 117.8 ps narrow | S13, S14 |
+| pass of at most 1,300 cycles (`bench_max_pass_cycles`) | 1,242 | S13, bench run `+test=workload` |
+| outline about 1.6 times as wide as tall at 43% utilization at RTL freeze | die 2,310.12 x 1,444.32 um (1.60, at the locked die area), 43.16% of 529,729 um2 of cells with scan flops | L13 |
+| narrow outline: a strip of about 3% of the width, at 48% | die 2,224.10 um wide (86.02 um, 187 sites, 3.72% less), 48.00%: the macros keep their area, so 48% takes more than 3% of the width | L13 |
+| logic band at most 66% of its free area at freeze (derived from global route) | 60.7% first, 65.4% narrow | L13 |
+| routing on met1 to met4, DRC, LVS, antennas | no router violation, no DRC marker, LVS clean and no antenna violation in either outline | S13, S14 |
+| port budgets: east 5.3 ns, west 5.9 ns, capture bus 7.5 ns | constrained against the mean clock arrival; core_clk port skew 0.122 ns first, 0.126 ns narrow | S13, S14 |
+| static IR drop within 3% per rail, 2.5 mW per SRAM | VDD 0.338% and VSS 0.327% first, 0.326% and 0.318% narrow, at 109.6 and 109.3 mW (estimates: typical-only SRAM views) | S13, S14 |
+| size | 51,131 cells and the eight macros with `LANES = 4` (the plan estimated 38,000; the locked limits allow 76,000) | L13 |
+| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass; mutants 29 of 30 and 17 of 20 caught; 98.4% of lines and 97.2% of branches; the routed netlists pass sign-off's RTL comparison with no `[[retimed]]` entry, and the project's equivalence check proves them equal to the RTL; all eight chains flushed through both routed netlists | S13, S14, L13 |
+| narrow outline from the same netlist, kept pins | frozen logic unchanged but for scan; west, north and south pins exact and east pins in the same order and offsets on the routed DEFs | S14, M2 |
 
-Run L8 is the flow of both outlines at commit c37532a, at the default of six threads, and S7
-and S8 are the whole sign-off of its first and narrow outline, recorded in `runs/signoff.csv`.
-`make signoff` from a clean checkout of commit 5eb8e54 (run M1) rebuilt both layouts byte for
-byte and ended in `make signoff: PASS`.
-The runs, with the paths and reports that decided each change, are recorded in `runs/`, and the
-items that are not met stand in `signoff/pending` with their figures and causes.
+### Closed in this release
+
+- Three stale descriptors no longer close the descriptor port: ingress releases the oldest held
+  descriptor after 4,096 waiting cycles (design review DR21), and the sample port never drops
+  `tready` inside a window (DR38).
+- The RTL comparison passes with no `[[retimed]]` entry: two one-bit pipeline arrays are packed,
+  whose bits sign-off's comparison numbered in the opposite order (DR39).
+- The narrow outline is at 48.0% of the netlist (DR40), no logic cell stands in a channel (DR44),
+  every met5 strap reaches both die edges with a feed point (DR45), and the band's budget is
+  derived from global route (DR42).
+- Hand-off views for both outlines (`make handoff`): GDS, ODB and DEF, LEF abstract, Liberty and
+  SPEF at three corners, netlists with and without power pins, and the constraints by mode, with
+  checks of the abstract and of each Liberty model against flat timing. The integration notes
+  are in `doc/integration.rst`.
+
+### Open
+
+`signoff/pending` is empty. These weaknesses stay listed in the documents:
+
+- Mutants 9, 109 and 110 survive: their proofs were undecided after 30 minutes, and no bench run
+  can reach them (design review, section Mutation check). Mutant 111 is proved invisible.
+- Classification limits measured in the model: an interferer within the tolerance of the wanted
+  packet's own fraction is taken for it (DR19, review case 1), and the one-peak tie at half a bin
+  (DR27).
+- SRAM timing and power rest on typical-only views and are estimates, and the SRAM LEF copies
+  give each input an assumed 0.06 um2 of gate.
+- The hand-off SPEF files come from the router's extraction, which puts the views' slow-corner
+  setup slack under sign-off's (tools notes, section Extraction).
+- The narrow outline's global route flags 7% of the die over 115%, at the mouths of the queue
+  channels, although the detailed route closes with no violation.
 
 ## Building and testing
 
@@ -60,8 +87,9 @@ testbenches, a four-state check that no control output is unknown after reset, t
 sign-off (design, bench, mutants and coverage), synthesis and placement of both outlines, the
 equivalence check of the placed netlists, a scan flush through every chain of both placed
 netlists with a broken copy that must fail, early sign-off of both placed outlines, the floorplan
-check with its failing input, the supply feed tables, and the pin comparison of the two outlines
-with its failing input. It takes about ten minutes on 15 cores.
+check with its failing input, the supply feed tables with a broken grid that must fail, the pin
+comparison of the two outlines with its failing input, and the mutant proofs' failing inputs. It
+takes about ten minutes on 15 cores.
 
 ```
 make signoff
@@ -69,15 +97,19 @@ make signoff
 
 rebuilds both outlines from a clean checkout to GDS (`synth`, then `VARIANT=base eco gds` and
 `VARIANT=narrow eco gds`), runs the sign-off command on both, and runs the project's own scripts
-on the routed layouts: the floorplan and utilization check, the four-state reset check, the
-equivalence of the routed netlists with the RTL, the scan flush of the routed netlists, the clock
-tree report (insertion delay and skew at every sink, macro clock pins included, at each corner and
-mode), and the pin comparison. Each of these scripts has a target that feeds it a broken input and
-must see it fail. It passes only if both sign-off runs end in SIGNOFF PASS. It takes about an hour.
+on the routed layouts: the floorplan and utilization check, the supply feed tables, the four-state
+reset check, the equivalence of the routed netlists with the RTL, the scan flush of the routed
+netlists, the clock tree report (insertion delay and skew at every sink, macro clock pins included,
+at each corner and mode), the pin comparison and the integration notes' pin tables, the mutant
+proofs' failing inputs, the hand-off views, and the abstract and Liberty checks. Each of these
+scripts has a target that feeds it a broken input and must see it fail. It passes only if both
+sign-off runs end in SIGNOFF PASS. It takes about an hour. `make signoff SIGNOFF_FLAGS=--release`
+runs sign-off with its release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
-`route`, `eco`, `gds`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make clock-report`, `make compare-pins`, `make supply-feeds`.
+`route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
+`make clock-report`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
+`make mutant-proofs` (outside CI, up to an hour and a half).
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. It is configured in `signoff/collision_resolver.toml` (first outline) and
@@ -89,8 +121,8 @@ timing is the flat timing of the block.
 The tools that synthesize, place and route, simulate and check equivalence are named only in
 `tools/`, whose README gives their versions and the step that each one runs. The Makefile reads
 their command lines from `tools/tools.mk`. The flow scripts in `flow/` and the constraints in
-`constraints/` use OpenROAD's commands. Verilator runs the benches, KLayout streams the GDS, and
-the PDK is read from `$PDK_ROOT` (sky130A).
+`constraints/` use OpenROAD's commands. Verilator runs the benches, KLayout streams the GDS, SBY
+runs the mutant proofs, and the PDK is read from `$PDK_ROOT` (sky130A).
 
 ## Layout of the repository
 
@@ -99,11 +131,11 @@ the PDK is read from `$PDK_ROOT` (sky130A).
 | `rtl/` | SystemVerilog RTL, one module per file; `sine_rom.sv`, `gain_rom.sv` and `fraction_rom.sv` are generated by `scripts/gen_tables.py` |
 | `tb/` | top-level self-checking testbench and the behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | bit-accurate reference model |
-| `tests/` | model self-test, the case generator, the generated cases and the faulty inputs of the checks in `tests/cases/`, unit testbenches in `tests/unit/` |
+| `tests/` | model self-test, the case generator, the generated cases and the faulty inputs of the checks in `tests/cases/`, unit testbenches in `tests/unit/`, mutant proofs in `tests/mutants/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, repair, route, the last repair on the routed wires, pictures and GDS |
-| `scripts/` | table generator, floorplan check, supply feed points, clock tree report, scan chain tracer, pin comparison, bench runner |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, repair, route, the last repair on the routed wires, pictures, GDS and hand-off views |
+| `scripts/` | table generator, floorplan check, supply feed points, clock tree report, scan chain tracer, pin comparison and pin tables, abstract and Liberty checks, bench runner |
 | `signoff/` | sign-off configurations, the locked limits, the generated supply feed tables and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes (the pin tables generated by `scripts/pin_table.py`) |
 | `runs/` | runs table, run records and the sign-off record `signoff.csv` |
 | `tools/` | tool command lines, synthesis script, tool notes |
