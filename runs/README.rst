@@ -6,7 +6,8 @@ Every run that decided something, with its record. Timing is at ss_100C_1v60 wit
 ideal clocks. Utilization follows the specification's definition (cells and taps over core area
 less macro area). Overflow is the global-route trial's, in tracks. The DRC column counts the
 detailed router's violations, or sign-off's DRC deck where it says so. Runs L5 to L8 are at the
-outline of RTL freeze, and their utilization is after the route and its repair.
+outline of the first RTL freeze and runs L9 to L13 at that of the second, and their utilization
+is after the route and its repair. Runs S13 and S14 sign off the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +481,36 @@ outline of RTL freeze, and their utilization is after the route and its repair.
      - 3,218 / 4,295
      - 0 / 0 (router)
      - 51.58% / 57.58%
+     - `second-freeze.rst`
+   * - S12
+     - narrow
+     - sign-off of L13, FAIL (die-area goal written too low)
+     - +0.242
+     - 0
+     - +0.086
+     - n/a
+     - 0 (deck)
+     - 57.58%
+     - `second-freeze.rst`
+   * - S13
+     - first
+     - sign-off of L13, PASS
+     - +0.265
+     - 0
+     - +0.099
+     - n/a
+     - 0 (deck)
+     - 51.58%
+     - `second-freeze.rst`
+   * - S14
+     - narrow
+     - sign-off of L13, PASS
+     - +0.242
+     - 0
+     - +0.086
+     - n/a
+     - 0 (deck)
+     - 57.58%
      - `second-freeze.rst`
    * - P1
      - n/a

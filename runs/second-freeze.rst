@@ -222,7 +222,8 @@ Runs S13 (first outline) and S14 (narrow outline) signed off the layouts of run 
 
    S13  SIGNOFF PASS collision_resolver: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
         figures: setup_slack_ns=0.2654 hold_slack_ns=0.099463 power_mw=109.63 ir_drop_pct=0.338
-   S14  (narrow, see below)
+   S14  SIGNOFF PASS collision_resolver_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+        figures: setup_slack_ns=0.24198 hold_slack_ns=0.085817 power_mw=109.27 ir_drop_pct=0.326
 
 Run S12, the first sign-off of the narrow layout, passed every check but one goal: the narrow
 configuration's goal on the die area had been written from a wrong product (3,212,300 against the
