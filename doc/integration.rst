@@ -38,10 +38,10 @@ flop, over the core area less the macro area. The narrow revision is sized for 4
 netlist, and its strip follows from that figure rather than from a share of the width (the
 specification, section Outline).
 
-The first outline ended the whole sign-off in SIGNOFF PASS (run S13). The narrow outline passed
-every check of run S12 except its goal on the die area, which had been written 12 um2 below the
-die's own area from a wrong product and has since been corrected. The release is rebuilt from a
-clean checkout of the release commit by ``make signoff`` (run M2). The README's table compares the
+Both outlines ended the whole sign-off in SIGNOFF PASS, the first in run S13 and the narrow one
+in run S14, which repeated run S12 once the narrow goal on the die area had been corrected. The
+layout is the same in both narrow runs, and so are their figures. Release 1.0 is commit 7a22f43, and ``make signoff`` with the release bars rebuilt both
+layouts from a clean checkout of it byte for byte and passed (run M2). The README's table compares the
 specification's targets with the measured figures.
 
 Because the cells, the clock trees and the scan order differ, each revision is a block of its own.
@@ -119,7 +119,7 @@ margin than sign-off measured:
    * - routed netlist on the delivered SPEF, ``make handoff`` of run L13
      - +0.053
      - +0.062
-   * - sign-off, runs S13 (first) and S12 (narrow)
+   * - sign-off, runs S13 (first) and S14 (narrow)
      - +0.265
      - +0.242
 
@@ -239,7 +239,7 @@ The report extracts the wires with the router's single rule set at every corner.
 each corner with its own rules, so its arrivals are later at the slow corner and earlier at the
 fast one. The port budgets count from sign-off's mean arrival at the registers:
 
-.. list-table:: Clock figures of sign-off, runs S13 (first) and S12 (narrow)
+.. list-table:: Clock figures of sign-off, runs S13 (first) and S14 (narrow)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -435,7 +435,7 @@ with ideal sources at exactly these points. A block fed from one edge only was n
 chip's grid must reach the east ends too, also in the narrow revision, where the demodulator bank's
 strip lies beside them.
 
-.. list-table:: Static IR drop, sign-off runs S13 (first) and S12 (narrow)
+.. list-table:: Static IR drop, sign-off runs S13 (first) and S14 (narrow)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -495,7 +495,7 @@ Routing layers
 
 The routed DEFs of both revisions hold no met5 in any signal net, and the SRAM macros have no met5
 shape, so met5 carries nothing but the supply straps. Sign-off found no net above met4 and no supply
-above met5 (runs S13 and S12). The abstract therefore blocks met1 to met4 over the whole die and
+above met5 (runs S13 and S14). The abstract therefore blocks met1 to met4 over the whole die and
 leaves met5 open apart from the supply pins.
 
 Between two neighbouring straps on the regular pitch, 12.0 um of met5 is free. At the kit's met5
@@ -613,7 +613,7 @@ of them changes a pin, a budget or a feed point.
        1,800 s, so they still count as survivors. Mutant 111 survives the bench too but is proved
        invisible at the ports. Sign-off catches 29 of 30 mutants in all and 17 of 20 control
        mutants.
-     - runs P1 to P5, S13 and S12
+     - runs P1 to P5, S13 and S14
    * - classification
      - An interferer at the own packet's position is taken for the own packet, with the resolved
        bit set (the design review, row DR19). When an interferer's short segment has no peak among
@@ -638,8 +638,8 @@ of them changes a pin, a budget or a feed point.
    * - DRC and LVS
      - DRC ran without the density rules and without Magic's rules, and both take the SRAMs as
        black boxes.
-     - runs S13 and S12
+     - runs S13 and S14
 
 Layout figures come from run L13, the flow of both outlines from the netlist of the second freeze,
-and sign-off figures from runs S13 (first outline) and S12 (narrow outline). The runs and their
+and sign-off figures from runs S13 (first outline) and S14 (narrow outline). The runs and their
 records are in ``runs/``.

@@ -512,6 +512,16 @@ is after the route and its repair. Runs S13 and S14 sign off the released layout
      - 0 (deck)
      - 57.58%
      - `second-freeze.rst`
+   * - M2
+     - first and narrow
+     - make signoff --release, clean checkout of 7a22f43, PASS
+     - +0.265 / +0.242
+     - 0
+     - +0.099 / +0.086
+     - n/a
+     - 0 (deck)
+     - 51.58% / 57.58%
+     - `second-freeze.rst`
    * - P1
      - n/a
      - proof of the classifier's window rule, PROVED

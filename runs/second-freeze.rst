@@ -279,3 +279,38 @@ phase accumulator) to carry-lookahead adders in synthesis and let the last repai
 adders, and only then open the RTL for a second multiplier stage. For more hold margin on the
 capture inputs the repair's hold margin would go from 0.1 to 0.15 ns, which costs about a buffer
 per capture input.
+
+Release run
+===========
+
+Run M2 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 7a22f43 with an
+empty HOME, in 45 minutes 34 seconds. Synthesis and both final DEFs came out byte for byte the same
+as those of run L13, and both sign-off runs, with the release bars, ended in SIGNOFF PASS with
+every recorded figure equal to ``runs/signoff.csv``::
+
+   synth            PASS     9 s  synth
+   build_base       PASS   201 s  VARIANT=base eco gds
+   build_narrow     PASS   258 s  VARIANT=narrow eco gds
+   signoff_base     PASS  1059 s  VARIANT=base signoff-full
+       SIGNOFF PASS collision_resolver: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff_narrow   PASS   994 s  VARIANT=narrow signoff-full
+       SIGNOFF PASS collision_resolver_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+   floorplan_base   PASS     2 s  check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails
+   floorplan_narrow PASS     1 s  check-floorplan supply-feeds
+   xcheck           PASS     0 s  xcheck xcheck-fails
+   equiv_base       PASS    20 s  equiv (routed netlist)
+   equiv_narrow     PASS    19 s  equiv (routed netlist)
+   scan_base        PASS     4 s  scan-flush scan-flush-fails
+   scan_narrow      PASS     3 s  scan-flush scan-flush-fails
+   clock_base       PASS    46 s  clock-report clock-report-fails
+   clock_narrow     PASS    40 s  clock-report clock-report-fails
+   pins             PASS     4 s  compare-pins compare-pins-fails pin-tables pin-tables-fails
+   mutants          PASS    32 s  mutant-proofs-fails
+   handoff          PASS    33 s  handoff
+   liberty_base     PASS     4 s  check-liberty check-liberty-fails check-abstract-fails
+   liberty_narrow   PASS     5 s  check-liberty check-liberty-fails check-abstract-fails
+   make signoff: PASS
+
+The lock check had nothing to compare outside the project's own tree. The figures equal those of
+runs S13 and S14 and the README's table.
+

@@ -24,9 +24,10 @@ the band's ends, and the capture corridor between the second and third columns.
 
 This is release 1.0 of both outlines. The RTL is frozen at commit 37b31d8, and the figures below
 come from the layouts of run L13, built at commit 51c78d0 from the one netlist of that RTL, and
-from their sign-off runs S13 (first) and S14 (narrow), both SIGNOFF PASS. The release run is
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release commit (run M2 in
-`runs/`).
+from their sign-off runs S13 (first) and S14 (narrow), both SIGNOFF PASS. The release commit is
+7a22f43: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run M2) rebuilt both
+layouts byte for byte, ended both sign-off runs in SIGNOFF PASS with the release bars and every
+recorded figure as in the table, passed every own script, and took 46 minutes.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
