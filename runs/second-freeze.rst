@@ -170,9 +170,10 @@ Band budget
 ===========
 
 The plan's 60% for the logic band was a guard for routing chosen before any layout. With all the
-logic in one band it cannot hold at 48%. The global route of both final floorplans (run L10) is in
-the specification, section Placement in the band: 3,087 and 4,067 tracks over capacity, the
-fullest gcells at the channels' mouths, and no detailed-route violation in either outline. The
+logic in one band it cannot hold at 48%. The global route of both final floorplans (run L13) is in
+the specification, section Placement in the band: 3,218 and 4,295 tracks over capacity (3,087 and
+4,067 in run L10), the fullest gcells at the channels' mouths, and no detailed-route violation in
+either outline. The
 band's budget is now 66%, the narrow band's 65.4% with half a point in hand, and the floorplan
 check holds both outlines to it.
 
