@@ -359,6 +359,12 @@ after the clock edge as the block's registers see it on average, and the minimum
 means that the data must not change before that same edge. The block's share of the path is the
 rest of the period, less the uncertainty.
 
+The constraint files of the hand-off are the project's own, and they source the sign-off
+command's helper script (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. A timing tool without
+that script stops at that line. Release 1.0 writes no resolved copy, so on such a tool each budget
+must be set against the register clock pin that the helper picks, which sign-off's timing reports
+of runs S13 and S14 name, or the block must be timed through its Liberty models.
+
 For the chip this means that the block's mean insertion delay is part of the neighbour's clock
 too. The chip's tree must reach the block's clock pin early by that delay, so that the block's
 registers and the neighbour's see the edge together, and the chip's tree builder should take the
