@@ -75,7 +75,7 @@ recorded figure as in the table, passed every own script, and took 46 minutes.
 - The hand-off SPEF files come from the router's extraction, which puts the views' slow-corner
   setup slack under sign-off's (tools notes, section Extraction).
 - The hand-off constraint files source the sign-off command's SDC helper for their port budgets,
-  and no resolved copy is written (integration notes, section Clocks).
+  and no resolved copy is written (integration notes, section Port budgets).
 - The narrow outline's global route flags 6% of the die over 115%, at the mouths of the queue
   channels, although the detailed route closes with no violation.
 
