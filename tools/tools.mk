@@ -34,7 +34,7 @@ EQCHECK_BUDGET_S ?= 600
 
 quote_list = $(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))
 
-define run_eqcheck
+define run_equivalence
 rm -rf $(2)
 mkdir -p $(2)/inputs
 cp $(STD_LIB) $(SRAM_LIBS) $(2)/inputs/
@@ -60,3 +60,6 @@ run_four_state = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(
 # that a flop behind a clock gate cannot take its neighbour's new value on the same edge.
 run_scan_flush = $(POPPY) sim -f $(1) --top scan_flush_tb --seed 1 --timescale 1ns/1ps -nospecify \
 	-DUNIT_DELAY=\#1 --threads $(TOOL_THREADS) +chains=$(2) > $(3) 2>&1
+
+# Older name of the equivalence run
+run_eqcheck = $(call run_equivalence,$(1),$(2))
