@@ -311,7 +311,7 @@ unit: $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/obj/bench)
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 EQUIV_DIR := $(BUILD)/equiv/$(VARIANT)/$(basename $(notdir $(EQUIV_NETLIST)))
 equiv: $(EQUIV_NETLIST)
-	$(call run_eqcheck,$(EQUIV_NETLIST),$(EQUIV_DIR))
+	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
 
 # Sign-off runs of CI
 # Only a PARTIAL or OPEN verdict passes: --only and --early never give PASS.
