@@ -60,6 +60,3 @@ run_four_state = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(
 # that a flop behind a clock gate cannot take its neighbour's new value on the same edge.
 run_scan_flush = $(POPPY) sim -f $(1) --top scan_flush_tb --seed 1 --timescale 1ns/1ps -nospecify \
 	-DUNIT_DELAY=\#1 --threads $(TOOL_THREADS) +chains=$(2) > $(3) 2>&1
-
-# Older name of the equivalence run
-run_eqcheck = $(call run_equivalence,$(1),$(2))
