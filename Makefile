@@ -717,12 +717,16 @@ CLOCK_DB ?= $(LAYOUT_DIR)/6_eco.odb
 CLOCK_DEF ?= $(CLOCK_DB:.odb=.def)
 CLOCK_DIR := $(BUILD)/clock/$(VARIANT)
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 .PHONY: clock-report clock-report-fails
 
 # $(1) layout, $(2) output folder
+# The wires of each corner are extracted from the layout's DEF first, as the hand-off extracts them.
 define clock_corners
 rm -rf $(2)
 mkdir -p $(2)
+CLOCK_DEF=$(1:.odb=.def) CLOCK_OUT=$(2) KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV) \
+  $(call run_extraction,scripts/extract_corners.tcl,$(2)/extract.log) || tail -n 3 $(2)/extract.log
 for corner in $(CLOCK_CORNERS); do \
   CLOCK_CORNER=$$corner CLOCK_DB=$(1) CLOCK_OUT=$(2) CELL_LIB_DIR=$(STD_CELLS)/lib $(FLOW_ENV) \
     $(call run_router,scripts/report_clock_tree.tcl,$(2)/$$corner.log) || tail -n 3 $(2)/$$corner.log; \
@@ -731,7 +735,7 @@ endef
 clock_verdict = CLOCK_DB=$(1) CLOCK_OUT=$(2) $(FLOW_ENV) $(call run_router,scripts/report_clock_tree.tcl,$(2)/verdict.log)
 
 CLOCK_REPORT := $(CLOCK_DIR)/report
-clock-report: $(CLOCK_DB) $(SRAM_LIBS)
+clock-report: $(CLOCK_DB) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	$(call clock_corners,$(CLOCK_DB),$(CLOCK_REPORT))
 	$(call clock_verdict,$(CLOCK_DB),$(CLOCK_REPORT)) || \
 		{ grep -E "^(FAIL|OPEN)" $(CLOCK_REPORT)/verdict.log || tail -n 5 $(CLOCK_REPORT)/verdict.log; exit 1; }
@@ -741,7 +745,7 @@ clock-report: $(CLOCK_DB) $(SRAM_LIBS)
 # A copy of the routed layout with one macro clock pin open, one on the core_clk port and one
 # capture flop's clock open must fail on exactly the items that these faults break.
 CLOCK_FAULTS := tests/cases/clock_faults
-clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS)
+clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@mkdir -p $(CLOCK_DIR)
 	sh $(CLOCK_FAULTS)/make_faulty_def.sh $(CLOCK_DEF) $(CLOCK_DIR)/faulty.def
 	$(call clock_corners,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
@@ -765,7 +769,7 @@ HANDOFF_CHECK := $(dir $(HANDOFF_OUT))check/$(notdir $(HANDOFF_OUT))
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_WORK)/func_views.sdc \
-	KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane CELL_LIB_DIR=$(STD_CELLS)/lib \
+	KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) CELL_LIB_DIR=$(STD_CELLS)/lib \
 	$(FLOW_ENV)
 .PHONY: handoff handoff-views check-abstract-fails check-sdc check-sdc-fails check-liberty check-liberty-fails
 

@@ -1,4 +1,5 @@
-# Insertion delay and skew at every clock sink of the routed layout, at each corner and mode
+# Insertion delay, skew and slew at every clock sink of the routed layout, at each corner and mode,
+# and the structure of the core_clk tree
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
@@ -25,6 +26,257 @@ proc table_file {corner mode} {
   return $::clock_out/sinks_${corner}_$mode.txt
 }
 
+# Tree structure
+# The structure of core_clk's tree is written at the slow corner in the functional mode: the
+# stages from the clock's port to its earliest and latest sink, the tree cells and levels, and the
+# wire of every net of the tree. The tree is found by walking down from the clock's source port
+# through every cell whose output the timer holds to be on a clock network.
+set structure_corner ss_100C_1v60
+
+# Arrival of the edge that the clock's rising edge launches at a pin, rising or falling, midway
+# between early and late as for the sinks
+proc edge_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  foreach line [split $text \n] {
+    if {![string match "($clock ^)*" $line]} continue
+    foreach edge {r f} {
+      if {[regexp "\\m$edge (\[0-9.eE+-\]+):(\[0-9.eE+-\]+)" $line -> early late]} {
+        return [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  return ""
+}
+
+proc tree_kind {inst} {
+  set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$lib_cell eq ""} {
+    return other
+  }
+  foreach kind {clock_gate buffer inverter} {
+    if {[get_property $lib_cell is_$kind]} {
+      return [string map {clock_gate gate} $kind]
+    }
+  }
+  return other
+}
+
+# Output pins of a cell on the clock network, or none for a sink
+proc clock_outputs {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+    if {$pin ne "" && [sta::is_clock $pin]} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Length of a net's routed wire on each layer
+# A segment's rectangle runs half a wire width past each end point, so its centre line is the longer
+# side less the shorter. Summed over a net this gives the database's own wire length.
+proc wire_lengths {net} {
+  set lengths [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    set width [expr {[$shape xMax] - [$shape xMin]}]
+    set height [expr {[$shape yMax] - [$shape yMin]}]
+    set length [expr {abs($width - $height)}]
+    dict incr lengths [[$shape getTechLayer] getName] $length
+  }
+  return $lengths
+}
+
+# Tree cells, other loads, sinks by level and wire of one clock
+proc tree_of {clock} {
+  set block [ord::get_db_block]
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set known [dict create]
+  foreach pin [clock_sinks $clock] {
+    dict set known [get_full_name $pin] 1
+  }
+
+  # Walk down the tree, net by net
+  # A load that is neither a tree cell nor a sink, such as an antenna diode, is counted apart.
+  set cells [dict create]
+  set loads [dict create]
+  set sink_levels [dict create]
+  set wires [dict create]
+  set nets 0
+  set front [list [[$block findBTerm $port] getNet] 0]
+  while {[llength $front]} {
+    set next {}
+    foreach {net level} $front {
+      incr nets
+      dict for {layer length} [wire_lengths $net] {
+        dict incr wires $layer $length
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set outputs [clock_outputs $inst]
+        if {![llength $outputs]} {
+          if {[dict exists $known [string map {\\ {}} [$iterm getName]]]} {
+            dict incr sink_levels $level
+          } else {
+            dict set loads [$inst getName] [[$inst getMaster] getName]
+          }
+          continue
+        }
+        set name [$inst getName]
+        if {[dict exists $cells $name]} continue
+        dict set cells $name [list [tree_kind $inst] [[$inst getMaster] getName]]
+        foreach output $outputs {
+          lappend next [$output getNet] [expr {$level + 1}]
+        }
+      }
+    }
+    set front $next
+  }
+  dict create port $port cells $cells loads $loads sink_levels $sink_levels wires $wires nets $nets
+}
+
+# Every tree cell and other load of every clock, for the power figures by group
+proc write_tree_cells {file} {
+  set channel [open $file w]
+  puts $channel [format "%-9s %-9s %-32s %s" clock kind cell instance]
+  set count 0
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set tree [tree_of $clock]
+    dict for {name cell} [dict get $tree cells] {
+      lassign $cell kind master
+      puts $channel [format "%-9s %-9s %-32s %s" $clock $kind $master $name]
+      incr count
+    }
+    dict for {name master} [dict get $tree loads] {
+      puts $channel [format "%-9s %-9s %-32s %s" $clock load $master $name]
+      incr count
+    }
+  }
+  puts $channel "end $count cells"
+  close $channel
+}
+
+proc write_structure {clock scene file} {
+  set block [ord::get_db_block]
+  set tree [tree_of $clock]
+  dict with tree {}
+  set sink_list [lsort -integer [dict keys $sink_levels]]
+
+  set lines [list "Tree of $clock from port $port, $scene"]
+  set counts [dict create]
+  set masters [dict create]
+  dict for {name cell} $cells {
+    lassign $cell kind master
+    dict incr counts $kind
+    dict incr masters $master
+  }
+  foreach kind {buffer inverter gate other} {
+    set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    lappend lines [format "cells %-9s %6d" $kind $count]
+  }
+  foreach master [lsort [dict keys $masters]] {
+    lappend lines [format "master %-32s %6d" $master [dict get $masters $master]]
+  }
+  set load_masters [dict create]
+  foreach master [dict values $loads] {
+    dict incr load_masters $master
+  }
+  foreach master [lsort [dict keys $load_masters]] {
+    lappend lines [format "other load %-28s %6d" $master [dict get $load_masters $master]]
+  }
+  set sink_total [tcl::mathop::+ {*}[dict values $sink_levels]]
+  lappend lines [format "levels %d to %d cells from port to sink, %d sinks" [lindex $sink_list 0] \
+    [lindex $sink_list end] $sink_total]
+  foreach level $sink_list {
+    lappend lines [format "sinks at level %-3d %6d" $level [dict get $sink_levels $level]]
+  }
+  set total 0
+  foreach layer [lsort [dict keys $wires]] {
+    set length [microns [dict get $wires $layer]]
+    set total [expr {$total + $length}]
+    lappend lines [format "wire %-6s %12.1f um" $layer $length]
+  }
+  lappend lines [format "wire %-6s %12.1f um on %d nets" total $total $nets]
+
+  # Stages to the earliest and latest sink
+  set sinks {}
+  foreach pin [clock_sinks $clock] {
+    set arrival [edge_arrival $pin $clock $scene]
+    if {$arrival ne ""} {
+      lappend sinks [list $arrival $pin]
+    }
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  foreach {label entry} [list earliest [lindex $sinks 0] latest [lindex $sinks end]] {
+    lassign $entry arrival sink
+    lappend lines "" "Stages to the $label sink [get_full_name $sink] ($scene, ns and ps)"
+    lappend lines [format "%5s %-44s %-32s %9s %9s %8s %8s %8s %8s" stage instance cell x_um y_um in_ns out_ns delay_ps \
+      slew_ps]
+    set stages {}
+    set iterm [[$block findInst [get_full_name [$sink instance]]] findITerm [get_property $sink lib_pin_name]]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength $stages] < 64} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set input ""
+      foreach candidate [$inst getITerms] {
+        if {![$candidate isInputSignal] || [$candidate getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [string map {\\ {}} [$candidate getName]]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+          set input $candidate
+          break
+        }
+      }
+      if {$input eq ""} break
+      set stages [linsert $stages 0 [list $inst $input $driver]]
+      set net [$input getNet]
+    }
+    set number 0
+    foreach stage $stages {
+      lassign $stage inst input output
+      set in_pin [get_pins [string map {\\ {}} [$input getName]]]
+      set out_pin [get_pins [string map {\\ {}} [$output getName]]]
+      set in_arrival [edge_arrival $in_pin $clock $scene]
+      set out_arrival [edge_arrival $out_pin $clock $scene]
+      set box [$inst getBBox]
+      lappend lines [format "%5d %-44s %-32s %9.1f %9.1f %8.3f %8.3f %8.1f %8.1f" [incr number] [$inst getName] \
+        [[$inst getMaster] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $in_arrival $out_arrival \
+        [expr {($out_arrival - $in_arrival) * 1000}] [expr {[get_property $out_pin slew_max] * 1000}]]
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend lines [format "%5s %-44s %-32s %9.1f %9.1f %8.3f %8s %8s %8.1f" sink [get_full_name $sink] \
+      [[[$iterm getInst] getMaster] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $arrival - - [expr {[get_property $sink slew_max] * 1000}]]
+  }
+  lappend lines "end structure"
+
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "clock tree structure: [dict size $cells] tree cells, levels [lindex $sink_list 0] to [lindex $sink_list end]"
+}
+
 # Timing of one corner
 # A session with CLOCK_CORNER set times that corner in both modes and writes a table of every sink.
 # Each corner gets a session of its own because, with several corners loaded, the timer mixes
@@ -49,7 +301,13 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     read_constraints $constraints
     set_propagated_clock [all_clocks]
   }
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The wires come as sign-off extracts them, from this corner's SPEF.
+  set spef $clock_out/parasitics/$corner.spef
+  if {![file exists $spef]} {
+    error "clock tree: no parasitics for $corner ($spef)"
+  }
+  read_spef $spef
 
   # Every clock pin of a flop or a macro is a sink, whether a clock reaches it or not. Clock
   # gates are part of the tree and are not registers here.
@@ -72,13 +330,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
     # The latency of a sink is its rising edge's arrival midway between the early and late
     # arrivals, which differ by the on-chip variation derates.
+    # The slew is the greater of rise and fall at the clock pin.
     set channel [open [table_file $corner $mode] w]
-    puts $channel [format "%-9s %-8s %10s  %s" clock kind latency_ns pin]
+    puts $channel [format "%-9s %-8s %10s %8s  %s" clock kind latency_ns slew_ps pin]
     set rows 0
     foreach {name pin} $sinks {
       set master [[$::block findInst [get_full_name [$pin instance]]] getMaster]
       set kind [expr {[$master isBlock] ? "macro" : "register"}]
       set clocks [expr {[dict exists $clocks_at $name] ? [dict get $clocks_at $name] : "-"}]
+      set slew [get_property $pin slew_max]
+      set slew [expr {$slew eq "" ? "-" : [format %.1f [expr {$slew * 1000}]]}]
       foreach clock $clocks {
         set latency "-"
         if {$clock ne "-"} {
@@ -89,13 +350,18 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             set latency [format %.4f $latency]
           }
         }
-        puts $channel [format "%-9s %-8s %10s  %s" $clock $kind $latency $name]
+        puts $channel [format "%-9s %-8s %10s %8s  %s" $clock $kind $latency $slew $name]
         incr rows
       }
     }
     puts $channel "end $rows rows, [dict size $sinks] sinks"
     close $channel
     puts "clock tree $corner $mode: [dict size $sinks] sinks in $rows rows"
+  }
+
+  if {$corner eq $structure_corner} {
+    write_structure core_clk func_$corner $clock_out/structure.txt
+    write_tree_cells $clock_out/tree_cells.txt
   }
   exit 0
 }
@@ -196,11 +462,11 @@ foreach corner $corners {
     set bad 0
     foreach line [lrange $lines 1 end] {
       if {$count eq "" && [regexp {^end (\d+) rows, \d+ sinks$} $line -> count]} continue
-      if {$count ne "" || ![regexp {^(\S+)\s+(register|macro)\s+(-|-?[0-9.]+)\s+(\S+)$} $line -> clock kind latency pin]} {
+      if {$count ne "" || ![regexp {^(\S+)\s+(register|macro)\s+(-|-?[0-9.]+)\s+(-|[0-9.]+)\s+(\S+)$} $line -> clock kind latency slew pin]} {
         incr bad
         continue
       }
-      lappend rows [list $clock $kind $latency $pin]
+      lappend rows [list $clock $kind $latency $pin $slew]
     }
     set pins [lsort -unique [lmap row $rows { lindex $row 3 }]]
     if {$bad} {
@@ -217,16 +483,33 @@ foreach corner $corners {
   }
 }
 set table_count [expr {[llength $corners] * [dict size $mode_constraints]}]
+
+# The structure of the tree is whole when it ends on its closing line.
+set structure {}
+if {![file exists $clock_out/structure.txt]} {
+  lappend report_faults "no tree structure"
+} else {
+  set channel [open $clock_out/structure.txt]
+  set structure [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $structure end] ne "end structure"} {
+    lappend report_faults "tree structure cut short"
+  }
+}
 verdict report [expr {![llength $report_faults]}] \
-  "$table_count tables of [llength $netlist_sinks] sinks, whole and parsed[sample $report_faults]"
+  "$table_count tables of [llength $netlist_sinks] sinks and the tree structure, whole and parsed[sample $report_faults]"
 
 # Summary
 proc summary_row {clock corner mode kind rows} {
   set values {}
+  set slews {}
   foreach row $rows {
-    lassign $row row_clock row_kind latency pin
+    lassign $row row_clock row_kind latency pin slew
     if {$row_clock ne $clock || $latency eq "-" || ($kind ne "all" && $row_kind ne $kind)} continue
     lappend values [list $latency $pin]
+    if {$slew ne "-"} {
+      lappend slews [list $slew $pin]
+    }
   }
   if {![llength $values]} {
     return ""
@@ -235,14 +518,19 @@ proc summary_row {clock corner mode kind rows} {
   lassign [lindex $values 0] low earliest
   lassign [lindex $values end] high latest
   set mean [expr {[tcl::mathop::+ {*}[lmap value $values { lindex $value 0 }]] / [llength $values]}]
-  list [format "%-9s %-13s %-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $mode $kind [llength $values] \
-    $low $mean $high [expr {$high - $low}]] \
-    [format "%-9s %-13s %-6s %-9s %s (%.3f) to %s (%.3f)" $clock $corner $mode $kind $earliest $low $latest $high]
+  lassign [lindex [lsort -real -index 0 $slews] end] slew slew_pin
+  if {$slew eq ""} {
+    lassign {- -} slew slew_pin
+  }
+  list [format "%-9s %-13s %-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f %13s" $clock $corner $mode $kind [llength $values] \
+    $low $mean $high [expr {$high - $low}] $slew] \
+    [format "%-9s %-13s %-6s %-9s %s (%.3f) to %s (%.3f), slew %s ps at %s" $clock $corner $mode $kind \
+      $earliest $low $latest $high $slew $slew_pin]
 }
 
-set summary [list [format "%-9s %-13s %-6s %-9s %6s %8s %8s %8s %8s" clock corner mode kind sinks min_ns mean_ns \
-  max_ns skew_ns]]
-set pairs [list "Earliest and latest sink (ns)"]
+set summary [list [format "%-9s %-13s %-6s %-9s %6s %8s %8s %8s %8s %13s" clock corner mode kind sinks min_ns mean_ns \
+  max_ns skew_ns max_slew_ps]]
+set pairs [list "Earliest and latest sink (ns), and the sink of the greatest slew"]
 dict for {corner modes} $tables {
   dict for {mode rows} $modes {
     foreach clock {core_clk cap_clk} {
@@ -445,6 +733,8 @@ puts $channel ""
 puts $channel [join $pairs \n]
 puts $channel ""
 puts $channel [join $tree_lines \n]
+puts $channel ""
+puts $channel [join [lrange $structure 0 end-1] \n]
 close $channel
 puts [join $summary \n]
 
