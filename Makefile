@@ -755,6 +755,18 @@ clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	diff $(CLOCK_FAULTS)/expected_failures.txt $(CLOCK_DIR)/faulty.keys
 	@grep -E "^FAIL" $(CLOCK_DIR)/faulty/verdict.log
 
+# Power of a sign-off run by group, from its power per instance and the clock report's tree cells,
+# with the macros' clock-pin share at the workload's port activity
+POWER_RUN ?= $(SIGNOFF_OUT)/full_$(ECO_NAME)_$(VARIANT)
+POWER_LIB := $(STD_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+.PHONY: power-groups
+
+power-groups: $(SRAM_LIBS)
+	@test -f $(CLOCK_REPORT)/tree_cells.txt || { echo "power-groups: no $(CLOCK_REPORT)/tree_cells.txt, run clock-report first"; exit 1; }
+	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --tree $(CLOCK_REPORT)/tree_cells.txt --liberty $(POWER_LIB) \
+		$(foreach lib,$(SRAM_LIBS),--macro-lib $(lib)) --sdc $(SDC_FUNC) > $(CLOCK_DIR)/power_groups.txt
+	@cat $(CLOCK_DIR)/power_groups.txt
+
 # Hand-off views
 # Each outline's views are written from the routed layout that lies in HANDOFF_FROM, as it is: the
 # target builds no layout. HANDOFF_FROM and HANDOFF_OUT may name any routed layout and output
