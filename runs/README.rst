@@ -11,7 +11,9 @@ is after the route and its repair. Runs S13 and S14 sign off the released layout
 the hand-off views of the released layouts and changes no layout, so it has no row here. Its record
 is `handoff-views.rst`. Runs E3 to E6 are the ECO of release 1.1 on the layouts of run L13, and
 runs S15 to S19 its sign-off (record `eco1.rst`). The ECO rows give the router's slack on the
-kit's maximum RC rules, which reads about 0.2 ns under sign-off's.
+kit's maximum RC rules, which reads about 0.2 ns under sign-off's. Runs C20 to C23 measure the clock
+tree and power of the ECO layouts and change no layout, so they have no row here either. Their
+record is `clock-power.rst`.
 
 .. list-table::
    :header-rows: 1
