@@ -239,11 +239,13 @@ from it. In scan shift the tester drives both clock pins at 25 MHz.
 Insertion delay and skew
 ------------------------
 
-The clock tree report (``make clock-report``) gives the arrival at every sink of the routed layout
-at each corner, in both modes. The shift mode gives the same figures as the functional mode,
-because the tree is the same and only the period differs.
+The clock tree report (``make clock-report``) gives the arrival and clock-pin slew at every sink
+of the routed layout at each corner, in both modes, and the structure of the core_clk tree. It
+reads each corner's wires as sign-off extracts them, and its mean arrivals lie within 1.4 ps of
+sign-off's. The shift mode gives the same figures as the functional mode, because the tree is the
+same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks, clock tree report of run L13 (ns)
+.. list-table:: Insertion delay and skew over all sinks of release 1.1, clock tree report of runs C20 (first) and C21 (narrow) (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -255,44 +257,44 @@ because the tree is the same and only the period differs.
      - Narrow, skew
    * - core_clk
      - ss_100C_1v60
-     - 3.637 to 3.881
-     - 0.244
-     - 3.659 to 3.897
-     - 0.238
+     - 3.887 to 4.183
+     - 0.295
+     - 3.802 to 4.117
+     - 0.314
    * - core_clk
      - tt_025C_1v80
-     - 2.104 to 2.259
-     - 0.155
-     - 2.090 to 2.257
-     - 0.167
+     - 2.148 to 2.312
+     - 0.163
+     - 2.100 to 2.280
+     - 0.179
    * - core_clk
      - ff_n40C_1v95
-     - 1.456 to 1.580
-     - 0.123
-     - 1.435 to 1.559
-     - 0.124
+     - 1.404 to 1.506
+     - 0.102
+     - 1.383 to 1.484
+     - 0.102
    * - cap_clk
      - ss_100C_1v60
-     - 1.804 to 1.843
-     - 0.038
-     - 1.946 to 1.998
-     - 0.052
+     - 1.962 to 2.002
+     - 0.040
+     - 2.089 to 2.150
+     - 0.061
    * - cap_clk
      - tt_025C_1v80
-     - 1.056 to 1.083
-     - 0.027
-     - 1.130 to 1.163
-     - 0.033
+     - 1.103 to 1.127
+     - 0.024
+     - 1.161 to 1.195
+     - 0.034
    * - cap_clk
      - ff_n40C_1v95
-     - 0.733 to 0.753
-     - 0.021
-     - 0.781 to 0.807
-     - 0.026
+     - 0.724 to 0.740
+     - 0.016
+     - 0.756 to 0.779
+     - 0.023
 
-The report extracts the wires with the router's single rule set at every corner. Sign-off extracts
-each corner with its own rules, so its arrivals are later at the slow corner and earlier at the
-fast one. The port budgets count from sign-off's mean arrival at the registers:
+Release 1.0's report (run L13) extracted the wires with the router's single rule set at every
+corner, and put core_clk's sinks at ss_100C_1v60 about 0.25 ns earlier than sign-off does. The
+port budgets count from sign-off's mean arrival at the registers:
 
 .. list-table:: Clock figures of sign-off, runs S13 (first) and S14 (narrow)
    :header-rows: 1
