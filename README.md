@@ -179,7 +179,7 @@ runs sign-off with its release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make clock-report`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
+`make clock-report`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
 `make VARIANT=base check-sdc`, `make mutant-proofs`, and for the ECO `make eco-patch`,
 `make VARIANT=base eco-gds` (or `narrow`), `eco-checks`, `eco-picture`, `make eco-tests` and
 `make eco-tests-fails`.
