@@ -355,16 +355,142 @@ proc check_release_cells {} {
   }
 }
 
+# Release nets with metal on the given layers within the halo of the given pins
+proc nets_over_pins {pins halo layers} {
+  global block
+  set boxes {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set found [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [set extent [$wire getBBox]] eq "NULL"} continue
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$extent xMin] < $x1 && $x0 < [$extent xMax] && [$extent yMin] < $y1 && $y0 < [$extent yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    $shapes begin $wire
+    while {![dict exists $found [$net getName]] && [$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $layers} continue
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Only the given nets are routed. Every other routed net is held as fixed wiring, apart from those
+# with metal over the pins of new cells, which the router may move to reach the pins. A pin that
+# still has no access point (DRT-0073) frees the nets a little further round every new pin, first
+# on met1 and then up to met2, and the route starts again.
+set freed [dict create]
+
 proc route_nets {nets to} {
-  global out
+  global block out dbu routed freed touched
+  set routing [dict create]
+  set pins {}
   foreach net $nets {
+    dict set routing [$net getName] $net
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    foreach iterm [$net getITerms] {
+      if {![dict exists $routed [[$iterm getInst] getName]]} {
+        lappend pins $iterm
+      }
+    }
   }
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[dict exists $routing [$net getName]]} continue
+    if {[$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
+    $net setWireType FIXED
+    dict set held [$net getName] $net
+  }
+
   global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1
+  set pitch [[[ord::get_db_tech] findLayer met1] getPitch]
+  foreach {halo layers} [list 0 {li1 met1} $pitch {li1 met1} $pitch {li1 met1 met2} [expr {2 * $pitch}] {li1 met1 met2}] {
+    set free 0
+    dict for {name net} [nets_over_pins $pins $halo $layers] {
+      if {[dict exists $held $name]} {
+        $net setWireType ROUTED
+        dict unset held $name
+      }
+      if {![dict exists $touched $name]} {
+        dict set freed $name 1
+      }
+      incr free
+    }
+    puts "eco: [dict size $routing] nets to route, $free release nets free within [expr {double($halo) / $dbu}] um of new pins on [join $layers /], [dict size $held] held"
+    if {![catch {detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-0073* $message] || $halo == 2 * $pitch} {
+      error $message
+    }
+  }
+
+  # Violations against held wiring
+  # A new wire can end hemmed in by a held neighbour. The held nets that the report names are
+  # freed and the route goes on from where it stopped.
+  for {set round 0} {1} {incr round} {
+    set named [dict create]
+    set violations 0
+    set channel [open $out/${to}_drc.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $held $name]} {
+          dict set named $name [dict get $held $name]
+        }
+      }
+    }
+    close $channel
+    if {!$violations} break
+    if {![dict size $named] || $round == 3} {
+      error "eco: $violations routing violations left in $to"
+    }
+    dict for {name net} $named {
+      $net setWireType ROUTED
+      dict unset held $name
+      dict set freed $name 1
+    }
+    puts "eco: $violations violations, [dict size $named] held nets named in them freed"
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+      -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1
+  }
+
+  dict for {name net} $held {
+    $net setWireType ROUTED
+  }
 }
 
 # First round on estimated wires
@@ -404,6 +530,7 @@ set channel [open $out/${to}_change.rpt w]
 puts $channel "cells_added $added"
 puts $channel "cells_removed [llength $removed]"
 puts $channel "nets_rerouted [dict size $touched]"
+puts $channel "nets_freed [dict size [dict remove $freed {*}[dict keys $touched]]]"
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts $channel [format "added %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
@@ -414,6 +541,9 @@ foreach name $removed {
 }
 foreach name [lsort [dict keys $touched]] {
   puts $channel "rerouted $name"
+}
+foreach name [lsort [dict keys [dict remove $freed {*}[dict keys $touched]]]] {
+  puts $channel "freed $name"
 }
 close $channel
 
