@@ -599,6 +599,11 @@ $(ECO_LAYOUT)/$(ECO_STAGE)_cells.png: $(ECO_LAYOUT)/$(ECO_STAGE).odb flow/eco_pi
 eco-picture: $(ECO_LAYOUT)/$(ECO_STAGE)_cells.png
 	convert $< -resize 900x PNG8:runs/images/$(ECO_NAME)_$(VARIANT)_cells.png
 
+# Goals of an ECO layout, from its patch and change report, for its sign-off configuration
+.PHONY: eco-goals
+eco-goals: $(ECO_LAYOUT)/$(ECO_STAGE).odb
+	$(PYTHON) scripts/eco_goals.py --patch $(ECO_PATCH) --change $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt
+
 # Sign-off of an ECO layout
 SIGNOFF_CONFIG_eco1_base := signoff/collision_resolver_eco1.toml
 SIGNOFF_CONFIG_eco1_narrow := signoff/collision_resolver_narrow_eco1.toml
