@@ -16,10 +16,11 @@ keep = ["placement", "pins", "outline", "clock_tree"]
 except = ["u_classifier/contested$_DFFE_PP_", "u_classifier/_10233_", "u_classifier/_10234_"]
 reason = "the ECO adds the contested register, which joins a clock leaf and a scan chain, and removes the two gates that fed only the old resolved register. Every other cell of release 1.0 keeps its place, master and clock"
 
-# ECO size, planned before the run: the patch's 42 cone cells and one register, and the
-# 7 buffers with which repair mended slew in a trial of the ECO on a copy of the release
-# layout (run E6). 81 nets gain or lose a pin, and sign-off also counts the 98 neighbouring
-# nets whose wires the detailed router moved round them in that trial (run S16).
+# ECO size, planned before the run by make eco-goals from the patch and the change report.
+# cells_added is the patch's cells (42 cone cells and one register) and a repair allowance of
+# 15% of them, rounded up. nets_rerouted is the nets that gain or lose a pin (80) and a neighbour
+# allowance of 60% of the release nets that the router was free to move (79), rounded up.
+# Every other release net is held as fixed wiring during the route.
 [[goal]]
 figure = "cells_added"
 max = 50
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 179
+max = 128
 
 [[mode]]
 name = "func"
