@@ -10,8 +10,9 @@ outline of the first RTL freeze and runs L9 to L13 at that of the second, and th
 is after the route and its repair. Runs S13 and S14 sign off the released layouts. Run H1 builds
 the hand-off views of the released layouts and changes no layout, so it has no row here. Its record
 is `handoff-views.rst`. Runs E3 to E6 are the ECO of release 1.1 on the layouts of run L13, and
-runs S15 to S19 its sign-off (record `eco1.rst`). The ECO rows give the router's slack on the
-kit's maximum RC rules, which reads about 0.2 ns under sign-off's.
+runs S15 to S19 its sign-off. Runs E7 to E14 hold the ECO's route to the changed nets for release
+1.2 (record `eco1.rst`). The ECO rows give the router's slack on the kit's maximum RC rules, which
+reads about 0.2 ns under sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -784,5 +785,25 @@ kit's maximum RC rules, which reads about 0.2 ns under sign-off's.
      - +0.099 / +0.086
      - n/a
      - 0 (deck)
+     - n/a
+     - `eco1.rst`
+   * - E8
+     - first
+     - ECO trial with every release net fixed, FAIL (26 pins without access, DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco1.rst`
+   * - E14
+     - first / narrow
+     - ECO with the route held to the changed nets (the ECO layouts of release 1.2)
+     - +0.053 / +0.062 (router)
+     - 0
+     - +0.111 / +0.115
+     - n/a
+     - 0 / 0 (router)
      - n/a
      - `eco1.rst`

@@ -238,10 +238,132 @@ Every own script and its failing input passed, the ECO checks, the hand-off of a
 their Liberty and constraint checks included, and the run ended with ``make signoff: PASS``. The
 GDS files differ from those of our working build only in the date that the stream writes.
 
+Release 1.2: the route held to the changed nets
+===============================================
+
+In release 1.1 the detailed router of the ECO stage loaded every release wire as movable, and its
+first repair iteration cleared the shorts of the new wires by moving about 100 release nets. The
+goals on rerouted nets then had to follow a trial's count. For release 1.2 ``flow/eco_change.tcl``
+holds every release net that it does not route as fixed wiring (wire type ``FIXED``), which the
+router keeps as an obstacle, and restores the type afterwards, so the written layout is unchanged.
+
+Holding everything was too much. Run E8 stopped before routing because 26 pins of new cells lay
+under release met1 and had no access point::
+
+    [ERROR DRT-0073] No access point for eco1_2448/A (sky130_fd_sc_hd__inv_1). 26 pins have none
+
+We therefore free the release nets with li1 or met1 metal over the pins of new cells, and widen
+that search by one met1 pitch, then to met2, whenever the router still finds a pin without access.
+The narrow outline needed one such step. A route that ends with violations frees the held nets
+that the violation report names and goes on (one net in the narrow outline, against the new flop's
+pin), and a route that still has violations stops the flow. Before this change the stage never read
+the router's violation count, and a trial (E12) ended with one spacing violation unnoticed.
+
+.. list-table:: Trial runs on copies of the release layouts (first outline unless noted)
+   :header-rows: 1
+
+   * - Run
+     - Neighbours held
+     - Nets rerouted (sign-off)
+   * - E7
+     - release nets marked ``dont_touch``, which the router ignores
+     - 179
+   * - E8
+     - every release net fixed
+     - no route (DRT-0073)
+   * - E9
+     - free within 0.7 um of every pin of a routed net, on met1 and met2
+     - 138
+   * - E10
+     - as E9, pins of new cells only
+     - 146
+   * - E11
+     - free over pins of new cells on li1 and met1
+     - 122 (narrow: no route, DRT-0073)
+   * - E13, E14
+     - as E11, widened on DRT-0073, freed by name on violations
+     - 123, narrow 135
+
+Run E14 is what ``make`` builds. The router ended with no violations in both rounds of both
+outlines, and the antenna check found none.
+
+.. list-table:: The ECO before (E6, runs S16 and S17) and after (E14, sign-off frozen check)
+   :header-rows: 1
+
+   * - Figure
+     - First, E6
+     - First, E14
+     - Narrow, E6
+     - Narrow, E14
+   * - cells added (patch, repair)
+     - 50 (43, 7)
+     - 49 (43, 6)
+     - 49 (43, 6)
+     - 49 (43, 6)
+   * - nets with a changed pin
+     - 81
+     - 80
+     - 80
+     - 80
+   * - release nets freed for the router
+     - all
+     - 79
+     - all
+     - 127
+   * - nets rerouted, as sign-off counts them
+     - 179
+     - 123
+     - 187
+     - 135
+   * - neighbours moved
+     - 98
+     - 43
+     - 107
+     - 55
+   * - worst setup / hold, router (ns)
+     - +0.053 / +0.111
+     - +0.053 / +0.111
+     - +0.062 / +0.115
+     - +0.062 / +0.115
+   * - worst slack into ``resolved``, setup / hold (ns)
+     - +4.483 / +0.465
+     - +4.483 / +0.474
+     - +5.850 / +0.327
+     - +5.686 / +0.325
+
+The block's worst slacks did not move. The new logic's own setup slack in the narrow outline fell
+by 0.16 ns, to +5.69 ns, because its wires now go round the held release wiring.
+
+Goals from a stated rule
+------------------------
+
+The layouts of release 1.2 will differ from those of release 1.0, so the goals are computed from
+the patch and from the stage's change report (``7_eco1_change.rpt``) before the sign-off run.
+``make VARIANT=base eco-goals`` prints them:
+
+* ``cells_added`` is the patch's cells and a repair allowance of 15% of them, rounded up. Repair
+  buffers only the nets of new cells, in two rounds, and added 6 or 7 cells in every trial.
+* ``nets_rerouted`` is the nets that gain or lose a pin and a neighbour allowance of 60% of the
+  release nets that the router was free to move, rounded up. The change report lists those nets
+  (``freed``). No other release net can move, and the router moved 54% and 43% of them
+  in run E14.
+
+For E14 this gives 50 and 128 in the first outline and 50 and 157 in the narrow one, which the
+configurations now hold.
+
+What was not checked
+--------------------
+
+Sign-off was run on E14 with ``--only frozen,goals`` and the new goals in place. The four ECO goals
+passed in both outlines, and the goals on the bench's pass length and the die area could not be
+judged in such a run. No whole sign-off run was made, so DRC, LVS and timing at every corner were
+not repeated on E14. The router is not repeatable run to run with four threads. E11 and E14 of the
+first outline gave 122 and 123 rerouted nets from the same inputs.
+
 Not checked
 ===========
 
 The ECO cone is copied whole down to registers, so a few of its gates repeat release logic (the
 comparison of ``best_distance[0]`` with the tolerance). A smaller patch would reuse them, at the
-price of loads on more release nets. The goals on added cells and rerouted nets come from the
-trials on copies of the same databases, not from the patch alone.
+price of loads on more release nets. The goals of release 1.1 on added cells and rerouted nets came
+from trials on copies of the same databases. Those of release 1.2 follow the rule above.
