@@ -205,7 +205,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	@grep -E "^(OPEN|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log
 
 # The check must refuse a placed design with a turned macro, a lost chain and a moved pin, and
-# fail on exactly the items that these faults break.
+# fail on exactly the items that these faults break. The moved pin also leaves the pin list.
 FAULTS := tests/cases/floorplan_faults
 check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 	sh $(FAULTS)/make_faulty_def.sh $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/faulty.def
@@ -213,7 +213,40 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_faulty.log)
 	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/check_floorplan_faulty.log | sort -u \
 		> $(LAYOUT_DIR)/check_floorplan_faulty.keys
-	diff $(FAULTS)/expected_failures.txt $(LAYOUT_DIR)/check_floorplan_faulty.keys
+	{ cat $(FAULTS)/expected_failures.txt; echo floorplan_pin_list_moved_$(VARIANT); } | sort | \
+		diff - $(LAYOUT_DIR)/check_floorplan_faulty.keys
+
+# Pin lists
+# Every pin of each outline keeps its side, layer and shapes of release 1.1. The lists are written
+# from release 1.1's routed layouts, and the floorplan check holds every layout to its outline's.
+PIN_LIST := flow/pins_$(VARIANT).txt
+PIN_LIST_DEF ?= $(BUILD)/eco1/$(VARIANT)/7_eco1.def
+PIN_LIST_SOURCE_base := release 1.1's routed layout of the first outline (7_eco1.def)
+PIN_LIST_SOURCE_narrow := release 1.1's routed layout of the narrow outline (7_eco1.def)
+PIN_LIST_DIR := $(LAYOUT_DIR)/pin_list
+.PHONY: pin-list pin-list-update pin-list-fails
+
+pin-list:
+	@mkdir -p $(PIN_LIST_DIR)
+	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST_DIR)/pins_$(VARIANT).txt --source "$(PIN_LIST_SOURCE_$(VARIANT))"
+	diff $(PIN_LIST_DIR)/pins_$(VARIANT).txt $(PIN_LIST)
+
+pin-list-update:
+	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST) --source "$(PIN_LIST_SOURCE_$(VARIANT))"
+
+# A copy of the placed design with scan_in[0] one met3 track (0.68 um) higher must fail the pin
+# list alone.
+pin-list-fails: $(LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(PIN_LIST_DIR)
+	awk '/^PINS/ { in_pins = 1 } /^END PINS/ { in_pins = 0 } \
+		in_pins && /^    - scan_in\[0\] / { move = 1 } \
+		in_pins && move && /\+ FIXED/ { $$5 = $$5 + 680; $$0 = "        " $$0; move = 0; moved = 1 } \
+		{ print } END { if (!moved) exit 1 }' $(LAYOUT_DIR)/3_place.def > $(LAYOUT_DIR)/pin_list_moved.def
+	! CHECK_DEF=$(LAYOUT_DIR)/pin_list_moved.def $(FLOW_ENV) \
+		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/pin_list_moved.log)
+	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/pin_list_moved.log | sort -u > $(LAYOUT_DIR)/pin_list_moved.keys
+	echo floorplan_pin_list_moved_$(VARIANT) | diff - $(LAYOUT_DIR)/pin_list_moved.keys
+	@grep "^FAIL" $(LAYOUT_DIR)/pin_list_moved.log
 
 # Model and generated files
 PYTHON ?= python3
@@ -362,7 +395,7 @@ ci-early:
 	$(MAKE) VARIANT=narrow signoff-early
 
 ci-floorplan:
-	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails
+	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails pin-list-fails supply-feeds supply-feeds-fails
 	$(MAKE) VARIANT=narrow check-floorplan supply-feeds
 	$(MAKE) compare-pins compare-pins-fails
 
@@ -685,7 +718,7 @@ signoff:
 	$(call signoff_step,signoff_narrow,VARIANT=narrow signoff-full)
 	$(call signoff_step,signoff_eco_base,VARIANT=base signoff-eco)
 	$(call signoff_step,signoff_eco_narr,VARIANT=narrow signoff-eco)
-	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails)
+	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails supply-feeds supply-feeds-fails)
 	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
 	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv)
@@ -695,8 +728,8 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails)
-	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks)
+	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list)
+	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks pin-list)
 	$(call signoff_step,eco_pins,PINS_FIRST=$(ECO_DIR)/base/7_$(ECO_NAME).def PINS_NARROW=$(ECO_DIR)/narrow/7_$(ECO_NAME).def compare-pins)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,handoff,handoff,stop)

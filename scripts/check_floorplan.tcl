@@ -308,6 +308,76 @@ verdict pin_sides [expr {![llength $wrong_side]}] "pins on their edges (wrong: [
 verdict pin_layers [expr {![llength $wrong_layer]}] "pins on their layers (wrong: [lrange $wrong_layer 0 5])"
 verdict capture_pins [expr {![llength $outside_corridor]}] "capture pins within the corridor (outside: [lrange $outside_corridor 0 5])"
 
+# Pins of release 1.1
+# Later releases may move macros and bands, which pins.tcl places some pins from, so every pin is
+# also held to the shapes that it has in the outline's pin list.
+proc touched_edges {box} {
+  set die [$::block getDieArea]
+  set edges {}
+  foreach edge {west north south east} reached [list [expr {[$box xMin] == [$die xMin]}] [expr {[$box yMax] == [$die yMax]}] \
+      [expr {[$box yMin] == [$die yMin]}] [expr {[$box xMax] == [$die xMax]}]] {
+    if {$reached} { lappend edges $edge }
+  }
+  expr {[llength $edges] ? [join $edges ,] : "none"}
+}
+
+set pin_list_file $::env(FLOW_DIR)/pins_$variant.txt
+set listed_pins [dict create]
+set channel [open $pin_list_file]
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} continue
+  if {[regexp {^units (\d+)$} $line -> units]} {
+    if {$units != $dbu} {
+      error "check_floorplan: $pin_list_file is in $units units per um, the layout in $dbu"
+    }
+    continue
+  }
+  if {[llength $line] != 7 || ![string is integer -strict [lindex $line 3]]} {
+    error "check_floorplan: unparsed line in $pin_list_file: $line"
+  }
+  dict lappend listed_pins [lindex $line 0] [lrange $line 1 end]
+}
+close $channel
+if {![dict size $listed_pins]} {
+  error "check_floorplan: $pin_list_file lists no pin"
+}
+
+set found_pins [dict create]
+foreach bterm [$block getBTerms] {
+  dict set found_pins [$bterm getName] {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend found_pins [$bterm getName] [list [[$box getTechLayer] getName] [touched_edges $box] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set missing_pins {}
+set extra_pins {}
+set other_layer {}
+set moved_pins {}
+dict for {name shapes} $listed_pins {
+  if {![dict exists $found_pins $name]} {
+    lappend missing_pins $name
+    continue
+  }
+  set found [dict get $found_pins $name]
+  if {[lsort [lmap shape $shapes { lindex $shape 0 }]] ne [lsort [lmap shape $found { lindex $shape 0 }]]} {
+    lappend other_layer $name
+  } elseif {[lsort $shapes] ne [lsort $found]} {
+    lappend moved_pins $name
+  }
+}
+foreach name [dict keys $found_pins] {
+  if {![dict exists $listed_pins $name]} { lappend extra_pins $name }
+}
+set list_name [file tail $pin_list_file]
+verdict pin_list_missing [expr {![llength $missing_pins]}] "[llength $missing_pins] pins of $list_name missing ([lrange $missing_pins 0 5])"
+verdict pin_list_extra [expr {![llength $extra_pins]}] "[llength $extra_pins] pins not in $list_name ([lrange $extra_pins 0 5])"
+verdict pin_list_layer [expr {![llength $other_layer]}] "[llength $other_layer] pins on other layers than in $list_name ([lrange $other_layer 0 5])"
+verdict pin_list_moved [expr {![llength $moved_pins]}] "[llength $moved_pins] pins moved from $list_name ([lrange $moved_pins 0 5])"
+
 # Routing layers: signals on met1 to met4, met5 only for the grid, supply pins on met5
 set high_signals 0
 foreach net [$block getNets] {
