@@ -44,7 +44,7 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 }
 
 # Legalization
-detailed_placement
+legalize_outside_keepouts
 check_placement -verbose
 
 # Timing with the tree

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize_outside_keepouts
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

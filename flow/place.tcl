@@ -25,7 +25,7 @@ foreach port {LO HI} {
 # into the band, because the detailed router found more nets than tracks at the corners where
 # the channels' wires turn. The narrow outline has too little free area for 30% (global placement
 # stops 2,700 um2 short), so it gets 40%.
-set queue_blockages {}
+set partial_blockages {}
 set queue_mouth 80.0
 set queue_density 30
 if {$variant eq "narrow"} {
@@ -40,7 +40,19 @@ foreach {west east low high} [list \
     $core_west $low_east $queue_low_top $band_top \
     $high_west $core_east $band_bottom $queue_high_bottom \
     $high_west $core_east $queue_high_top $band_top] {
-  lappend queue_blockages [create_blockage -region [list $west $low $east $high] -max_density $queue_density]
+  lappend partial_blockages [create_blockage -region [list $west $low $east $high] -max_density $queue_density]
+}
+
+# Write gap mouths
+# Repair grows the multiplier cells that global placement packs against the write gaps, and
+# legalization then had no free site nearer than the gaps' own rows. Partial blockages over the
+# band's rows at each mouth leave room for that growth.
+set mouth_depth 25.0
+set mouth_reach 30.0
+set mouth_density 40
+foreach {low high} [list [expr {$band_top - $mouth_depth}] $band_top $band_bottom [expr {$band_bottom + $mouth_depth}]] {
+  lappend partial_blockages [create_blockage -region [list [expr {$column_a_east - $mouth_reach}] $low \
+    [expr {$column_b_west + $mouth_reach}] $high] -max_density $mouth_density]
 }
 
 # Global placement
@@ -49,7 +61,7 @@ global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -p
 
 # Legalization and the placement check take a partial blockage as a hard one, and the tap cells
 # under them would fail, so they go once global placement is done.
-foreach blockage $queue_blockages {
+foreach blockage $partial_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
@@ -163,7 +175,7 @@ pad_cells
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_design -case_ports
-  detailed_placement
+  legalize_outside_keepouts
   foreach held $held_rows {
     lassign $held name site x y orient count spacing
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing

@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 
 # Legalization
-detailed_placement
+legalize_outside_keepouts
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -33,13 +33,13 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -case_ports
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+legalize_outside_keepouts
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -case_ports
-detailed_placement
+legalize_outside_keepouts
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/6_route_congestion.rpt
 report_overflow 6_route

@@ -66,6 +66,8 @@ proc pad_cells {} {
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 }
 
+source $::env(FLOW_DIR)/keepouts.tcl
+
 # A query of the constraints that matches nothing stops the flow.
 proc strict_query {query arguments} {
   set found [::loose_$query {*}$arguments]
