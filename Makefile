@@ -216,6 +216,23 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 	{ cat $(FAULTS)/expected_failures.txt; echo floorplan_pin_list_moved_$(VARIANT); } | sort | \
 		diff - $(LAYOUT_DIR)/check_floorplan_faulty.keys
 
+# Routed layout
+# The routed layout is held to the same rules. Its keep-outs must hold no logic either, which the
+# legalization of every stage sees to.
+check-routed: $(LAYOUT_DIR)/6_eco.odb
+	$(MAKE) --no-print-directory CHECK_DEF=$(LAYOUT_DIR)/6_eco.def check-floorplan
+
+# A copy of the routed layout with one full adder of multiplier 3 in the north write gap, where the
+# legalization of release 1.0 left it, must fail the keep-out rule alone.
+check-routed-fails: $(LAYOUT_DIR)/6_eco.odb
+	awk '/^    - u_transform\/g_multiply..3..\.u_multiplier\/_4702_ / { moved = sub(/\( [0-9]+ [0-9]+ \) [NSFEW]+ ;/, "( 734160 1014560 ) N ;") } \
+		{ print } END { if (!moved) exit 1 }' $(LAYOUT_DIR)/6_eco.def > $(LAYOUT_DIR)/routed_faulty.def
+	! CHECK_DEF=$(LAYOUT_DIR)/routed_faulty.def $(FLOW_ENV) \
+		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_routed_faulty.log)
+	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/check_routed_faulty.log | sort -u > $(LAYOUT_DIR)/check_routed_faulty.keys
+	echo floorplan_channel_logic_$(VARIANT) | diff - $(LAYOUT_DIR)/check_routed_faulty.keys
+	@grep "^FAIL" $(LAYOUT_DIR)/check_routed_faulty.log
+
 # Pin lists
 # Every pin of each outline keeps its side, layer and shapes of release 1.1. The lists are written
 # from release 1.1's routed layouts, and the floorplan check holds every layout to its outline's.
@@ -224,7 +241,7 @@ PIN_LIST_DEF ?= $(BUILD)/eco1/$(VARIANT)/7_eco1.def
 PIN_LIST_SOURCE_base := release 1.1's routed layout of the first outline (7_eco1.def)
 PIN_LIST_SOURCE_narrow := release 1.1's routed layout of the narrow outline (7_eco1.def)
 PIN_LIST_DIR := $(LAYOUT_DIR)/pin_list
-.PHONY: pin-list pin-list-update pin-list-fails
+.PHONY: check-routed check-routed-fails pin-list pin-list-update pin-list-fails
 
 pin-list:
 	@mkdir -p $(PIN_LIST_DIR)
@@ -718,8 +735,8 @@ signoff:
 	$(call signoff_step,signoff_narrow,VARIANT=narrow signoff-full)
 	$(call signoff_step,signoff_eco_base,VARIANT=base signoff-eco)
 	$(call signoff_step,signoff_eco_narr,VARIANT=narrow signoff-eco)
-	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails supply-feeds supply-feeds-fails)
-	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan supply-feeds)
+	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails)
+	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan check-routed supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
 	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv)
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)

@@ -208,8 +208,8 @@ verdict band_density [expr {$band_density <= $band_budget}] \
   [format "band holds %.1f%% of its free area at freeze (at most %.0f%%)" $band_density $band_budget]
 
 # Keep-outs: the soft blockages over the gaps, the edge channels and the corridor hold no logic but
-# buffers, taps, ties, the capture stages and the gates that drive or read the macro pins facing
-# them, directly or through a few buffers
+# buffers, hold delay cells, antenna diodes, taps, ties, the capture stages and the gates that drive
+# or read the macro pins facing them, directly or through a few buffers
 proc touches_macro {inst {depth 0}} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -259,7 +259,8 @@ foreach blockage [$block getBlockages] {
     set kind [[$inst getMaster] getName]
     if {[[$inst getMaster] isFiller]} continue
     if {[dict size $listed_cells] && ![dict exists $listed_cells [$inst getName]]} continue
-    if {[regexp {__(buf|clkbuf|inv|clkinv|tapvpwrvgnd|conb)_} $kind] || [string match u_capture_pipe/* [$inst getName]]} continue
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|diode|tapvpwrvgnd|conb)[a-z0-9]*_} $kind] ||
+        [string match u_capture_pipe/* [$inst getName]]} continue
     set inst_box [$inst getBBox]
     if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
         [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax] && ![touches_macro $inst]} {
@@ -441,7 +442,8 @@ proc clock_root {inst} {
   return ""
 }
 
-# Follows a chain back from its scan_out pin through buffers to scan_in.
+# Follows a chain back from its scan_out pin through buffers and inverters to scan_in. Repair can
+# rebuffer a scan net with a pair of inverters.
 proc trace_chain {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
   set flops {}
@@ -455,7 +457,7 @@ proc trace_chain {chain} {
     if {[$inst findITerm SCD] ne "NULL"} {
       lappend flops $inst
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return {}
