@@ -655,7 +655,23 @@ SIGNOFF_CONFIG_eco1_narrow := signoff/collision_resolver_narrow_eco1.toml
 ECO_SIGNOFF := $(ECO_NAME)_$(VARIANT)
 .PHONY: eco-picture signoff-eco
 
-signoff-eco: $(ECO_GDS) $(ECO_DIR)/design.json
+# A sign-off run reads the changed sources for most of an hour, and any make that sees the Makefile
+# or scripts/ changed rebuilds the tree meanwhile (run S19 lost its mutant check's files that way).
+# Each configuration's run therefore reads its own copy, which only this target writes, and which
+# must equal the tree and its design file but for the folder.
+ECO_SIGNOFF_SOURCES := $(ECO_DIR)/signoff_$(VARIANT)
+.PHONY: eco-signoff-sources
+eco-signoff-sources: $(ECO_DIR)/design.json
+	rm -rf $(ECO_SIGNOFF_SOURCES)
+	mkdir -p $(ECO_SIGNOFF_SOURCES)
+	cp -r $(ECO_TREE) $(ECO_SIGNOFF_SOURCES)/tree
+	diff -r $(ECO_TREE) $(ECO_SIGNOFF_SOURCES)/tree
+	$(PYTHON) scripts/eco_design.py $(ECO_SIGNOFF_SOURCES)/tree $(ECO_SIGNOFF_SOURCES)/tree/design.json \
+		$(ECO_SIGNOFF_SOURCES)/design.json
+	sed 's|"$(ECO_SIGNOFF_SOURCES)/tree/|"$(ECO_TREE)/|; s| +cases=$(ECO_SIGNOFF_SOURCES)/tree/| +cases=$(ECO_TREE)/|' \
+		$(ECO_SIGNOFF_SOURCES)/design.json | diff - $(ECO_DIR)/design.json
+
+signoff-eco: $(ECO_GDS) eco-signoff-sources
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_$(ECO_SIGNOFF)) --out $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF) \
 		> $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF).log 2>&1 || true

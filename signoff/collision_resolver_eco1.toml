@@ -1,7 +1,7 @@
 # First revision of the collision resolver, full outline, with the ECO of release 1.1.
 include = ["signoff/collision_resolver.limits.toml", "signoff/supply_feeds_base.toml"]
 name = "collision_resolver_eco1"
-design = "build/eco1/design.json"
+design = "build/eco1/signoff_base/design.json"
 # Tool time-outs doubled for a 3.3 mm2 die with eight macros
 patience = 2
 
