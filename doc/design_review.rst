@@ -548,11 +548,17 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        put there, all of one transform multiplier (``g_multiply[3]``): two gates in the first
        outline, and five gates and two of its product flops in the narrow one.
      - minor
-     - Listed. Both routed layouts pass sign-off's routing, DRC and timing with them. The check of
-       an ECO layout holds the cells that the ECO added to the keep-outs (``CHECK_CELLS``), and
-       fill cells no longer count as logic.
-     - ``make eco-checks`` and ``make eco-floorplan-fails``, which lists one of those multiplier
-       cells and must fail.
+     - Fixed for release 1.2. Repair grew multiplier 3 against the north write gap, and the
+       legalization behind it, which does not see soft blockages, took the gap's free rows.
+       Global placement now holds the band to 40% at the write gaps' mouths, and every
+       legalization moves a logic cell that it leaves in a keep-out once more, against hard
+       keep-outs. Both rebuilt layouts hold no logic cell there, with more setup slack (run K4).
+       Releases 1.0 and 1.1 keep the cells. The check of an ECO layout holds only the cells that
+       the ECO added to the keep-outs (``CHECK_CELLS``).
+     - ``make check-routed`` on both outlines, and ``make check-routed-fails``, which puts one of
+       those adders back into the gap and must fail. The check fails on release 1.0's routed
+       layouts with those 2 and 7 cells (run K1). ``make eco-checks`` and ``make
+       eco-floorplan-fails`` for an ECO layout.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

@@ -11,7 +11,9 @@ is after the route and its repair. Runs S13 and S14 sign off the released layout
 the hand-off views of the released layouts and changes no layout, so it has no row here. Its record
 is `handoff-views.rst`. Runs E3 to E6 are the ECO of release 1.1 on the layouts of run L13, and
 runs S15 to S19 its sign-off (record `eco1.rst`). The ECO rows give the router's slack on the
-kit's maximum RC rules, which reads about 0.2 ns under sign-off's.
+kit's maximum RC rules, which reads about 0.2 ns under sign-off's. Runs K1 to K4 rebuild both outlines with the
+legalization of release 1.2, which keeps logic out of the channel keep-outs, and run S20 checks
+that an ECO sign-off reads its own copy of the changed sources (record `keepouts-and-pins.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -786,3 +788,53 @@ kit's maximum RC rules, which reads about 0.2 ns under sign-off's.
      - 0 (deck)
      - n/a
      - `eco1.rst`
+   * - K1
+     - first / narrow
+     - route and repair with release 1.0's flow again, DEFs equal to L13's, 2 / 7 logic cells in keep-outs
+     - +0.132 / +0.108 (router)
+     - 0
+     - +0.107 / +0.109
+     - 3,218 / 4,295
+     - 0 / 0 (router)
+     - 51.58% / 57.58%
+     - `keepouts-and-pins.rst`
+   * - K2
+     - first / narrow
+     - route and repair, each legalization moves logic out of the keep-outs again, a read register of work bank 3 moved 139 um
+     - +0.133 / +0.112 (router)
+     - 0
+     - +0.107 / +0.105
+     - n/a (not kept)
+     - n/a (not kept)
+     - n/a (not kept)
+     - `keepouts-and-pins.rst`
+   * - K3
+     - narrow
+     - as K2 with the gates at macro pins spared, FAIL (25 multiplier cells moved up to 156 um)
+     - -1.540 (router)
+     - -18.936
+     - +0.105
+     - n/a (not kept)
+     - n/a (not kept)
+     - n/a (not kept)
+     - `keepouts-and-pins.rst`
+   * - K4
+     - first / narrow
+     - route and repair, band held to 40% at the write gaps' mouths in global placement, no logic cell in a keep-out
+     - +0.160 / +0.242 (router)
+     - 0
+     - +0.110 / +0.111
+     - 2,304 / 2,509
+     - 0 / 0 (router)
+     - 51.86% / 57.91%
+     - `keepouts-and-pins.rst`
+   * - S20
+     - first, ECO
+     - sign-off's design check on the configuration's own copy of the changed sources, with the tree removed, PARTIAL (14 of 14 items)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `keepouts-and-pins.rst`

@@ -98,7 +98,8 @@ within 2 ps of sign-off at every corner, and their constraints source nothing.
   (DR49, integration notes, section Port budgets).
 - The routed layouts of release 1.0 hold cells of one transform multiplier that legalization put
   into a channel keep-out after placement, two in the first outline and seven in the narrow one
-  (DR50). The ECO adds none.
+  (DR50). The ECO adds none. The flow of release 1.2 keeps them out (run K4), so `make` no longer
+  rebuilds release 1.0's layouts, which build from the release commits.
 - The narrow outline's global route flags 6% of the die over 115%, at the mouths of the queue
   channels, although the detailed route closes with no violation.
 
