@@ -85,7 +85,7 @@ LAYOUT_DIR := $(FLOW_BUILD)/$(VARIANT)
 FLOW_ENV = TOP=$(TOP) VARIANT=$(VARIANT) FLOW_DIR=flow FLOW_OUT=$(LAYOUT_DIR) NETLIST=$(NETLIST) \
 	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STD_LIB=$(STD_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
 	TECH_LEF=$(LAYOUT_TECH_LEF) STD_LEF=$(LAYOUT_STD_LEF) SRAM_LEFS="$(SRAM_LAYOUT_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR)
-COMMON_FLOW := flow/setup.tcl $(SDC_FUNC) $(SRAM_LIBS) $(LAYOUT_TECH_LEF) $(LAYOUT_STD_LEF) $(SRAM_LAYOUT_LEFS)
+COMMON_FLOW := flow/setup.tcl flow/keepouts.tcl $(SDC_FUNC) $(SRAM_LIBS) $(LAYOUT_TECH_LEF) $(LAYOUT_STD_LEF) $(SRAM_LAYOUT_LEFS)
 
 $(LAYOUT_DIR)/2_floorplan.stamp: $(NETLIST) $(COMMON_FLOW) flow/floorplan.tcl flow/pins.tcl \
 		flow/power_grid.tcl flow/scan_swap.tcl FORCE
@@ -205,7 +205,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	@grep -E "^(OPEN|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log
 
 # The check must refuse a placed design with a turned macro, a lost chain and a moved pin, and
-# fail on exactly the items that these faults break.
+# fail on exactly the items that these faults break. The moved pin also leaves the pin list.
 FAULTS := tests/cases/floorplan_faults
 check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 	sh $(FAULTS)/make_faulty_def.sh $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/faulty.def
@@ -213,7 +213,57 @@ check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_faulty.log)
 	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/check_floorplan_faulty.log | sort -u \
 		> $(LAYOUT_DIR)/check_floorplan_faulty.keys
-	diff $(FAULTS)/expected_failures.txt $(LAYOUT_DIR)/check_floorplan_faulty.keys
+	{ cat $(FAULTS)/expected_failures.txt; echo floorplan_pin_list_moved_$(VARIANT); } | sort | \
+		diff - $(LAYOUT_DIR)/check_floorplan_faulty.keys
+
+# Routed layout
+# The routed layout is held to the same rules. Its keep-outs must hold no logic either, which the
+# legalization of every stage sees to.
+check-routed: $(LAYOUT_DIR)/6_eco.odb
+	$(MAKE) --no-print-directory CHECK_DEF=$(LAYOUT_DIR)/6_eco.def check-floorplan
+
+# A copy of the routed layout with one full adder of multiplier 3 in the north write gap, where the
+# legalization of release 1.0 left it, must fail the keep-out rule alone.
+check-routed-fails: $(LAYOUT_DIR)/6_eco.odb
+	awk '/^    - u_transform\/g_multiply..3..\.u_multiplier\/_4702_ / { moved = sub(/\( [0-9]+ [0-9]+ \) [NSFEW]+ ;/, "( 734160 1014560 ) N ;") } \
+		{ print } END { if (!moved) exit 1 }' $(LAYOUT_DIR)/6_eco.def > $(LAYOUT_DIR)/routed_faulty.def
+	! CHECK_DEF=$(LAYOUT_DIR)/routed_faulty.def $(FLOW_ENV) \
+		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_routed_faulty.log)
+	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/check_routed_faulty.log | sort -u > $(LAYOUT_DIR)/check_routed_faulty.keys
+	echo floorplan_channel_logic_$(VARIANT) | diff - $(LAYOUT_DIR)/check_routed_faulty.keys
+	@grep "^FAIL" $(LAYOUT_DIR)/check_routed_faulty.log
+
+# Pin lists
+# Every pin of each outline keeps its side, layer and shapes of release 1.1. The lists are written
+# from release 1.1's routed layouts, and the floorplan check holds every layout to its outline's.
+PIN_LIST := flow/pins_$(VARIANT).txt
+PIN_LIST_DEF ?= $(BUILD)/eco1/$(VARIANT)/7_eco1.def
+PIN_LIST_SOURCE_base := release 1.1's routed layout of the first outline (7_eco1.def)
+PIN_LIST_SOURCE_narrow := release 1.1's routed layout of the narrow outline (7_eco1.def)
+PIN_LIST_DIR := $(LAYOUT_DIR)/pin_list
+.PHONY: check-routed check-routed-fails pin-list pin-list-update pin-list-fails
+
+pin-list:
+	@mkdir -p $(PIN_LIST_DIR)
+	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST_DIR)/pins_$(VARIANT).txt --source "$(PIN_LIST_SOURCE_$(VARIANT))"
+	diff $(PIN_LIST_DIR)/pins_$(VARIANT).txt $(PIN_LIST)
+
+pin-list-update:
+	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST) --source "$(PIN_LIST_SOURCE_$(VARIANT))"
+
+# A copy of the placed design with scan_in[0] one met3 track (0.68 um) higher must fail the pin
+# list alone.
+pin-list-fails: $(LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(PIN_LIST_DIR)
+	awk '/^PINS/ { in_pins = 1 } /^END PINS/ { in_pins = 0 } \
+		in_pins && /^    - scan_in\[0\] / { move = 1 } \
+		in_pins && move && /\+ FIXED/ { $$5 = $$5 + 680; $$0 = "        " $$0; move = 0; moved = 1 } \
+		{ print } END { if (!moved) exit 1 }' $(LAYOUT_DIR)/3_place.def > $(LAYOUT_DIR)/pin_list_moved.def
+	! CHECK_DEF=$(LAYOUT_DIR)/pin_list_moved.def $(FLOW_ENV) \
+		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/pin_list_moved.log)
+	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/pin_list_moved.log | sort -u > $(LAYOUT_DIR)/pin_list_moved.keys
+	echo floorplan_pin_list_moved_$(VARIANT) | diff - $(LAYOUT_DIR)/pin_list_moved.keys
+	@grep "^FAIL" $(LAYOUT_DIR)/pin_list_moved.log
 
 # Model and generated files
 PYTHON ?= python3
@@ -362,7 +412,7 @@ ci-early:
 	$(MAKE) VARIANT=narrow signoff-early
 
 ci-floorplan:
-	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails
+	$(MAKE) VARIANT=base check-floorplan check-floorplan-fails pin-list-fails supply-feeds supply-feeds-fails
 	$(MAKE) VARIANT=narrow check-floorplan supply-feeds
 	$(MAKE) compare-pins compare-pins-fails
 
@@ -610,7 +660,23 @@ SIGNOFF_CONFIG_eco1_narrow := signoff/collision_resolver_narrow_eco1.toml
 ECO_SIGNOFF := $(ECO_NAME)_$(VARIANT)
 .PHONY: eco-picture signoff-eco
 
-signoff-eco: $(ECO_GDS) $(ECO_DIR)/design.json
+# A sign-off run reads the changed sources for most of an hour, and any make that sees the Makefile
+# or scripts/ changed rebuilds the tree meanwhile (run S19 lost its mutant check's files that way).
+# Each configuration's run therefore reads its own copy, which only this target writes, and which
+# must equal the tree and its design file but for the folder.
+ECO_SIGNOFF_SOURCES := $(ECO_DIR)/signoff_$(VARIANT)
+.PHONY: eco-signoff-sources
+eco-signoff-sources: $(ECO_DIR)/design.json
+	rm -rf $(ECO_SIGNOFF_SOURCES)
+	mkdir -p $(ECO_SIGNOFF_SOURCES)
+	cp -r $(ECO_TREE) $(ECO_SIGNOFF_SOURCES)/tree
+	diff -r $(ECO_TREE) $(ECO_SIGNOFF_SOURCES)/tree
+	$(PYTHON) scripts/eco_design.py $(ECO_SIGNOFF_SOURCES)/tree $(ECO_SIGNOFF_SOURCES)/tree/design.json \
+		$(ECO_SIGNOFF_SOURCES)/design.json
+	sed 's|"$(ECO_SIGNOFF_SOURCES)/tree/|"$(ECO_TREE)/|; s| +cases=$(ECO_SIGNOFF_SOURCES)/tree/| +cases=$(ECO_TREE)/|' \
+		$(ECO_SIGNOFF_SOURCES)/design.json | diff - $(ECO_DIR)/design.json
+
+signoff-eco: $(ECO_GDS) eco-signoff-sources
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_$(ECO_SIGNOFF)) --out $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF) \
 		> $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF).log 2>&1 || true
@@ -690,8 +756,8 @@ signoff:
 	$(call signoff_step,signoff_narrow,VARIANT=narrow signoff-full)
 	$(call signoff_step,signoff_eco_base,VARIANT=base signoff-eco)
 	$(call signoff_step,signoff_eco_narr,VARIANT=narrow signoff-eco)
-	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails supply-feeds supply-feeds-fails)
-	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan supply-feeds)
+	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails)
+	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan check-routed supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
 	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv)
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)
@@ -700,8 +766,8 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails)
-	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks)
+	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list)
+	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks pin-list)
 	$(call signoff_step,eco_pins,PINS_FIRST=$(ECO_DIR)/base/7_$(ECO_NAME).def PINS_NARROW=$(ECO_DIR)/narrow/7_$(ECO_NAME).def compare-pins)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,handoff,handoff,stop)

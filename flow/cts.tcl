@@ -312,7 +312,7 @@ clock_tree_synthesis -clk_nets [$capture_net getName] -root_buf sky130_fd_sc_hd_
 
 # Legalization
 global_connect
-detailed_placement
+legalize_outside_keepouts
 check_placement -verbose
 
 # Timing with the tree
