@@ -39,8 +39,10 @@ proc edge_arrival {pin clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   foreach line [split $text \n] {
     if {![string match "($clock ^)*" $line]} continue
-    foreach edge {r f} {
-      if {[regexp "\\m$edge (\[0-9.eE+-\]+):(\[0-9.eE+-\]+)" $line -> early late]} {
+    # Below an odd number of inverters the rising edge arrives as a fall, and the rise column holds
+    # no figure.
+    foreach {-> early late} [regexp -all -inline {\m[rf] (\S+):(\S+)} $line] {
+      if {[string is double -strict $early] && [string is double -strict $late]} {
         return [expr {($early + $late) / 2}]
       }
     }
@@ -251,6 +253,9 @@ proc write_structure {clock scene file} {
       set stages [linsert $stages 0 [list $inst $input $driver]]
       set net [$input getNet]
     }
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+      error "clock tree: the way up from [get_full_name $sink] stops short of the $clock port"
+    }
     set number 0
     foreach stage $stages {
       lassign $stage inst input output
@@ -258,6 +263,9 @@ proc write_structure {clock scene file} {
       set out_pin [get_pins [string map {\\ {}} [$output getName]]]
       set in_arrival [edge_arrival $in_pin $clock $scene]
       set out_arrival [edge_arrival $out_pin $clock $scene]
+      if {$in_arrival eq "" || $out_arrival eq ""} {
+        error "clock tree: no arrival of $clock read at [$inst getName]"
+      }
       set box [$inst getBBox]
       lappend lines [format "%5d %-44s %-32s %9.1f %9.1f %8.3f %8.3f %8.1f %8.1f" [incr number] [$inst getName] \
         [[$inst getMaster] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
