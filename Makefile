@@ -102,7 +102,8 @@ $(LAYOUT_DIR)/4_groute.stamp: $(LAYOUT_DIR)/3_place.odb $(COMMON_FLOW) flow/grou
 # Clock trees, repair behind them in both modes and corners, and the route
 SCENE_FLOW := $(COMMON_FLOW) $(SDC_SHIFT) $(FAST_LIB) flow/scenes.tcl flow/reports.tcl
 
-$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/3_place.odb $(COMMON_FLOW) flow/cts.tcl flow/reports.tcl FORCE
+$(LAYOUT_DIR)/4_cts.stamp: $(LAYOUT_DIR)/3_place.odb $(COMMON_FLOW) flow/cts.tcl flow/clock_balance.tcl \
+		flow/reports.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
 $(LAYOUT_DIR)/5_repair.stamp: $(LAYOUT_DIR)/4_cts.odb $(SCENE_FLOW) flow/repair.tcl FORCE

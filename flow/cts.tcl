@@ -11,28 +11,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_cells
 
 # core_clk plan
-# The tree follows the plan of the specification (section Clocking). An inverter trunk runs from
-# the west pin to a hub at the middle of the register band, an H of inverters spreads it to taps
-# on a grid over the band, and every tap drives the clock gates and drivers of the registers
-# around it. Each clock gate is copied to every tap that has registers of its unit, so that a
-# gated register has as many stages above it as a free one. Every leaf buffer drives a small
-# cluster of registers or one macro clock pin.
+# The tree follows the plan of the specification (section Clocking). The root inverter at the west
+# pin drives the trunk to two hubs, one in the middle of each half of the register band. Each hub
+# drives the branches of its half, one in each column of the band. A branch drives the heads of
+# its column: a copy of a clock gate for the registers of that gate, or a buffer of about the
+# gate's delay for free registers and macro clock pins. Each head drives one or two group buffers,
+# and each group buffer a few leaf inverters, each over a small cluster of registers or one macro
+# clock pin. Every path from the pin thus passes root, hub, branch, head, group and leaf, and four
+# inverters, so every sink gets a rising edge.
 set trunk_slew 0.35
 set leaf_slew 0.15
-set leaf_sinks 24
-set leaf_span 130.0
-set leaves_per_group 4
-set tap_columns 8
-set tap_rows 2
+set leaf_sinks 28
+set leaf_span 150.0
+set leaves_per_group 6
+set groups_per_head 1
+set columns 8
+set rows 2
 set inverter sky130_fd_sc_hd__clkinv_16
+set branch_cell sky130_fd_sc_hd__clkinv_16
 set head_buffer sky130_fd_sc_hd__clkbuf_4
-set group_cell sky130_fd_sc_hd__clkinv_8
+set group_cell sky130_fd_sc_hd__clkinv_16
 set leaf_cell sky130_fd_sc_hd__clkinv_8
-
-# Distance between trunk inverters, in um: the longest met3/met4 wire that a clkinv_16 drives
-# into the next one within the trunk's slew at the slow corner (the specification, section
-# Clocking).
-set trunk_reach 1600.0
+set small_leaf_cell sky130_fd_sc_hd__clkinv_4
+set small_leaf_sinks 12
 
 proc um {value} {
   expr {$value / double($::dbu)}
@@ -91,9 +92,9 @@ foreach gate $gates {
 }
 puts "clock tree: core_clk has [llength $sinks] sinks and [llength $gates] clock gates"
 
-# Taps
-# The taps stand on a grid over the registers. Macro clock pins outside it join their nearest
-# tap.
+# Columns
+# The columns divide the registers' span evenly. Macro clock pins outside it join the nearest
+# column.
 set xs {}
 set ys {}
 foreach sink $sinks {
@@ -106,9 +107,8 @@ set reg_west [tcl::mathfunc::min {*}$xs]
 set reg_east [tcl::mathfunc::max {*}$xs]
 set reg_south [tcl::mathfunc::min {*}$ys]
 set reg_north [tcl::mathfunc::max {*}$ys]
-set tap_width [expr {($reg_east - $reg_west) / $tap_columns}]
-set tap_height [expr {($reg_north - $reg_south) / $tap_rows}]
-set hub_x [expr {($reg_west + $reg_east) / 2}]
+set column_width [expr {($reg_east - $reg_west) / $columns}]
+set row_height [expr {($reg_north - $reg_south) / $rows}]
 set hub_y [expr {($reg_south + $reg_north) / 2}]
 
 proc clamp {value low high} {
@@ -118,8 +118,8 @@ proc clamp {value low high} {
 set groups [dict create]
 foreach sink $sinks {
   lassign $sink x y iterm kind
-  set column [clamp [expr {int(floor(($x - $reg_west) / $tap_width))}] 0 [expr {$tap_columns - 1}]]
-  set row [clamp [expr {int(floor(($y - $reg_south) / $tap_height))}] 0 [expr {$tap_rows - 1}]]
+  set column [clamp [expr {int(floor(($x - $reg_west) / $column_width))}] 0 [expr {$columns - 1}]]
+  set row [clamp [expr {int(floor(($y - $reg_south) / $row_height))}] 0 [expr {$rows - 1}]]
   dict lappend groups [list $column $row $kind] $sink
 }
 
@@ -183,66 +183,53 @@ proc move_sink {iterm net} {
   $iterm connect $net
 }
 
-# Root and trunk
-# The root stands at the pin. The trunk runs east at the pin's height to below the hub, then
-# north to it, with an inverter every trunk_reach um. Below the trunk come the hub, four branches
-# and the taps, and below each tap a head, a group inverter and a leaf inverter. The trunk takes an
-# odd count of inverters, so that every sink gets a rising edge.
-set trunk_length [expr {abs($hub_x - $pin_x) + abs($hub_y - $pin_y)}]
-set trunk_stages [expr {int(ceil($trunk_length / $trunk_reach))}]
-if {$trunk_stages % 2 == 0} {
-  incr trunk_stages
-}
-set net $clock_net
-for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-  set along [expr {$trunk_length * $stage / $trunk_stages}]
-  set east [expr {abs($hub_x - $pin_x)}]
-  if {$along <= $east} {
-    set x [expr {$pin_x + $along}]
-    set y $pin_y
-  } else {
-    set x $hub_x
-    set y [expr {$pin_y + ($along - $east) * ($hub_y > $pin_y ? 1 : -1)}]
-  }
-  set inst [add_cell $inverter core_clk_trunk_$stage $x $y $net]
-  set net [drive_net $inst core_clk_trunk_$stage]
-}
-
-# Hub, branches and taps
-# An H over the band: the hub drives a branch between each pair of tap columns, and each branch
-# the taps of its two columns.
-set hub [add_cell $inverter core_clk_hub $hub_x $hub_y $net]
-set hub_net [drive_net $hub core_clk_hub]
+# Root, hubs and branches
+# The root stands at the pin and drives four hubs in the middle of the registers' span, one for
+# each half of the span and each half of the band's height. A hub drives a branch for each pair of
+# columns in its quarter, and each branch the taps of its two columns. One hub for each row of
+# taps keeps the long wires of the middle of the tree on lightly loaded inverters.
+set root [add_cell $inverter core_clk_root $pin_x $pin_y $clock_net]
+set root_net [drive_net $root core_clk_root]
+set hub_x [expr {($reg_west + $reg_east) / 2}]
 set tap_nets [dict create]
-for {set pair 0} {$pair < $tap_columns / 2} {incr pair} {
-  set branch_x [expr {$reg_west + (2 * $pair + 1) * $tap_width}]
-  set branch [add_cell $inverter core_clk_branch_$pair $branch_x $hub_y $hub_net]
-  set branch_net [drive_net $branch core_clk_branch_$pair]
-  foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    for {set row 0} {$row < $tap_rows} {incr row} {
-      set used 0
-      foreach key [dict keys $groups] {
-        if {[lindex $key 0] == $column && [lindex $key 1] == $row} {
-          set used 1
-        }
+for {set half 0} {$half < 2} {incr half} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set tap_y [expr {$reg_south + ($row + 0.5) * $row_height}]
+    set hub [add_cell $inverter core_clk_hub_${half}_$row $hub_x $tap_y $root_net]
+    set hub_net [drive_net $hub core_clk_hub_${half}_$row]
+    for {set pair [expr {$half * $columns / 4}]} {$pair < ($half + 1) * $columns / 4} {incr pair} {
+      set branch_x [expr {$reg_west + (2 * $pair + 1) * $column_width}]
+      set branch [add_cell $branch_cell core_clk_branch_${pair}_$row $branch_x $tap_y $hub_net]
+      set branch_net [drive_net $branch core_clk_branch_${pair}_$row]
+      foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set tap_x [expr {$reg_west + ($column + 0.5) * $column_width}]
+        set tap [add_cell $inverter core_clk_tap_${column}_$row $tap_x $tap_y $branch_net]
+        dict set tap_nets [list $column $row] [drive_net $tap core_clk_tap_${column}_$row]
       }
-      if {!$used} continue
-      set tap_x [expr {$reg_west + ($column + 0.5) * $tap_width}]
-      set tap_y [expr {$reg_south + ($row + 0.5) * $tap_height}]
-      set tap [add_cell $inverter core_clk_tap_${column}_$row $tap_x $tap_y $branch_net]
-      dict set tap_nets [list $column $row] [drive_net $tap core_clk_tap_${column}_$row]
     }
   }
 }
 
+# Spacing of the long nets
+# The root, hub, branch and tap nets carry the long wires of the tree, mostly on met3. They are
+# routed at twice the layers' spacing, which takes off part of their coupling capacitance and with
+# it part of the delay of the four most loaded stages.
+create_ndr -name clock_trunk -spacing *2 -width *1
+foreach net [$block getNets] {
+  if {[regexp {^core_clk_(root|hub|branch|tap)_.*_out$|^core_clk_root_out$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # Heads, groups and leaves
-# Each group of a tap (free registers, macro clock pins, or the registers of one clock gate) is
-# cut into leaf clusters, and the leaves into sets of leaves_per_group. Each set gets a head, a
-# group inverter and its leaf inverters. The head is a copy of the clock gate, or for free
-# registers and macros a buffer of about the gate's delay. The first copy of each gate keeps the
-# gate's own instance and output net.
+# Each group of a column (free registers, macro clock pins, or the registers of one clock gate)
+# is cut into leaf clusters, the leaves into sets of leaves_per_group under one group buffer, and
+# the groups into sets of groups_per_head under one head. The first copy of each gate keeps the
+# gate's own instance and output net. A macro pin's head and group stand at the nearest point of
+# the register span, and its leaf at the pin.
 set gate_copies [dict create]
-set set_count 0
+set head_count 0
+set group_count 0
 set leaf_count 0
 dict for {key members} $groups {
   lassign $key column row kind
@@ -251,12 +238,18 @@ dict for {key members} $groups {
   set clusters [bisect $members $leaf_sinks $span]
   set leaves [lmap cluster $clusters { list {*}[centroid $cluster] $cluster }]
   set per_group [expr {$kind eq "macro" ? 1 : $leaves_per_group}]
-  foreach set [bisect $leaves $per_group 1e9] {
-    lassign [centroid $set] x y
-    set name core_clk_set_$set_count
+  set group_sets [lmap set [bisect $leaves $per_group 1e9] { list {*}[centroid $set] $set }]
+  set per_head [expr {$kind eq "macro" ? 1 : $groups_per_head}]
+  foreach head_set [bisect $group_sets $per_head 1e9] {
+    lassign [centroid $head_set] x y
+    if {$kind eq "macro"} {
+      set x [clamp $x $reg_west $reg_east]
+      set y [clamp $y $reg_south $reg_north]
+    }
+    set name core_clk_head_$head_count
     if {$kind in {free macro}} {
-      set head [add_cell $head_buffer ${name}_head $x $y $tap_net]
-      set head_net [drive_net $head ${name}_head]
+      set head [add_cell $head_buffer $name $x $y $tap_net]
+      set head_net [drive_net $head $name]
     } else {
       set gate $kind
       set copies [expr {[dict exists $gate_copies $gate] ? [dict get $gate_copies $gate] : 0}]
@@ -266,6 +259,7 @@ dict for {key members} $groups {
         move_sink [$gate findITerm $clock_pin] $tap_net
         $gate setLocation [dbu $x] [dbu $y]
         set head_net [[output_of $gate] getNet]
+        $head_net setSigType CLOCK
         foreach iterm [$head_net getITerms] {
           if {![$iterm isOutputSignal]} {
             $iterm disconnect
@@ -283,24 +277,40 @@ dict for {key members} $groups {
       }
       dict set gate_copies $gate [incr copies]
     }
-    set group [add_cell $group_cell ${name}_group $x $y $head_net]
-    set group_net [drive_net $group ${name}_group]
-    foreach leaf $set {
-      lassign $leaf x y cluster
-      set buffer [add_cell $leaf_cell core_clk_leaf_$leaf_count $x $y $group_net]
-      set leaf_net [drive_net $buffer core_clk_leaf_$leaf_count]
-      foreach sink $cluster {
-        move_sink [lindex $sink 2] $leaf_net
+    incr head_count
+    foreach group_set $head_set {
+      lassign $group_set x y leaves
+      if {$kind eq "macro"} {
+        set x [clamp $x $reg_west $reg_east]
+        set y [clamp $y $reg_south $reg_north]
       }
-      incr leaf_count
+      set group [add_cell $group_cell core_clk_group_$group_count $x $y $head_net]
+      set group_net [drive_net $group core_clk_group_$group_count]
+      incr group_count
+      foreach leaf $leaves {
+        lassign $leaf x y cluster
+        set cell [expr {[llength $cluster] <= $small_leaf_sinks ? $small_leaf_cell : $leaf_cell}]
+        set inverter_cell [add_cell $cell core_clk_leaf_$leaf_count $x $y $group_net]
+        set leaf_net [drive_net $inverter_cell core_clk_leaf_$leaf_count]
+        foreach sink $cluster {
+          move_sink [lindex $sink 2] $leaf_net
+        }
+        incr leaf_count
+      }
     }
-    incr set_count
   }
 }
 dict for {gate copies} $gate_copies {
   puts "clock tree: [$gate getName] in $copies copies"
 }
-puts "clock tree: core_clk has [llength $made_cells] new cells, [dict size $tap_nets] taps, $set_count groups, $leaf_count leaves"
+puts "clock tree: core_clk has [llength $made_cells] new cells, $head_count heads, $group_count groups, $leaf_count leaves"
+
+# Balance
+# The heads near the hubs, and the macro clock pins, get their clock earlier than those under the
+# far taps, so each head and its group inverter are sized to bring their sinks near the latest.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+balance_clock_heads {estimate_parasitics -placement} $trunk_slew
 
 # cap_clk
 # cap_clk's registers all stand in the corridor's capture regions, so its tree stays there. The
