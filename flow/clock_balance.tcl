@@ -41,8 +41,12 @@ proc find_heads {} {
     set inst [$block findInst [get_full_name [$pin instance]]]
     set chain [list $inst]
     for {set level 0} {$level < 3} {incr level} {
-      set input [clock_input [lindex $chain end]]
-      if {$input eq ""} break
+      if {$level == 0} {
+        set input [$inst findITerm [get_property $pin lib_pin_name]]
+      } else {
+        set input [clock_input [lindex $chain end]]
+      }
+      if {$input eq "" || $input eq "NULL"} break
       set driver [clock_driver [$input getNet]]
       if {$driver eq ""} break
       lappend chain $driver
