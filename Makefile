@@ -23,6 +23,7 @@ SRAM_MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 STD_LIB := $(STD_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(STD_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(STD_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF := $(STD_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
 STD_LEF := $(STD_CELLS)/lef/sky130_fd_sc_hd.lef
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(SRAM_MACROS)/lef/$(name).lef)
@@ -83,7 +84,8 @@ synth: $(NETLIST)
 # Layout
 LAYOUT_DIR := $(FLOW_BUILD)/$(VARIANT)
 FLOW_ENV = TOP=$(TOP) VARIANT=$(VARIANT) FLOW_DIR=flow FLOW_OUT=$(LAYOUT_DIR) NETLIST=$(NETLIST) \
-	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STD_LIB=$(STD_LIB) FAST_LIB=$(FAST_LIB) SRAM_LIBS="$(SRAM_LIBS)" \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STD_LIB=$(STD_LIB) FAST_LIB=$(FAST_LIB) TYPICAL_LIB=$(TYPICAL_LIB) \
+	SRAM_LIBS="$(SRAM_LIBS)" \
 	TECH_LEF=$(LAYOUT_TECH_LEF) STD_LEF=$(LAYOUT_STD_LEF) SRAM_LEFS="$(SRAM_LAYOUT_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR)
 COMMON_FLOW := flow/setup.tcl $(SDC_FUNC) $(SRAM_LIBS) $(LAYOUT_TECH_LEF) $(LAYOUT_STD_LEF) $(SRAM_LAYOUT_LEFS)
 
@@ -111,22 +113,43 @@ $(LAYOUT_DIR)/5_repair.stamp: $(LAYOUT_DIR)/4_cts.odb $(SCENE_FLOW) flow/repair.
 $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_repair.odb $(SCENE_FLOW) flow/route.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
-# The last repair, on the routed wires, in two rounds
-# The repair extracts the routed wires as sign-off does at the slow corner.
-RCX_MAX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-ECO_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_MAX_RULES=$(RCX_MAX_RULES) $(FLOW_ENV)
+# Parasitics of a routed stage at each corner, extracted from its DEF as sign-off extracts them
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+EXTRACT_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV)
+ROUTED_STAGES := 6_route 6_eco_first 6_eco
+ROUTED_SPEFS := $(foreach stage,$(ROUTED_STAGES),$(LAYOUT_DIR)/$(stage)_ss_100C_1v60.spef)
 
-$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(SCENE_FLOW) flow/eco.tcl $(TECH_LEF) $(RCX_MAX_RULES) FORCE
+$(ROUTED_SPEFS): $(LAYOUT_DIR)/%_ss_100C_1v60.spef: $(LAYOUT_DIR)/%.odb flow/extract.tcl $(TECH_LEF)
+	STAGE=$* $(EXTRACT_ENV) $(call run_extraction,flow/extract.tcl,$(LAYOUT_DIR)/$*_extract.log) || \
+		{ tail -n 20 $(LAYOUT_DIR)/$*_extract.log; exit 1; }
+
+# Repair on the routed wires in two rounds
+# Each round reads the parasitics of the stage before it at both corners.
+STAGE_FLOW := $(SCENE_FLOW) flow/changes.tcl
+
+$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_ss_100C_1v60.spef $(STAGE_FLOW) \
+		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
-$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(SCENE_FLOW) flow/eco.tcl $(TECH_LEF) $(RCX_MAX_RULES) FORCE
+$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(LAYOUT_DIR)/6_eco_first_ss_100C_1v60.spef $(STAGE_FLOW) \
+		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
 $(LAYOUT_DIR)/6_eco_first.odb: $(LAYOUT_DIR)/6_eco_first.stamp
-	ECO_FROM=6_route ECO_TO=6_eco_first $(ECO_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
+	ECO_FROM=6_route ECO_TO=6_eco_first $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
 
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
-	ECO_FROM=6_eco_first ECO_TO=6_eco $(ECO_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+	ECO_FROM=6_eco_first ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+
+# Timing, clock and electrical reports of each stage on its own extracted wires, the typical
+# corner in a session of its own
+STAGE_REPORTS := $(foreach stage,6_eco_first 6_eco,$(LAYOUT_DIR)/$(stage)_scenes.rpt)
+$(STAGE_REPORTS): $(LAYOUT_DIR)/%_scenes.rpt: $(LAYOUT_DIR)/%_ss_100C_1v60.spef $(SCENE_FLOW) flow/stage_timing.tcl
+	STAGE=$* REPORT_SPEEDS="slow fast" $(FLOW_ENV) $(call run_router,flow/stage_timing.tcl,$(LAYOUT_DIR)/$*_report.log) || \
+		{ tail -n 20 $(LAYOUT_DIR)/$*_report.log; exit 1; }
+	STAGE=$* REPORT_SPEEDS=typical $(FLOW_ENV) $(call run_router,flow/stage_timing.tcl,$(LAYOUT_DIR)/$*_report_typical.log) || \
+		{ tail -n 20 $(LAYOUT_DIR)/$*_report_typical.log; exit 1; }
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.stamp
 	$(FLOW_ENV) $(call run_router,flow/$(word 2,$(subst _, ,$*)).tcl,$(LAYOUT_DIR)/$*.log)
@@ -151,7 +174,7 @@ groute: $(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/4_groute.png
 cts: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.png
 repair: $(LAYOUT_DIR)/5_repair.odb
 route: $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route.png
-eco: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.png
+eco: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.png $(STAGE_REPORTS)
 
 # GDS
 # The routed DEF is streamed with the cells' and SRAMs' own layout, read in place from the kit.
@@ -717,7 +740,6 @@ CLOCK_DB ?= $(LAYOUT_DIR)/6_eco.odb
 CLOCK_DEF ?= $(CLOCK_DB:.odb=.def)
 CLOCK_DIR := $(BUILD)/clock/$(VARIANT)
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 .PHONY: clock-report clock-report-fails
 
 # $(1) layout, $(2) output folder

@@ -5,9 +5,15 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/changes.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-load_scenes $from
+
+# Parasitics for the repair
+# Each corner is timed on the SPEF that the open extractor wrote from the routed DEF with the
+# kit's rules and cut resistances, which is how sign-off extracts it. The router's own extraction
+# gave 6.5% more capacitance and put the slow corner's setup slack 0.21 ns under sign-off's.
+load_scenes $from $from
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 find_zones
@@ -15,22 +21,11 @@ find_zones
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_cells
 
-# Parasitics for the repair
-# Sign-off judges slew and load at the slow corner on the kit's maximum RC rules with resistive
-# cuts, so the repair extracts the same way. The router's extraction still gave 10% less wire
-# on one macro read net than sign-off's (25.0 against 27.6 fF, run E2), so the repair keeps 15%
-# of each load limit in hand. It keeps only 5% of the slew limit: at 15% it split 29 nets of the
-# narrow outline, and the reroute of one of them in the channel below u_queue_low went round the
-# macro, 2.06 mm for 0.24 mm (run S11).
-set_cut_resistance $::env(KIT_TECH_LEF)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_MAX_RULES)
+# Slack before the repair
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
-# Cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set routed [cells_as_routed]
 
 # Repair
 # The route's last repair works on global routes. Detailed routing detours some nets, so slew and
@@ -46,6 +41,10 @@ set_mode shift
 unset_case_analysis [get_ports test_mode]
 set_mode func
 unset_case_analysis [get_ports {test_mode scan_en}]
+# The nets that the repair changes are timed on estimates from their global routes until the next
+# extraction, so 15% of each load limit is kept in hand. Only 5% of the slew limit is: at 15% the
+# repair split 29 nets of the narrow outline, and the reroute of one of them in the channel below
+# u_queue_low went round the macro, 2.06 mm for 0.24 mm (run S11).
 repair_design -slew_margin 5 -cap_margin 15 -case_ports
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
@@ -55,54 +54,9 @@ set_mode func
 # Setup on the extracted wires, where the route's repair saw only global routes
 repair_timing -setup -setup_margin 0.05
 
-# Legalization of the new and resized cells
-# Every cell that repair left alone is locked, so only the changed ones move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of the changed nets
-# A net that gained, lost or moved a pin is routed again from scratch.
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach name [dict keys $routed] {
-  if {[$block findInst $name] eq "NULL"} {
-    error "eco: repair removed $name, whose nets this stage cannot follow"
-  }
-}
-foreach net [dict values $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $changed_nets] nets to route again"
-global_route -end_incremental
-
-# Detailed route of the changed nets
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1
+# Legalization and wires of the new and resized cells
+legalize_changed $routed
+reroute_changed $routed $to
 
 report_utilization $out/${to}_utilization.rpt
 check_antennas -report_file $out/${to}_antennas.rpt
@@ -113,16 +67,3 @@ global_connect
 
 save_stage $to
 report_routing $to
-
-# Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$to.spef
-report_scene_timing $to
-report_clock_tree $to
-
-# Slew and load of every net, those behind test_mode and scan_en included
-set_mode shift
-unset_case_analysis [get_ports test_mode]
-set_mode func
-unset_case_analysis [get_ports {test_mode scan_en}]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${to}_electrical_all.rpt

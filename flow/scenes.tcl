@@ -3,21 +3,40 @@
 set fast_lib $::env(FAST_LIB)
 set scene_names {func_slow func_fast shift_slow shift_fast}
 
-# The SRAMs have a typical view only, which serves both corners.
-proc load_scenes {name} {
+# The SRAMs have a typical view only, which serves every corner.
+# With a stage name in wires, each corner is timed on the SPEF that flow/extract.tcl wrote for it
+# from that stage. A session that names the typical corner alone serves the reports.
+proc load_scenes {name {wires ""} {speeds {slow fast}}} {
+  set corners [dict create slow ss_100C_1v60 fast ff_n40C_1v95 typical tt_025C_1v80]
+  set cell_libs [dict create slow $::env(STD_LIB) fast $::fast_lib typical $::env(TYPICAL_LIB)]
   read_libraries
-  read_liberty $::fast_lib
+  foreach speed $speeds {
+    if {$speed ne "slow"} {
+      read_liberty [dict get $cell_libs $speed]
+    }
+  }
   read_db $::env(FLOW_OUT)/$name.odb
+
+  # Wires as sign-off extracts them
+  set wire_options [dict create]
+  foreach speed $speeds {
+    dict set wire_options $speed {}
+    if {$wires ne ""} {
+      read_spef -name ${speed}_wires $::env(FLOW_OUT)/${wires}_[dict get $corners $speed].spef
+      dict set wire_options $speed [list -spef ${speed}_wires]
+    }
+  }
 
   # The scenes come before the constraints, so that the port budgets are taken from the mean
   # clock arrival at both corners.
-  set slow [concat $::env(STD_LIB) $::env(SRAM_LIBS)]
-  set fast [concat $::fast_lib $::env(SRAM_LIBS)]
   foreach mode {func shift} {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $slow
-    define_scene ${mode}_fast -mode $mode -liberty $fast
+    foreach speed $speeds {
+      define_scene ${mode}_$speed -mode $mode -liberty [concat [dict get $cell_libs $speed] $::env(SRAM_LIBS)] \
+        {*}[dict get $wire_options $speed]
+    }
   }
+  set ::scene_names [concat [lmap speed $speeds {string cat func_ $speed}] [lmap speed $speeds {string cat shift_ $speed}]]
 
   # The port budgets follow the built tree, so both constraint files are read with the flag set.
   set ::clock_tree_built 1
@@ -56,7 +75,7 @@ proc report_scene_timing {stage} {
   report_worst_slack -min -digits 3 >> ${prefix}_scenes.rpt
   report_tns -min -digits 3 >> ${prefix}_scenes.rpt
   close [open ${prefix}_paths.rpt w]
-  foreach scene {func_slow shift_slow} {
+  foreach scene [lsearch -all -inline -not $::scene_names *_fast] {
     report_checks -path_delay max -scenes $scene -group_path_count 3 -sort_by_slack -fields {slew cap fanout} \
       -digits 3 >> ${prefix}_paths.rpt
   }
