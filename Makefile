@@ -117,34 +117,44 @@ $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_repair.odb $(SCENE_FLOW) flow/route
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 EXTRACT_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV)
-ROUTED_STAGES := 6_route 6_eco_first 6_eco
+ROUTED_STAGES := 6_route 6_eco_first 6_power 6_eco
 ROUTED_SPEFS := $(foreach stage,$(ROUTED_STAGES),$(LAYOUT_DIR)/$(stage)_ss_100C_1v60.spef)
 
 $(ROUTED_SPEFS): $(LAYOUT_DIR)/%_ss_100C_1v60.spef: $(LAYOUT_DIR)/%.odb flow/extract.tcl $(TECH_LEF)
 	STAGE=$* $(EXTRACT_ENV) $(call run_extraction,flow/extract.tcl,$(LAYOUT_DIR)/$*_extract.log) || \
 		{ tail -n 20 $(LAYOUT_DIR)/$*_extract.log; exit 1; }
 
-# Repair on the routed wires in two rounds
-# Each round reads the parasitics of the stage before it at both corners.
+# Repair on the routed wires in two rounds, with power recovery between them
+# Each stage reads the parasitics of the stage before it at both corners. Power recovery sizes
+# down cells wherever setup keeps POWER_SETUP_MARGIN at the slow corner.
+POWER_SETUP_MARGIN ?= 0.35
 STAGE_FLOW := $(SCENE_FLOW) flow/changes.tcl
 
 $(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_ss_100C_1v60.spef $(STAGE_FLOW) \
 		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
-$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(LAYOUT_DIR)/6_eco_first_ss_100C_1v60.spef $(STAGE_FLOW) \
+$(LAYOUT_DIR)/6_power.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(LAYOUT_DIR)/6_eco_first_ss_100C_1v60.spef $(STAGE_FLOW) \
+		flow/power.tcl FORCE
+	$(call update_stamp,$^,$(VARIANT) $(POWER_SETUP_MARGIN))
+
+$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_power.odb $(LAYOUT_DIR)/6_power_ss_100C_1v60.spef $(STAGE_FLOW) \
 		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
 $(LAYOUT_DIR)/6_eco_first.odb: $(LAYOUT_DIR)/6_eco_first.stamp
 	ECO_FROM=6_route ECO_TO=6_eco_first $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
 
+$(LAYOUT_DIR)/6_power.odb: $(LAYOUT_DIR)/6_power.stamp
+	ECO_FROM=6_eco_first ECO_TO=6_power POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) $(FLOW_ENV) \
+		$(call run_router,flow/power.tcl,$(LAYOUT_DIR)/6_power.log)
+
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
-	ECO_FROM=6_eco_first ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+	ECO_FROM=6_power ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
 
 # Timing, clock and electrical reports of each stage on its own extracted wires, the typical
 # corner in a session of its own
-STAGE_REPORTS := $(foreach stage,6_eco_first 6_eco,$(LAYOUT_DIR)/$(stage)_scenes.rpt)
+STAGE_REPORTS := $(foreach stage,6_eco_first 6_power 6_eco,$(LAYOUT_DIR)/$(stage)_scenes.rpt)
 $(STAGE_REPORTS): $(LAYOUT_DIR)/%_scenes.rpt: $(LAYOUT_DIR)/%_ss_100C_1v60.spef $(SCENE_FLOW) flow/stage_timing.tcl
 	STAGE=$* REPORT_SPEEDS="slow fast" $(FLOW_ENV) $(call run_router,flow/stage_timing.tcl,$(LAYOUT_DIR)/$*_report.log) || \
 		{ tail -n 20 $(LAYOUT_DIR)/$*_report.log; exit 1; }
