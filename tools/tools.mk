@@ -15,7 +15,8 @@ run_synthesis = TOP=$(TOP) SYNTH_OUT=$(1) THREADS=$(TOOL_THREADS) RTL_FILES="$(R
 # Router: one flow script, its log beside the stage's outputs
 run_router = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
-# The hand-off parasitics come from OpenROAD's extractor, which sign-off runs too. laypnr's own
+# The parasitics of the routed stages and of the hand-off come from OpenROAD's extractor, which
+# sign-off runs too. laypnr's own
 # extraction, on the same rules and cut resistances, gave 6.5% more capacitance and 3.4% less
 # resistance and put the slow-corner setup slack 0.21 ns under sign-off's.
 run_extraction = $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
