@@ -13,7 +13,9 @@ is `handoff-views.rst`. Runs E3 to E6 are the ECO of release 1.1 on the layouts 
 runs S15 to S19 its sign-off (record `eco1.rst`). The ECO rows give the router's slack on the
 kit's maximum RC rules, which reads about 0.2 ns under sign-off's. Runs C20 to C23 measure the clock
 tree and power of the ECO layouts and change no layout, so they have no row here either. Their
-record is `clock-power.rst`.
+record is `clock-power.rst`. Runs P20 to P23 build release 1.2's layouts with the repair on
+sign-off's wires and the power recovery, and their rows give sign-off's slack (record
+`postroute.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -788,3 +790,53 @@ record is `clock-power.rst`.
      - 0 (deck)
      - n/a
      - `eco1.rst`
+   * - P20
+     - first
+     - ECO rounds at commit 18d1915, sign-off slack and power (110.88 mW)
+     - +0.565
+     - 0
+     - +0.097
+     - n/a
+     - 0 (router)
+     - 52.05%
+     - `postroute.rst`
+   * - P21
+     - first
+     - repair on sign-off's wires, power recovery at 0.2 ns margin (110.26 mW), setup under the 0.15 ns kept for the SRAMs
+     - +0.089
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - 50.87%
+     - `postroute.rst`
+   * - P22
+     - first
+     - the same at 0.35 ns margin (110.29 mW)
+     - +0.224
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - 50.91%
+     - `postroute.rst`
+   * - P23
+     - narrow
+     - repair on sign-off's wires and power recovery at 0.35 ns margin (110.23 mW)
+     - +0.207
+     - 0
+     - +0.100
+     - n/a
+     - 0 (router)
+     - 56.34%
+     - `postroute.rst`
+   * - P24
+     - narrow
+     - ECO rounds at commit 18d1915, sign-off slack and power (110.96 mW)
+     - +0.561
+     - 0
+     - +0.107
+     - n/a
+     - 0 (router)
+     - 57.84%
+     - `postroute.rst`
