@@ -3,7 +3,7 @@
 # head, which is a clock gate or a buffer. Each head and its group inverter can take one of a few
 # cells of their kind. The latest arrival under each head is timed with every choice, and each head
 # then takes the slowest choice that is not later than the latest head's fastest one and keeps the
-# group inverter's input within the trunk's slew. The caller gives the command that brings the
+# group inverter's input within the given slew. The caller gives the command that brings the
 # parasitics up to date.
 
 set head_families {
@@ -37,6 +37,7 @@ proc clock_input {inst} {
 proc find_heads {} {
   set block [ord::get_db_block]
   set heads [dict create]
+  set pins [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     set chain [list $inst]
@@ -57,10 +58,13 @@ proc find_heads {} {
     lassign $chain - leaf group head
     set name [$head getName]
     dict set heads $name group [$group getName]
-    dict lappend heads $name pins $pin
+    dict lappend pins $name $pin
     if {[[$inst getMaster] isBlock]} {
       dict set heads $name macro 1
     }
+  }
+  dict for {name list} $pins {
+    dict set heads $name pins $list
   }
   return $heads
 }
@@ -79,7 +83,7 @@ proc head_timing {heads} {
   return $timing
 }
 
-proc balance_clock_heads {update_parasitics trunk_slew} {
+proc balance_clock_heads {update_parasitics head_slew} {
   set block [ord::get_db_block]
   set heads [find_heads]
 
@@ -120,7 +124,7 @@ proc balance_clock_heads {update_parasitics trunk_slew} {
     dict for {head result} [head_timing $heads] {
       lassign $result latency slew
       set list [dict get $options $head]
-      if {$choice < [llength $list] && ($choice == 0 || $slew <= $trunk_slew)} {
+      if {$choice < [llength $list] && ($choice == 0 || $slew <= $head_slew)} {
         dict lappend timed $head [list $latency [lindex $list $choice]]
       }
     }

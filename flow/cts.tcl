@@ -20,6 +20,7 @@ pad_cells
 # clock pin. Every path from the pin thus passes root, hub, branch, head, group and leaf, and four
 # inverters, so every sink gets a rising edge.
 set trunk_slew 0.35
+set head_slew 0.5
 set leaf_slew 0.15
 set leaf_sinks 28
 set leaf_span 150.0
@@ -310,7 +311,7 @@ puts "clock tree: core_clk has [llength $made_cells] new cells, $head_count head
 # far taps, so each head and its group inverter are sized to bring their sinks near the latest.
 source $::env(FLOW_DIR)/clock_balance.tcl
 set_propagated_clock [all_clocks]
-balance_clock_heads {estimate_parasitics -placement} $trunk_slew
+balance_clock_heads {estimate_parasitics -placement} $head_slew
 
 # cap_clk
 # cap_clk's registers all stand in the corridor's capture regions, so its tree stays there. The

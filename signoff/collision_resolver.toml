@@ -9,6 +9,16 @@ synth = "build/flow/synth/collision_resolver.v"
 def = "build/flow/base/6_eco.def"
 gds = "build/flow/base/collision_resolver.gds"
 
+# Power of release 1.2, planned before its layout runs from release 1.1's figures: clock power
+# 30% under release 1.1's 13.46 mW in this outline (run S18), and at most 105.0 mW in all.
+[[goal]]
+figure = "clock_power_mw"
+max = 9.42
+
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

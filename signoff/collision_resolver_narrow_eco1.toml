@@ -42,6 +42,16 @@ max = 157
 figure = "die_area_um2"
 max = 3212400
 
+# Power of release 1.2, planned before its layout runs from release 1.1's figures: clock power
+# 30% under release 1.1's 13.13 mW in this outline (run S19), and at most 105.0 mW in all.
+[[goal]]
+figure = "clock_power_mw"
+max = 9.19
+
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
