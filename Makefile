@@ -118,34 +118,20 @@ $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_repair.odb $(SCENE_FLOW) flow/route
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 EXTRACT_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV)
-ROUTED_STAGES := 6_route 6_clock_first 6_clock 6_eco_first 6_power 6_eco
+ROUTED_STAGES := 6_route 6_eco_first 6_power 6_eco
 ROUTED_SPEFS := $(foreach stage,$(ROUTED_STAGES),$(LAYOUT_DIR)/$(stage)_ss_100C_1v60.spef)
 
 $(ROUTED_SPEFS): $(LAYOUT_DIR)/%_ss_100C_1v60.spef: $(LAYOUT_DIR)/%.odb flow/extract.tcl $(TECH_LEF)
 	STAGE=$* $(EXTRACT_ENV) $(call run_extraction,flow/extract.tcl,$(LAYOUT_DIR)/$*_extract.log) || \
 		{ tail -n 20 $(LAYOUT_DIR)/$*_extract.log; exit 1; }
 
-# Clock balance on the routed wires, then repair in two rounds, with power recovery between them
+# Repair on the routed wires in two rounds, with power recovery between them
 # Each stage reads the parasitics of the stage before it at both corners. Power recovery sizes
 # down cells wherever setup keeps POWER_SETUP_MARGIN at the slow corner.
 POWER_SETUP_MARGIN ?= 0.35
 STAGE_FLOW := $(SCENE_FLOW) flow/changes.tcl
 
-$(LAYOUT_DIR)/6_clock_first.stamp: $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_ss_100C_1v60.spef $(STAGE_FLOW) \
-		flow/clock.tcl flow/clock_balance.tcl FORCE
-	$(call update_stamp,$^,$(VARIANT))
-
-$(LAYOUT_DIR)/6_clock.stamp: $(LAYOUT_DIR)/6_clock_first.odb $(LAYOUT_DIR)/6_clock_first_ss_100C_1v60.spef $(STAGE_FLOW) \
-		flow/clock.tcl flow/clock_balance.tcl FORCE
-	$(call update_stamp,$^,$(VARIANT))
-
-$(LAYOUT_DIR)/6_clock_first.odb: $(LAYOUT_DIR)/6_clock_first.stamp
-	CLOCK_FROM=6_route CLOCK_TO=6_clock_first $(FLOW_ENV) $(call run_router,flow/clock.tcl,$(LAYOUT_DIR)/6_clock_first.log)
-
-$(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.stamp
-	CLOCK_FROM=6_clock_first CLOCK_TO=6_clock $(FLOW_ENV) $(call run_router,flow/clock.tcl,$(LAYOUT_DIR)/6_clock.log)
-
-$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_clock.odb $(LAYOUT_DIR)/6_clock_ss_100C_1v60.spef $(STAGE_FLOW) \
+$(LAYOUT_DIR)/6_eco_first.stamp: $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_ss_100C_1v60.spef $(STAGE_FLOW) \
 		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
@@ -158,7 +144,7 @@ $(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_power.odb $(LAYOUT_DIR)/6_power_ss_10
 	$(call update_stamp,$^,$(VARIANT))
 
 $(LAYOUT_DIR)/6_eco_first.odb: $(LAYOUT_DIR)/6_eco_first.stamp
-	ECO_FROM=6_clock ECO_TO=6_eco_first $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
+	ECO_FROM=6_route ECO_TO=6_eco_first $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_first.log)
 
 $(LAYOUT_DIR)/6_power.odb: $(LAYOUT_DIR)/6_power.stamp
 	ECO_FROM=6_eco_first ECO_TO=6_power POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) $(FLOW_ENV) \
@@ -694,13 +680,24 @@ $(ECO_LAYOUT)/$(ECO_STAGE)_cells.png: $(ECO_LAYOUT)/$(ECO_STAGE).odb flow/eco_pi
 	STAGE=$(ECO_STAGE) ECO_PREFIX=$(ECO_NAME) $(FLOW_ENV) FLOW_OUT=$(ECO_LAYOUT) \
 		$(call run_viewer,flow/eco_picture.tcl,$(ECO_LAYOUT)/$(ECO_STAGE)_picture.log)
 
+# Picture of the core_clk tree of a routed layout, beside the record of the tree
+.PHONY: clock-picture
+clock-picture: $(LAYOUT_DIR)/6_eco.def
+	STAGE=6_eco $(FLOW_ENV) $(call run_viewer,flow/clock_picture.tcl,$(LAYOUT_DIR)/6_eco_clock_picture.log) || \
+		{ tail -n 20 $(LAYOUT_DIR)/6_eco_clock_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/6_eco_clock.png -resize 900x PNG8:runs/images/clock_tree_$(VARIANT).png
+
 eco-picture: $(ECO_LAYOUT)/$(ECO_STAGE)_cells.png
 	convert $< -resize 900x PNG8:runs/images/$(ECO_NAME)_$(VARIANT)_cells.png
 
 # Goals of an ECO layout, from its patch and change report, for its sign-off configuration
 .PHONY: eco-goals
-eco-goals: $(ECO_LAYOUT)/$(ECO_STAGE).odb
-	$(PYTHON) scripts/eco_goals.py --patch $(ECO_PATCH) --change $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt
+eco-goals: $(ECO_LAYOUT)/goals.toml
+
+# The ECO's goals on its size, planned from the patch and the change report before a sign-off run
+# reads them
+$(ECO_LAYOUT)/goals.toml: $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_PATCH) scripts/eco_goals.py
+	$(PYTHON) scripts/eco_goals.py --patch $(ECO_PATCH) --change $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt --toml $@
 
 # Sign-off of an ECO layout
 SIGNOFF_CONFIG_eco1_base := signoff/collision_resolver_eco1.toml

@@ -20,7 +20,7 @@ pad_cells
 # clock pin. Every path from the pin thus passes root, hub, branch, head, group and leaf, and four
 # inverters, so every sink gets a rising edge.
 set trunk_slew 0.35
-set head_slew 0.5
+set head_slew 0.65
 set leaf_slew 0.15
 set leaf_sinks 28
 set leaf_span 150.0
