@@ -553,6 +553,29 @@ dict for {corner modes} $tables {
   }
 }
 
+# Insertion delay of core_clk
+# The latest sink at the slow corner, in either mode, must come within 3.0 ns and within 15% of
+# the shortest insertion delay that the floorplan allows (the specification, section Clocking).
+set insertion_limit 3.0
+set shortest_insertion 2.25
+set latest_core 0.0
+set latest_core_pin -
+foreach mode [dict keys $mode_constraints] {
+  if {![dict exists $tables ss_100C_1v60 $mode]} continue
+  foreach row [dict get $tables ss_100C_1v60 $mode] {
+    lassign $row clock kind latency pin
+    if {$clock eq "core_clk" && $latency ne "-" && $latency > $latest_core} {
+      set latest_core $latency
+      set latest_core_pin $pin
+    }
+  }
+}
+verdict insertion [expr {$latest_core > 0 && $latest_core <= $insertion_limit}] \
+  [format "core_clk's latest sink at ss_100C_1v60 %.3f ns at %s (at most %.1f ns)" $latest_core $latest_core_pin $insertion_limit]
+verdict insertion_bound [expr {$latest_core > 0 && $latest_core <= 1.15 * $shortest_insertion}] \
+  [format "core_clk's latest sink at ss_100C_1v60 %.3f ns (at most 15%% over the shortest, %.2f ns: %.3f ns)" \
+    $latest_core $shortest_insertion [expr {1.15 * $shortest_insertion}]]
+
 # Every sink reached by a clock, with a propagated rising arrival from it
 set unclocked [dict create]
 set no_arrival [dict create]

@@ -19,6 +19,11 @@ max = 9.42
 figure = "power_mw"
 max = 105.0
 
+# core_clk's skew no larger than release 1.1's in this outline (run S18)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.286
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -31,6 +31,11 @@ max = 9.19
 figure = "power_mw"
 max = 105.0
 
+# core_clk's skew no larger than release 1.1's in this outline (run S19)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.314
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,5 +1,6 @@
 # Second revision of the collision resolver, narrow outline, with the ECO of release 1.1.
-include = ["signoff/collision_resolver.limits.toml", "signoff/supply_feeds_narrow.toml"]
+include = ["signoff/collision_resolver.limits.toml", "signoff/supply_feeds_narrow.toml",
+  "build/eco1/narrow/goals.toml"]
 name = "collision_resolver_narrow_eco1"
 design = "build/eco1/signoff_narrow/design.json"
 # Tool time-outs doubled for a 3.3 mm2 die with eight macros
@@ -14,17 +15,14 @@ gds = "build/eco1/narrow/collision_resolver.gds"
 start = "build/flow/narrow/6_eco.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
 except = ["u_classifier/contested$_DFFE_PP_", "u_classifier/_10233_", "u_classifier/_10234_"]
-reason = "the ECO adds the contested register, which joins a clock leaf and a scan chain, and removes the two gates that fed only the old resolved register. Every other cell of release 1.0 keeps its place, master and clock"
+reason = "the ECO adds the contested register, which joins a clock leaf and a scan chain, and removes the two gates that fed only the old resolved register. Every other cell of the release layout keeps its place, master and clock"
 
-# ECO size, planned before the run by make eco-goals from the patch and the change report.
-# cells_added is the patch's cells (42 cone cells and one register) and a repair allowance of
-# 15% of them, rounded up. nets_rerouted is the nets that gain or lose a pin (80) and a neighbour
-# allowance of 60% of the release nets that the router was free to move (127), rounded up.
-# Every other release net is held as fixed wiring during the route.
-[[goal]]
-figure = "cells_added"
-max = 50
-
+# ECO size, planned before the run by make eco-goals from the patch and the change report, which
+# writes the goals on cells added and nets rerouted into the included file. cells_added is the
+# patch's cells (42 cone cells and one register) and a repair allowance of 15% of them, rounded up.
+# nets_rerouted is the nets that gain or lose a pin and a neighbour allowance of 60% of the release
+# nets that the router was free to move, rounded up. Every other release net is held as fixed wiring
+# during the route.
 [[goal]]
 figure = "cells_removed"
 max = 2
@@ -32,10 +30,6 @@ max = 2
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 157
 
 # Narrow outline: 48.0% of the netlist at freeze, 2,224.10 by 1,444.32 um (3,212,312 um2)
 [[goal]]
@@ -51,6 +45,11 @@ max = 9.19
 [[goal]]
 figure = "power_mw"
 max = 105.0
+
+# core_clk's skew no larger than release 1.1's in this outline (run S19)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.314
 
 [[mode]]
 name = "func"
