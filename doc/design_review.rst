@@ -559,6 +559,63 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        those adders back into the gap and must fail. The check fails on release 1.0's routed
        layouts with those 2 and 7 cells (run K1). ``make eco-checks`` and ``make
        eco-floorplan-fails`` for an ECO layout.
+   * - DR51
+     - The shortest insertion delay of core_clk, derived from the pin, the farthest sink, a
+       buffered wire at the trunk's slew and the gate and leaf stages alone, is 1.81 ns at the slow
+       corner. It leaves out the fan-out to 8,503 sinks, which needs three more stages at the
+       trunk's load limit, so a target of 15% over 1.81 ns cannot be met by any tree.
+     - moderate
+     - The specification, section Clocking, derives the bound with the fan-out stages (2.25 ns).
+       Release 1.2's tree has one stage more than that bound (a tap level below the branches), and
+       its latest sink is listed as open where it misses 2.59 ns.
+     - ``make clock-report``, items ``insertion`` and ``insertion_bound``, on sign-off's extraction.
+   * - DR52
+     - ``flow/pins.tcl`` places some pins from the edges of macros and of the band. Release 1.2 may
+       move macros for its tree, and a moved macro would move those pins with no check noticing,
+       since the pin checks compare the two outlines and not a release with the next.
+     - major
+     - The pin list of each outline of release 1.1 is committed (``flow/pins_base.txt``,
+       ``flow/pins_narrow.txt``, generated) and the floorplan check fails on any pin that differs
+       from it in name, layer, side or shape. Release 1.2 moves no macro.
+     - ``make check-floorplan`` on both outlines, and ``make pin-list-fails``, which moves one pin
+       by a track and must fail (runs K1 to K4).
+   * - DR53
+     - The ECO's detailed route moved about 100 release nets beside the changed ones, so the
+       ECO's goal on rerouted nets had to be raised after sign-off counted 179 and 187 (runs S16,
+       S17).
+     - moderate
+     - The ECO stage holds every release net that it does not free as fixed wiring, and frees only
+       the nets over the new cells' pins and those that a violation names. The goals are planned
+       before the run by ``make eco-goals`` from a stated rule (record ``runs/eco1.rst``).
+     - Sign-off's ``frozen`` and ``goals`` checks on both ECO layouts of release 1.2 (runs S23,
+       S24).
+   * - DR54
+     - Half of the power cannot move by layout: the eight macros' clock pins take 34.7 mW on
+       ungated core_clk, the 20 mW macro allowance is fixed, and the flops' own clock pins take
+       most of the sequential 24.2 mW. A goal of 105.0 mW asks the clock network and the logic,
+       about 30 mW together, for a sixth of their power.
+     - major
+     - Listed as open with the best figures. The record ``runs/clock-power.rst`` proposes a clock
+       gate per SRAM port in the wrappers, which would save about 22 mW, for an RTL release.
+     - Sign-off's ``power`` check and the power goals of all four configurations.
+   * - DR55
+     - Sign-off's ``clock_power_mw`` counts the internal and switching power of the clock network's
+       cells, and the switching of the sink pins on the leaf nets. The sink pins' 10.9 pF and the
+       leaf wires alone take about 5 mW at the workload's gating, so a goal of 30% under 13.46 mW
+       (9.42 mW) leaves about 4.4 mW for every driver of the tree.
+     - moderate
+     - Listed as open. Inverter leaves cost less than buffers per register (0.36 against 0.66 uW),
+       but their input capacitance moves the cost to the stage above. Three trees were tried
+       (record ``runs/clock-tree.rst``).
+     - Sign-off's ``power`` check, figure ``clock_power_mw``.
+   * - DR56
+     - Each clock gate is copied to every tap that has registers of its unit. A copy that lost its
+       enable or test enable would clock its registers freely or stop them in scan shift.
+     - major
+     - Every copy takes the original gate's enable and test enable nets. The copies are proved as
+       enables by sign-off's equivalence check and by the project's.
+     - Sign-off's ``equiv`` and ``rtl`` checks, ``make equiv`` and ``make scan-flush`` on both routed
+       outlines.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per
