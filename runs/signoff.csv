@@ -28,10 +28,10 @@ collision_resolver_eco1,synth_cells,51338
 collision_resolver_eco1,timed_endpoints,45741
 collision_resolver_eco1,wire_length_um,3.11617e+06
 collision_resolver_narrow,bench_pass_cycles,1242
-collision_resolver_narrow,cell_area_um2,618482
+collision_resolver_narrow,cell_area_um2,597025
 collision_resolver_narrow,core_area_um2,3.19227e+06
 collision_resolver_narrow,die_area_um2,3.21231e+06
-collision_resolver_narrow,excepted_endpoints,12
+collision_resolver_narrow,excepted_endpoints,14
 collision_resolver_narrow,exceptions,5
 collision_resolver_narrow,hold_slack_ns,0.085817
 collision_resolver_narrow,max_delays_ns,10
@@ -40,12 +40,12 @@ collision_resolver_narrow,power_mw,109.275
 collision_resolver_narrow,setup_slack_ns,0.241977
 collision_resolver_narrow,synth_cells,51131
 collision_resolver_narrow,timed_endpoints,45736
-collision_resolver_narrow,wire_length_um,3.04357e+06
+collision_resolver_narrow,wire_length_um,2.95688e+06
 collision_resolver_narrow_eco1,bench_pass_cycles,1242
-collision_resolver_narrow_eco1,cell_area_um2,618742
+collision_resolver_narrow_eco1,cell_area_um2,597290
 collision_resolver_narrow_eco1,core_area_um2,3.19227e+06
 collision_resolver_narrow_eco1,die_area_um2,3.21231e+06
-collision_resolver_narrow_eco1,excepted_endpoints,12
+collision_resolver_narrow_eco1,excepted_endpoints,14
 collision_resolver_narrow_eco1,exceptions,5
 collision_resolver_narrow_eco1,hold_slack_ns,0.085817
 collision_resolver_narrow_eco1,max_delays_ns,10
@@ -54,4 +54,4 @@ collision_resolver_narrow_eco1,power_mw,109.284
 collision_resolver_narrow_eco1,setup_slack_ns,0.242064
 collision_resolver_narrow_eco1,synth_cells,51338
 collision_resolver_narrow_eco1,timed_endpoints,45741
-collision_resolver_narrow_eco1,wire_length_um,3.04619e+06
+collision_resolver_narrow_eco1,wire_length_um,2.95938e+06
