@@ -616,6 +616,17 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        enables by sign-off's equivalence check and by the project's.
      - Sign-off's ``equiv`` and ``rtl`` checks, ``make equiv`` and ``make scan-flush`` on both routed
        outlines.
+   * - DR57
+     - The tree's script states slew limits of 0.35 ns on the trunk and 0.15 ns at the registers at
+       the slow corner, but builds the leaves by count and span and the trunk by its plan, and
+       checks neither. As built the root's output reaches 0.54 ns and the registers' clock pins
+       0.23 ns at the slow corner.
+     - minor
+     - Listed. Sign-off's limit, 150 ps at the typical corner, holds with 21.6 ps to spare in the
+       first outline, and the constraints' 0.75 ns on every net holds. A later release should
+       split the root's load and size the leaves by a timed slew.
+     - ``make clock-report`` (slew at every sink, stage slews to the latest sink) and sign-off's
+       ``clocks`` check.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

@@ -248,13 +248,19 @@ from it. In scan shift the tester drives both clock pins at 25 MHz.
 Insertion delay and skew
 ------------------------
 
+Release 1.2 builds core_clk's tree from the floorplan (the specification, section Clocking). Its
+insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.639 to 2.989 ns against
+3.887 to 4.183 ns in the first outline), and its skew 0.05 ns larger. A chip's tree that balances
+the block's clock pin against the neighbours' registers takes the mean arrival, 2.868 ns in the
+first outline and 2.765 ns in the narrow one at the slow corner, as the pin's insertion delay.
+
 The clock tree report (``make clock-report``) gives the arrival and clock-pin slew at every sink
 of the routed layout at each corner, in both modes, and the structure of the core_clk tree. It
 reads each corner's wires as sign-off extracts them, and its mean arrivals lie within 1.4 ps of
 sign-off's. The shift mode gives the same figures as the functional mode, because the tree is the
 same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks of release 1.1, clock tree report of runs C20 (first) and C21 (narrow) (ns)
+.. list-table:: Insertion delay and skew over all sinks of release 1.2, clock tree report on the layouts of runs S21 (first) and S22 (narrow) (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -266,40 +272,40 @@ same and only the period differs.
      - Narrow, skew
    * - core_clk
      - ss_100C_1v60
-     - 3.887 to 4.183
-     - 0.295
-     - 3.802 to 4.117
-     - 0.314
+     - 2.639 to 2.989
+     - 0.350
+     - 2.525 to 2.884
+     - 0.359
    * - core_clk
      - tt_025C_1v80
-     - 2.148 to 2.312
-     - 0.163
-     - 2.100 to 2.280
-     - 0.179
+     - 1.493 to 1.718
+     - 0.225
+     - 1.432 to 1.619
+     - 0.187
    * - core_clk
      - ff_n40C_1v95
-     - 1.404 to 1.506
-     - 0.102
-     - 1.383 to 1.484
-     - 0.102
+     - 1.006 to 1.155
+     - 0.149
+     - 0.970 to 1.099
+     - 0.129
    * - cap_clk
      - ss_100C_1v60
-     - 1.962 to 2.002
-     - 0.040
-     - 2.089 to 2.150
-     - 0.061
+     - 1.851 to 1.870
+     - 0.019
+     - 2.136 to 2.166
+     - 0.030
    * - cap_clk
      - tt_025C_1v80
-     - 1.103 to 1.127
-     - 0.024
-     - 1.161 to 1.195
-     - 0.034
+     - 1.044 to 1.059
+     - 0.015
+     - 1.203 to 1.221
+     - 0.018
    * - cap_clk
      - ff_n40C_1v95
-     - 0.724 to 0.740
-     - 0.016
-     - 0.756 to 0.779
-     - 0.023
+     - 0.684 to 0.697
+     - 0.013
+     - 0.794 to 0.805
+     - 0.012
 
 Release 1.0's report (run L13) extracted the wires with the router's single rule set at every
 corner, and put core_clk's sinks at ss_100C_1v60 about 0.25 ns earlier than sign-off does. The

@@ -1360,18 +1360,77 @@ the band, which holds every core flop and every macro's read port. The 16 macro 
 (``clk0`` and ``clk1`` of eight macros) are sinks of the register tree and are balanced with the
 flops, because every macro input comes from a flop and every read is registered beside the macro.
 cap_clk enters on the south edge at the corridor, and its tree stays in the corridor and feeds
-the capture regions at its two ends. Stage 1 of the capture bus sits within 125 um of the south pins and stage 2 within 125
-um of the north pins, so the long wires of the bus, about 1.17 mm, run between the two stages
-and have a whole cap_clk cycle.
+the capture regions at its two ends. Stage 1 of the capture bus sits within 125 um of the south
+pins and stage 2 within 125 um of the north pins, so the long wires of the bus, about 1.17 mm, run
+between the two stages and have a whole cap_clk cycle.
 
-The tree's leaves are built for a slew of 0.15 ns at the slow corner, so that every register's
-clock pin stays under 150 ps at the typical corner. Leaf clusters are held to 100 um, since one
-that wrapped the corner of a macro left its 22 flops over 150 ps (run S9). In the routed first
-outline (run L13) core_clk reaches its 8,503 sinks after 3.637 to 3.881 ns at the slow corner, by
-the router's extraction, macro clock pins included, and sign-off measures 0.286 ns of skew and a
-worst clock-pin slew of 109.9 ps at the typical corner (run S13). ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each
-corner in both modes, and fails if a sink has no arrival, a macro clock pin is missing or hangs
-off the register tree, or a register is not a sink.
+The core_clk tree
+-----------------
+
+The tree is built by ``flow/cts.tcl`` from the floorplan. The registers' span, about 2.06 mm by
+0.57 mm of band, is cut into eight columns and two rows. A root inverter at the pin drives four
+hubs in the middle of the span, one for each half and row. Each hub drives a branch for each pair
+of columns in its quarter, and each branch the taps of its two columns. Every tap drives the heads
+of its area: a copy of a clock gate for each group of that gate's registers, and a buffer for free
+registers and macro clock pins. Each head drives a group inverter, and each group inverter up to
+six leaf inverters, each over a cluster of up to 28 registers within 150 um of half perimeter or
+one macro clock pin. Every sink therefore has the same stages above it: root, hub, branch, tap,
+head, group and leaf, four of them inverters. The gate copies keep their unit's enable and test
+enable, so each unit's registers are gated exactly as the RTL gates them, and the equivalence check
+proves the copies.
+
+The stages are ``clkinv_16`` up to the taps, because an inverter drives a long wire with the least
+intrinsic delay in the library (0.11 ns at no load at the slow corner, against 0.29 ns for
+``clkbuf_16``). The root, hub, branch and tap nets are routed at twice the layers' spacing, which
+takes off part of their coupling. The heads and group inverters are then sized so that every
+register sees about the latest head's insertion delay. The flow times the sinks of each head with
+every choice of head cell and group inverter and keeps the slowest choice that is not later than
+the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``). Sizing them again
+on the routed wires was tried and dropped, since it cost setup (the runs folder's record of the
+clock tree).
+
+The tree's script states the slew limits at the slow corner: 0.35 ns on the trunk and the middle
+of the tree (root to taps), 0.65 ns on a head's short net to its group inverter, which the balance
+holds to, and 0.15 ns at the registers. The leaves are sized by count and span (28 registers within
+150 um), not by a timed slew. As built, the root's output reaches 0.54 ns, since it drives 1.5 mm
+of trunk and the four hubs, and the registers' clock pins reach 0.23 ns at the slow corner, which
+sign-off reads as at most 128.4 ps at the typical corner against its 150 ps. The constraints hold
+every net to 0.75 ns. Both misses of the stated limits are listed in the design review (DR57).
+
+Shortest insertion delay
+------------------------
+
+The floorplan sets a lower bound on core_clk's insertion delay at the slow corner. The pin is fixed
+on the west edge, and the farthest sink, the write clock pin of ``u_sample_bank0`` in the
+north-east corner, is 3.08 mm away (Manhattan). A ``clkinv_16`` that drives 1.2 mm of clock wire,
+about 0.23 fF/um as sign-off extracts the routed trunk, and the next inverter reaches the trunk's
+slew of 0.35 ns and takes about 0.36 ns, so a buffered clock wire costs 0.29 ns/mm. The port's own
+stage, the specified ``buf_2`` driving the root's input, takes 0.26 ns. A register behind a clock
+gate adds the gate's stage, 0.45 ns for ``sdlclkp_4`` into a group inverter, and every register the
+leaf's stage, 0.21 ns for ``clkinv_8`` at its limit. Pin, wire, gate and leaf alone thus take
+
+   0.26 + 3.08 x 0.29 + 0.45 + 0.21 = 1.81 ns.
+
+A single wire reaches one sink, though. The 8,503 sinks need about 550 leaf inverters at the
+leaves' slew, whose inputs take about 11 pF and their wires about 4 pF more. An inverter at the
+trunk's slew drives about 0.33 pF, so the leaves need at least 45 drivers, those at least 8 and
+those at least 2 before the root. The wire's inverters can double as the upper two of these
+fan-out stages, but not as the group stage between the gates and the leaves, which adds about
+0.25 ns, nor can the three wire stages each drive a full 1.2 mm once they also fan out, which adds
+about 0.2 ns. The shortest insertion delay that the floorplan allows is thus about 2.25 ns at the
+slow corner, and the specification's target is the latest sink within 15% of it (2.59 ns) and at
+most 3.0 ns, measured on sign-off's extraction. Release 1.2's tree has one stage more than that
+bound, the taps below the branches, and its balance brings every sink near the latest head's delay,
+so it meets 3.0 ns but not 2.59 ns (design review DR51, an open item).
+
+In the routed first outline of release 1.2 (run S21) core_clk reaches its 8,503 sinks after 2.639
+to 2.989 ns at the slow corner on sign-off's extraction, macro clock pins included, and sign-off
+measures a mean of 2.868 ns, 0.338 ns of skew and a worst clock-pin slew of 128.4 ps at the
+typical corner (release 1.1: 4.024 ns, 0.286 ns and 115.5 ps, run S18).
+``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
+modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest
+sink, and fails if a sink has no arrival, a macro clock pin is missing or hangs off the register
+tree, or a register is not a sink.
 
 Clock gating uses one ``clock_gate`` per unit enable: the transform datapath
 (``u_transform_gate``), the sweep (``u_sweep_gate``), peak search (``u_peak_gate``), the packet
@@ -1398,8 +1457,10 @@ changes it by an ECO: the patches in ``eco/eco1`` add the contested rule of sect
 classifier (``rtl/classifier.sv``, one register and a comparison) and update the model, its
 generated cases and the benches. ``make`` applies them to a copy under ``build/eco1``, synthesizes
 the copy with the release's script and settings, and copies the changed registers' logic into
-both released routed layouts (run E6, record in the runs folder). The RTL freeze below is release
-1.0's.
+both released routed layouts (run E6, record in the runs folder). Release 1.2 keeps that RTL and
+release 1.0's synthesized netlist, and rebuilds both layouts with the core_clk tree of section
+Clocking, the repair on sign-off's wires and the power recovery, and carries the ECO onto them. The
+RTL freeze below is release 1.0's.
 
 The RTL of release 1.0 is frozen at commit 37b31d8. The first freeze, at commit d40f82b, was opened twice for
 reasons from sign-off and review: the descriptor release that ends the lock-up of three stale

@@ -16,7 +16,9 @@ reads about 0.2 ns under sign-off's. Runs C20 to C23 measure the clock tree and 
 layouts and change no layout, so they have no row here either. Their record is `clock-power.rst`.
 Runs K1 to K4 rebuild both outlines with the legalization of release 1.2, which keeps logic out of
 the channel keep-outs, and run S20 checks that an ECO sign-off reads its own copy of the changed
-sources (record `keepouts-and-pins.rst`).
+sources (record `keepouts-and-pins.rst`). Runs T2 to T5 try release 1.2's core_clk tree, and runs
+S21 to S24 sign off release 1.2's layouts and ECO layouts (record `clock-tree.rst`); their rows
+give sign-off's slack, and the router's own report agrees with it to the picosecond.
 Runs P20 to P24 build layouts with the repair on sign-off's wires and the power recovery, and
 their rows give sign-off's slack (record `postroute.rst`).
 
@@ -913,3 +915,83 @@ their rows give sign-off's slack (record `postroute.rst`).
      - 0 (router)
      - 57.84%
      - `postroute.rst`
+   * - T2
+     - first
+     - route with the first own core_clk tree, sign-off clocks, slack and power (14.81 mW of clock power)
+     - +0.565
+     - 0
+     - +0.098
+     - n/a
+     - 0 (router)
+     - n/a
+     - `clock-tree.rst`
+   * - T3
+     - first
+     - the same tree on the placement of run K4 (13.45 mW)
+     - +0.267
+     - 0
+     - +0.102
+     - n/a
+     - 0 (router)
+     - n/a
+     - `clock-tree.rst`
+   * - T4
+     - first
+     - four hubs, a branch for each column pair and row, heads sized at the tree's stage (13.42 mW)
+     - +0.604
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - n/a
+     - `clock-tree.rst`
+   * - T5
+     - first / narrow
+     - T4 with the heads sized again on the routed wires, FAIL (setup down by 0.18 and 0.10 ns), stage removed
+     - +0.341 / +0.133 (router on sign-off's wires)
+     - 0
+     - +0.411 / +0.470 (ss)
+     - n/a
+     - 0 (router)
+     - n/a
+     - `clock-tree.rst`
+   * - S21
+     - first
+     - release 1.2, full sign-off, SIGNOFF OPEN (goals in the pending list)
+     - +0.230
+     - 0
+     - +0.098
+     - n/a
+     - 0 (deck)
+     - 51.40%
+     - `clock-tree.rst`
+   * - S22
+     - narrow
+     - release 1.2, full sign-off, SIGNOFF FAIL on the record and one output slew (0.7571 ns at ``cap_out_data[46]``), both since recorded or listed, and the goals in the pending list
+     - +0.265
+     - 0
+     - +0.105
+     - n/a
+     - 0 (deck)
+     - 55.63%
+     - `clock-tree.rst`
+   * - S23
+     - first, ECO
+     - release 1.2's ECO, full sign-off, SIGNOFF FAIL on goals (64 cells added against 50), since listed
+     - +0.230
+     - 0
+     - +0.098
+     - n/a
+     - 0 (deck)
+     - n/a
+     - `eco1.rst`
+   * - S24
+     - narrow, ECO
+     - release 1.2's ECO, full sign-off, SIGNOFF FAIL on the same output slew as S22, since listed, and the goals in the pending list
+     - +0.229
+     - 0
+     - +0.105
+     - n/a
+     - 0 (deck)
+     - n/a
+     - `eco1.rst`

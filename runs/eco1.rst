@@ -348,8 +348,10 @@ the patch and from the stage's change report (``7_eco1_change.rpt``) before the 
   (``freed``). No other release net can move, and the router moved 54% and 43% of them
   in run E14.
 
-For E14 this gives 50 and 128 in the first outline and 50 and 157 in the narrow one, which the
-configurations now hold.
+For E14 this gives 50 and 128 in the first outline and 50 and 157 in the narrow one. ``make
+eco-goals`` writes the goals of the layout at hand into ``build/eco1/<outline>/goals.toml``, which
+each ECO configuration includes, so every sign-off run holds the goals that the rule gives for its
+own layout.
 
 What was not checked
 --------------------
@@ -359,6 +361,45 @@ passed in both outlines, and the goals on the bench's pass length and the die ar
 judged in such a run. No whole sign-off run was made, so DRC, LVS and timing at every corner were
 not repeated on E14. The router is not repeatable run to run with four threads. E11 and E14 of the
 first outline gave 122 and 123 rerouted nets from the same inputs.
+
+The ECO on release 1.2's layouts (S23, S24)
+-------------------------------------------
+
+``make signoff`` builds release 1.2's layouts and applies the ECO's stage to each, with the
+configurations' ``[frozen]`` start on the new layouts. Both ECO layouts keep every release cell's
+place, master and clock and every pin, and pass every check of sign-off but the goals that
+``signoff/pending`` lists.
+
+.. list-table:: ECO on release 1.2's layouts, planned goals against sign-off's counts
+   :header-rows: 1
+
+   * - Figure
+     - First, planned
+     - First, S23
+     - Narrow, planned
+     - Narrow, S24
+   * - ``cells_added``
+     - 50 (43 + 7)
+     - 64
+     - 50 (43 + 7)
+     - 50
+   * - ``nets_rerouted``
+     - 166 (95 + 71)
+     - 157
+     - 146 (81 + 65)
+     - 137
+   * - ``cells_removed``, ``cells_moved``
+     - 2, 0
+     - 2, 0
+     - 2, 0
+     - 2, 0
+
+In the first outline the router moved 62 of the 118 release nets that it was free to move (53%), and
+in the narrow outline 56 of 108 (52%). The first outline's ECO added 64 cells, 14 over its plan: besides
+the 43 patch cells and 4 slew buffers, setup repair put 17 buffers and inverters on the classifier's
+new paths (``rebuffer`` cells), which the repair allowance of 15%, taken from the trials on release
+1.0's layouts, did not foresee on the new placement. The item is open in ``signoff/pending``. The
+narrow outline's ECO added 50 cells, 5 of them from setup repair.
 
 Not checked
 ===========

@@ -1,0 +1,245 @@
+=========================
+Clock tree of release 1.2
+=========================
+
+Release 1.2 replaces the tree builder's core_clk tree with one that the flow builds and balances
+from the floorplan (``flow/cts.tcl``, ``flow/clock_balance.tcl``). Release 1.1's
+tree and power are measured in `clock-power.rst` (runs C20 and C21). The plan and the derivation of
+the shortest insertion delay are in the specification, section Clocking. This record gives the
+attempts, the figures of each and what they taught, and the figures of the release layouts.
+
+Runs T1 to T4 are trials of the first outline. T1 times the tree builder's trees at placement, and
+T2 to T4 are routed layouts with sign-off's ``clocks``, ``slack`` and ``power`` checks alone.
+
+.. list-table:: Runs of this record
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - What was measured
+   * - T1
+     - the tree builder with eight sets of options: cluster size and span, skew bound, buffers only
+       or inverters only, gate copies, no insertion delay
+     - insertion delay at placement (estimated wires), and clock power at tt_025C_1v80 with
+       release 1.1's workload activity
+   * - T2
+     - first own tree: inverter trunk to one hub, an H to 16 taps, a copy of each clock gate at each
+       tap with its registers, leaf inverters over clusters of up to 24 registers
+     - sign-off ``clocks``, ``slack`` and ``power`` on the routed layout
+   * - T3
+     - T2 on the placement with the keep-out fix of run K4
+     - the same
+   * - T4
+     - four hubs and a branch for each column pair and row, long nets at twice the spacing, heads
+       and group inverters sized at the tree's stage from every choice's timing
+     - the same
+   * - T5
+     - T4 with the heads sized again on the routed wires, as a stage after the route
+     - the heads' latest arrivals on sign-off's extraction, and the setup slack, in both outlines
+   * - S21, S22
+     - T4's tree in the release flow
+     - the release sign-off runs of both outlines
+
+Tree builder (T1)
+=================
+
+With the options of release 1.1 the tree builder gave 703 buffers in 10 levels and 3.25 to 3.60 ns
+at placement. None of the other seven sets came below 3.25 ns. The builder buffers the long wire
+from the west pin at the leaves' slew of 0.15 ns, so every sink sits behind five or more
+buffers before the first branch, and it balances the gated branches by adding levels. Without any
+balancing (``-no_insertion_delay``) the earliest sink still came at 3.69 ns. With inverters only,
+its tree took 11.4 mW against 12.6 mW on the same estimate, the lowest clock power of all trials,
+but its insertion delay stayed at 3.45 to 3.62 ns. We left the builder for core_clk and kept it for
+cap_clk's 196 registers, whose tree stays in the corridor.
+
+Own tree (T2 to T4)
+===================
+
+The tree is built from the floorplan: the west pin, the band, the sinks and the five clock gates are
+found by query. Each stage is a ``clkinv_16`` except the heads and the leaves, so that the long
+wires are driven with the least intrinsic delay that the library offers (a ``clkinv_16`` takes
+0.11 ns at no load where a ``clkbuf_16`` takes 0.29 ns). Each clock gate is copied to every tap
+that has registers of its unit, and each copy drives one group inverter, so a gated register has as
+many stages above it as a free one. Free registers and macro clock pins get a buffer as head.
+
+T2 showed the stages that cost most on sign-off's extraction: the hub, driving four branches over
+1.7 mm, took 0.69 ns, and each branch 0.59 ns. Sign-off read 3.14 ns of mean insertion delay,
+0.58 ns of skew and 14.81 mW of clock power, more than release 1.1's 13.46 mW, since the leaf
+inverters' inputs (20 fF each) are charged on every edge. T3, on the placement that keeps logic
+out of the keep-outs, read 2.93 ns and 0.41 ns.
+
+T4 split the hub into four, one for each half of the span and each row of taps, and gave each
+column pair a branch in each row, so that no inverter in the middle of the tree drives more than
+about 0.35 pF. The long nets (root, hubs, branches, taps) are routed at twice the layers' spacing.
+The heads and group inverters are then sized: the flow times the registers under every head with
+each choice of head cell (``clkbuf_2`` to ``clkbuf_8``, the ``clkdlybuf4s`` delay buffers, or
+``sdlclkp_1`` to ``_4``) and group inverter (``clkinv_16``, ``_8``, and ``_4`` for macro pins), and
+each head takes the slowest choice that is not later than the latest head's fastest one. T4 read
+2.86 ns and 0.36 ns.
+
+Sizing on the routed wires (T5)
+===============================
+
+The placement estimates behind that sizing miss the routes by up to 0.3 ns, so we tried sizing the
+heads once more on the routed wires, as a stage between the route and the repair rounds, on the
+parasitics that sign-off's extraction gives. A new size changes the cell's width, and the
+legalization of the wider cells moved some of them away from their group inverter: the net between
+them grew from 2 fF to 40 fF of wire, and its head came 0.2 ns later than the heads it had been
+balanced against. A second round on the new wires did not converge (the latest head went from
+3.06 to 3.26 ns), since every swap also reroutes the whole tap net. With cells no wider than the
+present ones the stage kept every cell in place, but it only moved the heads' latest arrivals from
+2.76 to 3.08 ns to 2.80 to 3.12 ns on sign-off's extraction, while the setup slack fell from
++0.524 to +0.341 ns (first outline) and from +0.235 to +0.133 ns (narrow), because sizing that is
+blind to the data paths also delays the launching registers of the worst paths. The stage was
+removed, and the release keeps the sizing at the tree's stage.
+
+.. list-table:: Sign-off figures of the trials, first outline (func mode, ss_100C_1v60, clock power at tt_025C_1v80)
+   :header-rows: 1
+
+   * - Run
+     - Mean insertion delay (ns)
+     - Skew (ns)
+     - Clock-pin slew at tt (ps)
+     - Setup (ns)
+     - Hold (ns)
+     - clock_power_mw
+     - power_mw
+   * - S18 (release 1.1)
+     - 4.024
+     - 0.286
+     - 115.5
+     - +0.265
+     - +0.099
+     - 13.46
+     - 109.64
+   * - T2
+     - 3.136
+     - 0.576
+     - 109.5
+     - +0.565
+     - +0.098
+     - 14.81
+     - 110.88
+   * - T3
+     - 2.929
+     - 0.408
+     - 128.2
+     - +0.267
+     - +0.102
+     - 13.45
+     - 109.76
+   * - T4
+     - 2.862
+     - 0.358
+     - 133.4
+     - +0.604
+     - +0.099
+     - 13.42
+     - 109.40
+
+Release layouts (S21 to S24)
+============================
+
+The release flow builds T4's tree in both outlines and signs them off with all checks (runs S21,
+first outline, and S22, narrow), and the ECO of release 1.1 on both (S23 and S24, record
+`eco1.rst`). Every check passes but the goals that `signoff/pending` lists. The router's own final
+report, which now reads the wires as sign-off extracts them (record `postroute.rst`), gives the
+same setup and hold slack as sign-off to the picosecond.
+
+.. list-table:: core_clk and power before and after, sign-off's figures (func mode; delay and skew at ss_100C_1v60, slew and power at tt_025C_1v80)
+   :header-rows: 1
+
+   * - Figure
+     - First, release 1.1 (S18)
+     - First, release 1.2 (S21)
+     - Narrow, release 1.1 (S19)
+     - Narrow, release 1.2 (S22)
+   * - Insertion delay, mean of all sinks (ns)
+     - 4.024
+     - 2.868
+     - 3.936
+     - 2.765
+   * - Latest sink, on sign-off's extraction (ns)
+     - 4.183
+     - 2.989
+     - 4.117
+     - 2.884
+   * - Skew (ns)
+     - 0.286
+     - 0.338
+     - 0.314
+     - 0.335
+   * - Worst clock-pin slew (ps)
+     - 115.5
+     - 128.4
+     - 117.8
+     - 119.4
+   * - Setup, worst of both modes (ns)
+     - +0.265
+     - +0.230
+     - +0.242
+     - +0.265
+   * - Hold, worst of all corners (ns)
+     - +0.099
+     - +0.098
+     - +0.086
+     - +0.105
+   * - Hold buffers and delay cells
+     - 452 and 108
+     - 321 and 58
+     - 904 and 163
+     - 207 and 46
+   * - ``clock_power_mw``
+     - 13.46
+     - 13.61
+     - 13.13
+     - 13.39
+   * - ``power_mw``
+     - 109.64
+     - 109.57
+     - 109.28
+     - 108.24
+
+The insertion delay falls by 1.16 ns, and the latest sink comes within 3.0 ns in both outlines.
+With 1.2 ns less of the tree not shared between launch and capture, the on-chip variation takes
+less of every path, and hold repair needed 131 fewer buffers in the first outline and 697 fewer in
+the narrow one. The skew is 0.02 to 0.05 ns over release 1.1's: the heads are sized on placement estimates
+(T5 tried the routed wires). The clock power is 1 to 2% over release 1.1's: the leaf inverters take a
+third less internal power than the old tree's buffers, but their inputs are charged on every edge,
+and the 8,503 sink pins and the leaf wires cost the same in both trees.
+
+The worst setup path of the first outline runs from the unit phasor to the reconstructor's complex
+multiplier (``u_reconstructor/u_complex_multiplier/product_ic[22]``, +0.230 ns), and the worst hold
+path of core_clk between two stages of the dechirper's sample delay (+0.114 ns at
+ff_n40C_1v95). The worst hold of the block, +0.098 ns, is that of the capture pipe's reset
+removal on cap_clk, as in release 1.1.
+
+.. image:: images/clock_tree_base.png
+
+The core_clk tree of the first outline (``make VARIANT=base clock-picture``): the trunk, hubs,
+branches and taps in a colour of their own, the heads, groups and leaves in green.
+
+.. image:: images/clock_tree_narrow.png
+
+The core_clk tree of the narrow outline.
+
+Clock power that can and cannot move
+====================================
+
+Sign-off's ``clock_power_mw`` counts the clock network's cells, their internal power and the
+switching of the nets that they drive, sink pins included. At the workload's gating the sinks'
+clock pins (10.9 pF, weighted by how often each unit's clock runs) take 3.0 mW and the leaf wires
+about 2 mW, whatever the tree. A leaf inverter costs 0.36 uW for each register that it drives,
+against 0.66 uW for a ``clkbuf_16`` leaf, but the stage above it must charge its 20 fF input. In
+the trials that gave 11.4 to 14.8 mW (T1 to T4, and larger leaf clusters, which came to 11.9 mW on
+the same estimate but took the clock-pin slew near its limit), the leaves and the stage that drives
+them took 9 to 10 mW, and every stage above them 1.5 mW or more. A cut of 30% (to 9.42 mW) would
+leave under 2 mW for all of the tree's cells and its upper wires, which no tree of the library's
+cells reached at these slews. It stays open (design review DR55).
+
+The total of 105.0 mW is further off. The eight macros take 54.85 mW, of which 34.7 mW is their
+clock pins on ungated core_clk and 20 mW the fixed allowance, and the flops' own clock pins most of
+the 24.4 mW sequential power. None of it moves with the layout. The clock network and the logic,
+30 mW together, would have to give up 4.6 mW, and the tree gave none, while sizing the logic down
+saved 0.6 mW (record `postroute.rst`). The proposal of a clock gate for each SRAM port, which
+would save about 22 mW, needs an RTL release (record `clock-power.rst`, design review DR54).

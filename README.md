@@ -20,6 +20,74 @@ The picture is the routed first outline of run L13 (`build/flow/base/6_eco.png`,
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with a new core_clk tree and power recovery in both outlines, and the
+ECO of release 1.1 carried onto the new layouts. The RTL, the synthesized netlist of release 1.0,
+the ECO's patches, both outlines and every pin stay as they were. Release 1.1's tree took 4.0 ns
+from the west pin at the slow corner and 13.5 mW, and neither figure had a derivation. The new tree
+is built from the floorplan by `flow/cts.tcl`: an inverter trunk from the pin to four hubs in the
+middle of the band, a branch for each pair of columns and row, 16 taps, a copy of each clock gate
+beside its registers at every tap, and leaf inverters over clusters of up to 28 registers, with the
+heads sized so that every sink sees about the same delay. The specification, section Clocking,
+derives the shortest insertion delay that the floorplan allows (2.25 ns). After the route, the two
+repair rounds and the flow's reports time the wires as sign-off extracts them, at every corner, and a
+new stage sizes down logic cells with setup to spare (record `runs/postroute.rst`). The ECO's router
+now holds every release net that it does not free as fixed wiring (record `runs/eco1.rst`), legalization
+keeps logic out of the channel keep-outs (design review DR50), and the floorplan check holds every pin
+to the committed pin list of release 1.1.
+
+The figures below come from the layouts that `make signoff` builds at commit 9927357, signed
+off in runs S21 (first outline), S22 (narrow) and, with the ECO of release 1.1 applied, S23 and S24
+(records `runs/clock-tree.rst` and `runs/eco1.rst`). Run M4, `make signoff SIGNOFF_FLAGS="-j 6"`
+from a clean checkout of that commit, rebuilt the same layouts and @@M4@@. Later commits change only
+documents.
+
+| Target (the specification's, and the goals of release 1.2) | Measured, release 1.2 | Run |
+|---|---|---|
+| core_clk 85 MHz at ss_100C_1v60 with 5% OCV, setup at least +0.15 ns after power recovery | +0.230 ns first, +0.265 ns narrow; the router's own report agrees with sign-off to the picosecond | S21, S22 |
+| hold 50 ps at the slow and fast corners | +0.098 ns first, +0.105 ns narrow, with 321 and 207 hold buffers (452 and 904 in release 1.1) | S21, S22 |
+| latest core_clk sink at most 3.0 ns at ss, on sign-off's extraction | 2.989 ns first, 2.884 ns narrow (4.183 and 4.117 in release 1.1); sign-off's mean 2.868 and 2.765 ns (4.024 and 3.936) | S21, S22 |
+| latest sink within 15% of the shortest insertion delay (2.25 ns, specification, section Clocking) | missed: 2.989 and 2.884 ns ns against 2.59 ns (open) | S21, S22 |
+| skew no larger than release 1.1's (0.286 ns first, 0.314 ns narrow) | missed: 0.338 ns first, 0.335 ns narrow (open) | S21, S22 |
+| clock-pin slew at most 150 ps at the typical corner | 128.4 ps first, 119.4 ps narrow | S21, S22 |
+| clock power 30% under release 1.1's (9.42 mW first, 9.19 mW narrow) | missed: 13.61 mW first, 13.39 mW narrow (13.46 and 13.13 in release 1.1) (open) | S21, S22 |
+| total power at most 105.0 mW | missed: 109.57 mW first, 108.24 mW narrow (109.64 and 109.28 in release 1.1) (open) | S21, S22 |
+| pass of at most 1,300 cycles | 1,242 | S21 |
+| routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3% | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views) | S21, S22 |
+| every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M4 |
+| ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 64 cells added against 50 planned in the first outline (open), 50 in the narrow; 157 and 137 nets rerouted against 166 and 146 | S23, S24 |
+| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1, the routed netlists with the copied clock gates proved equal to the RTL, all eight chains flushed | S21 to S24, M4 |
+
+### Not signed off
+
+The four sign-off runs end in SIGNOFF OPEN. These items stand in `signoff/pending` with their best
+figures and causes, after the attempts of the records `runs/clock-tree.rst` and `runs/postroute.rst`:
+
+- `clock_power_mw`: 13.61 mW first and 13.39 mW narrow against 9.42 and 9.19 mW. The sink
+  clock pins and the leaf wires take about 5 mW whatever the tree, and no tree of three tried came
+  under 11.4 mW (design review DR55).
+- `power_mw`: 109.57 mW first and 108.24 mW narrow against 105.0 mW. The macros take 54.85 mW,
+  34.7 mW of it on their ungated clock pins, and the flops' own clock pins most of the sequential
+  24.4 mW. A clock gate for each SRAM port would save about 22 mW, but needs an RTL release
+  (design review DR54, record `runs/clock-power.rst`).
+- `clock_skew_ns`: 0.338 ns first and 0.335 ns narrow, over release 1.1's. The heads are sized on
+  placement estimates, and sizing them on the routed wires cost setup (record `runs/clock-tree.rst`).
+- The latest sink against 15% over the shortest insertion delay (the clock report's
+  `insertion_bound`): the tree has one stage more than the bound (design review DR51).
+- The first outline's ECO added 64 cells against the 50 that its rule planned, since setup repair
+  buffered the classifier's new paths on the new placement (record `runs/eco1.rst`).
+- In the narrow outline one capture output, `cap_out_data[46]`, and its driver reach 0.7571 ns of
+  slew at the slow corner against the constraints' 0.75 ns (runs S22, S24). The last repair keeps 5%
+  of the slew limit in hand on estimated wires, and this net's detailed route came 7 ps over.
+- The tree's script states a trunk slew of 0.35 ns and a register slew of 0.15 ns at the slow
+  corner but does not hold the tree to them: the root's output reaches 0.54 ns and the registers
+  0.23 ns, while sign-off's 150 ps at the typical corner holds (design review DR57).
+
+Release 1.1's layouts are rebuilt from its release commit, 60b3ade (`make signoff` there, as in run
+M3). Its weaknesses listed below stay as they were, but for the keep-outs (DR50), which release 1.2
+closes.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional ECO on both routed layouts. A symbol record no
@@ -29,8 +97,8 @@ review, row DR19). Before, a stronger interferer at the wanted packet's own posi
 symbol as a resolved record, and the host's packet engine took it for a sure one. The record's
 format does not change. The interface specification gives the bit's new meaning.
 
-The ECO was made as a block does it after freeze. Release 1.0's RTL and scripts stay as they are,
-so `make` still rebuilds release 1.0's layouts byte for byte. The change is a pair of patches in
+The ECO was made as a block does it after freeze. Release 1.0's RTL stays as it is, and at release
+1.1's commit `make` still rebuilt release 1.0's layouts byte for byte. The change is a pair of patches in
 `eco/eco1` (the classifier, and the model, cases and benches), which make applies to a copy under
 `build/eco1`. The copy is synthesized with the release's script and settings and compared with the
 release netlist register by register, and `flow/eco_change.tcl` copies the cone of the two changed
@@ -164,25 +232,26 @@ inputs. It takes about ten minutes on 15 cores.
 make signoff
 ```
 
-rebuilds both outlines of release 1.0 from a clean checkout to GDS (`synth`, then `VARIANT=base
+rebuilds both outlines of release 1.2 from a clean checkout to GDS (`synth`, then `VARIANT=base
 eco gds` and `VARIANT=narrow eco gds`), then the ECO of release 1.1 on each (`VARIANT=base eco-gds`
-and `narrow`), runs the sign-off command on all four layouts, and runs the project's own scripts
-on them: the floorplan and utilization check, the supply feed tables, the four-state
+and `narrow`, with `eco-goals`), runs the sign-off command on all four layouts, and runs the project's own scripts
+on them: the floorplan and utilization check with the pin lists and keep-outs of the routed layouts, the supply feed tables, the four-state
 reset check, the equivalence of the routed netlists with the RTL, the scan flush of the routed
 netlists, the clock tree report (insertion delay and skew at every sink, macro clock pins included,
 at each corner and mode), the pin comparison and the integration notes' pin tables, the ECO
-layouts' equivalence with the changed RTL, scan flush, clock report, pins against release 1.0 and
+layouts' equivalence with the changed RTL, scan flush, clock report, pins against the release layouts and
 keep-outs (`eco-checks`), the mutant proofs, the hand-off views of all four layouts, and the
 abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that feeds it
-a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS.
-It took 88 minutes in run M3. `make signoff SIGNOFF_FLAGS=--release`
-runs sign-off with its release bars.
+a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS,
+so with the open items of release 1.2 it ends in FAIL on the four sign-off steps alone, whose
+verdict is SIGNOFF OPEN. It took @@M4_TIME@@ in run M4. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
+release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make clock-report`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
+`make clock-report`, `make clock-picture`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
 `make VARIANT=base check-sdc`, `make mutant-proofs`, and for the ECO `make eco-patch`,
-`make VARIANT=base eco-gds` (or `narrow`), `eco-checks`, `eco-picture`, `make eco-tests` and
+`make VARIANT=base eco-gds` (or `narrow`), `eco-goals`, `eco-checks`, `eco-picture`, `make eco-tests` and
 `make eco-tests-fails`.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
