@@ -1375,7 +1375,7 @@ of its area: a copy of a clock gate for each group of that gate's registers, and
 registers and macro clock pins. Each head drives a group inverter, and each group inverter up to
 six leaf inverters, each over a cluster of up to 28 registers within 150 um of half perimeter or
 one macro clock pin. Every sink therefore has the same stages above it: root, hub, branch, tap,
-head, group and leaf, four of them inverters. The gate copies keep their unit's enable and test
+head, group and leaf, six of them inverters, so that every sink sees the rising edge. The gate copies keep their unit's enable and test
 enable, so each unit's registers are gated exactly as the RTL gates them, and the equivalence check
 proves the copies.
 

@@ -12,13 +12,13 @@ pad_cells
 
 # core_clk plan
 # The tree follows the plan of the specification (section Clocking). The root inverter at the west
-# pin drives the trunk to two hubs, one in the middle of each half of the register band. Each hub
-# drives the branches of its half, one in each column of the band. A branch drives the heads of
-# its column: a copy of a clock gate for the registers of that gate, or a buffer of about the
-# gate's delay for free registers and macro clock pins. Each head drives one or two group buffers,
-# and each group buffer a few leaf inverters, each over a small cluster of registers or one macro
-# clock pin. Every path from the pin thus passes root, hub, branch, head, group and leaf, and four
-# inverters, so every sink gets a rising edge.
+# pin drives four hubs in the middle of the registers' span, one for each half of it and each row
+# of taps. A hub drives a branch for each pair of columns in its quarter, and a branch the taps of
+# its two columns. A tap drives the heads of its area: a copy of a clock gate for each group of that
+# gate's registers, or a buffer for free registers and macro clock pins. Each head drives one group
+# inverter, and each group inverter a few leaf inverters, each over a small cluster of registers or
+# one macro clock pin. Every path from the pin thus passes root, hub, branch, tap, head, group and
+# leaf, six of them inverters, so every sink gets a rising edge.
 set trunk_slew 0.35
 set head_slew 0.65
 set leaf_slew 0.15
