@@ -93,9 +93,9 @@ foreach gate $gates {
 }
 puts "clock tree: core_clk has [llength $sinks] sinks and [llength $gates] clock gates"
 
-# Columns
-# The columns divide the registers' span evenly. Macro clock pins outside it join the nearest
-# column.
+# Columns and rows
+# The columns and rows divide the registers' span evenly into the taps' areas. Macro clock pins
+# outside it join the nearest area.
 set xs {}
 set ys {}
 foreach sink $sinks {
@@ -223,9 +223,9 @@ foreach net [$block getNets] {
 }
 
 # Heads, groups and leaves
-# Each group of a column (free registers, macro clock pins, or the registers of one clock gate)
-# is cut into leaf clusters, the leaves into sets of leaves_per_group under one group buffer, and
-# the groups into sets of groups_per_head under one head. The first copy of each gate keeps the
+# Each group of a tap's area (free registers, macro clock pins, or the registers of one clock
+# gate) is cut into leaf clusters, the leaves into sets of leaves_per_group under one group
+# inverter, and the groups into sets of groups_per_head under one head. The first copy of each gate keeps the
 # gate's own instance and output net. A macro pin's head and group stand at the nearest point of
 # the register span, and its leaf at the pin.
 set gate_copies [dict create]
