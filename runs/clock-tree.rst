@@ -200,6 +200,66 @@ same setup and hold slack as sign-off to the picosecond.
      - 109.28
      - 108.24
 
+.. list-table:: Power by group before and after, sign-off at tt_025C_1v80 on the workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - First, S18
+     - First, S21
+     - Narrow, S19
+     - Narrow, S22
+   * - ``clock_power_mw``
+     - 13.46
+     - 13.61
+     - 13.13
+     - 13.39
+   * - ``sequential_power_mw``
+     - 24.50
+     - 24.39
+     - 24.46
+     - 24.35
+   * - ``combinational_power_mw``
+     - 16.83
+     - 16.72
+     - 16.82
+     - 15.65
+   * - ``macro_power_mw``
+     - 54.85
+     - 54.85
+     - 54.86
+     - 54.86
+   * - ``power_mw``
+     - 109.64
+     - 109.57
+     - 109.28
+     - 108.24
+
+.. list-table:: core_clk tree as built, clock tree report's structure section (ss_100C_1v60)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, first (C20)
+     - Release 1.2, first
+     - Release 1.2, narrow
+   * - Buffers, inverters, clock gates
+     - 703, 0, 5
+     - 54, 719, 88
+     - 54, 709, 84
+   * - Cells from the port to a sink
+     - 8 to 10
+     - 7
+     - 7
+   * - Clock wire (mm)
+     - 113.7
+     - 115.3
+     - 110.1
+   * - Stages to the latest sink (ns)
+     - 8 to 10 buffers
+     - root 0.470, hub 0.506, branch 0.291, tap 0.271, head (``clkdlybuf4s15_2``) 0.544, group 0.271,
+       leaf 0.202
+     - root 0.461, hub 0.475, branch 0.274, tap 0.277, head (``sdlclkp_4``) 0.436, group 0.281,
+       leaf 0.264
+
 The insertion delay falls by 1.16 ns, and the latest sink comes within 3.0 ns in both outlines.
 With 1.2 ns less of the tree not shared between launch and capture, the on-chip variation takes
 less of every path, and hold repair needed 131 fewer buffers in the first outline and 697 fewer in
