@@ -436,16 +436,19 @@ The project's constraint files take each reference pin from sign-off's helper sc
 delivers one file for each mode and corner, written on the routed layout with that corner's
 parasitics, in which every budget is resolved to a plain figure against the clock edge at the
 port. The file names in comments the mean arrival, the reference register and its early and late
-arrival from which the figures come. At ss_100C_1v60 in the first outline, for example, the
-reference register of core_clk sees the edge 3.8238 ns early and 4.2263 ns late, so the east
-inputs' 5.3 ns budget becomes ``set_input_delay -max 9.5263`` and their 0 ns minimum becomes
-``-min 3.8238``.
+arrival from which the figures come. At ss_100C_1v60 in the first outline of release 1.2, for
+example, the reference register of core_clk sees the edge 2.7243 ns early and 3.0111 ns late, so
+the east inputs' 5.3 ns budget becomes ``set_input_delay -max 8.3111`` and their 0 ns minimum
+becomes ``-min 2.7243`` (release 1.1: 3.8238 and 4.2263 ns).
 
 An output's figure subtracts the reference arrival instead, and also carries the clock
 reconvergence credit that the timer gives a path whose launching register shares part of the tree
 with the reference register. The credit differs between registers, so the output figures differ
-by port. It is largest at the slow corner, 0.27 ns on ``scan_out[0]`` to ``scan_out[4]`` of the
-first outline and 0.19 ns on the host outputs. In a chip run the neighbour's register hangs on the
+by port. It is largest at the slow corner. In the first outline of release 1.2 it is up to
+0.19 ns on the capture outputs, 0.15 ns on ``scan_out[7]``, 0.13 ns on ``demod_desc_tready`` and
+0.07 ns on the host outputs (release 1.1: 0.27 ns on ``scan_out[0]`` to ``scan_out[4]`` and 0.19 ns
+on the host outputs). The shorter tree shares less with the reference register, so the credit
+shrank with it (design review DR49). In a chip run the neighbour's register hangs on the
 chip's own tree, which shares less with the block's registers, so a block output can have up to its
 credit less margin there than these figures and sign-off show.
 
