@@ -39,16 +39,16 @@ to the committed pin list of release 1.1.
 
 The figures below come from the layouts that `make signoff` builds at commit 9927357, signed
 off in runs S21 (first outline), S22 (narrow) and, with the ECO of release 1.1 applied, S23 and S24
-(records `runs/clock-tree.rst` and `runs/eco1.rst`). Run M4, `make signoff SIGNOFF_FLAGS="-j 6"`
+(records `runs/clock-tree.rst` and `runs/eco1.rst`). Run M4, `make signoff SIGNOFF_FLAGS="-j 12"`
 from a clean checkout of that commit, rebuilt the same layouts and @@M4@@. Later commits change only
-documents.
+documents and comments of `flow/cts.tcl`.
 
 | Target (the specification's, and the goals of release 1.2) | Measured, release 1.2 | Run |
 |---|---|---|
 | core_clk 85 MHz at ss_100C_1v60 with 5% OCV, setup at least +0.15 ns after power recovery | +0.230 ns first, +0.265 ns narrow; the router's own report agrees with sign-off to the picosecond | S21, S22 |
 | hold 50 ps at the slow and fast corners | +0.098 ns first, +0.105 ns narrow, with 321 and 207 hold buffers (452 and 904 in release 1.1) | S21, S22 |
 | latest core_clk sink at most 3.0 ns at ss, on sign-off's extraction | 2.989 ns first, 2.884 ns narrow (4.183 and 4.117 in release 1.1); sign-off's mean 2.868 and 2.765 ns (4.024 and 3.936) | S21, S22 |
-| latest sink within 15% of the shortest insertion delay (2.25 ns, specification, section Clocking) | missed: 2.989 and 2.884 ns ns against 2.59 ns (open) | S21, S22 |
+| latest sink within 15% of the shortest insertion delay (2.25 ns, specification, section Clocking) | missed: 2.989 and 2.884 ns against 2.59 ns (open) | S21, S22 |
 | skew no larger than release 1.1's (0.286 ns first, 0.314 ns narrow) | missed: 0.338 ns first, 0.335 ns narrow (open) | S21, S22 |
 | clock-pin slew at most 150 ps at the typical corner | 128.4 ps first, 119.4 ps narrow | S21, S22 |
 | clock power 30% under release 1.1's (9.42 mW first, 9.19 mW narrow) | missed: 13.61 mW first, 13.39 mW narrow (13.46 and 13.13 in release 1.1) (open) | S21, S22 |
@@ -80,9 +80,11 @@ figures and causes, after the attempts of the records `runs/clock-tree.rst` and 
 - In the narrow outline one capture output, `cap_out_data[46]`, and its driver reach 0.7571 ns of
   slew at the slow corner against the constraints' 0.75 ns (runs S22, S24). The last repair keeps 5%
   of the slew limit in hand on estimated wires, and this net's detailed route came 7 ps over.
-- The tree's script states a trunk slew of 0.35 ns and a register slew of 0.15 ns at the slow
-  corner but does not hold the tree to them: the root's output reaches 0.54 ns and the registers
-  0.23 ns, while sign-off's 150 ps at the typical corner holds (design review DR57).
+
+The design review also lists a weakness that no check fails: the tree's script states a trunk slew
+of 0.35 ns and a register slew of 0.15 ns at the slow corner but does not hold the tree to them. The
+root's output reaches 0.54 ns and the registers 0.23 ns, while sign-off's 150 ps at the typical
+corner holds (DR57).
 
 Release 1.1's layouts are rebuilt from its release commit, 60b3ade (`make signoff` there, as in run
 M3). Its weaknesses listed below stay as they were, but for the keep-outs (DR50), which release 1.2
