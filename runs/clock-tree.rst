@@ -274,6 +274,13 @@ path of core_clk between two stages of the dechirper's sample delay (+0.114 ns a
 ff_n40C_1v95). The worst hold of the block, +0.098 ns, is that of the capture pipe's reset
 removal on cap_clk, as in release 1.1.
 
+The clock report's two new verdicts judge the latest sink on sign-off's extraction: ``insertion``
+(at most 3.0 ns) and ``insertion_bound`` (at most 15% over the specification's 2.25 ns). Run C24,
+``make VARIANT=base CLOCK_DB=.../7_eco1.odb clock-report`` on release 1.1's first outline, shows the
+first failing on a tree that misses it::
+
+    FAIL core_clk's latest sink at ss_100C_1v60 4.183 ns at u_work_bank3/p1_read_data[13]$_DFF_P_/CLK (at most 3.0 ns) [clock_insertion_base]
+
 .. image:: images/clock_tree_base.png
 
 The core_clk tree of the first outline (``make VARIANT=base clock-picture``): the trunk, hubs,
