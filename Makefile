@@ -721,7 +721,7 @@ eco-signoff-sources: $(ECO_DIR)/design.json
 	sed 's|"$(ECO_SIGNOFF_SOURCES)/tree/|"$(ECO_TREE)/|; s| +cases=$(ECO_SIGNOFF_SOURCES)/tree/| +cases=$(ECO_TREE)/|' \
 		$(ECO_SIGNOFF_SOURCES)/design.json | diff - $(ECO_DIR)/design.json
 
-signoff-eco: $(ECO_GDS) eco-signoff-sources
+signoff-eco: $(ECO_GDS) eco-signoff-sources $(ECO_LAYOUT)/goals.toml
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG_$(ECO_SIGNOFF)) --out $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF) \
 		> $(SIGNOFF_OUT)/full_$(ECO_SIGNOFF).log 2>&1 || true
