@@ -613,10 +613,12 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Each clock gate is copied to every tap that has registers of its unit. A copy that lost its
        enable or test enable would clock its registers freely or stop them in scan shift.
      - major
-     - Every copy takes the original gate's enable and test enable nets. The copies are proved as
-       enables by sign-off's equivalence check and by the project's.
-     - Sign-off's ``equiv`` and ``rtl`` checks, ``make equiv`` and ``make scan-flush`` on both routed
-       outlines.
+     - Every copy takes the original gate's enable and test enable nets. Sign-off's equivalence
+       and RTL checks prove the copies as enables. The project's equivalence check takes them for
+       registers without a partner and ends undecided after its 600 s (runs M4 and S21), which
+       stays open.
+     - Sign-off's ``equiv`` and ``rtl`` checks (runs S21 to S24), ``make scan-flush`` on both
+       routed outlines (passes); ``make equiv`` on the routed netlists (undecided, open).
    * - DR57
      - The tree's script states slew limits of 0.35 ns on the trunk and 0.15 ns at the registers at
        the slow corner, but builds the leaves by count and span and the trunk by its plan, and

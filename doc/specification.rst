@@ -1376,8 +1376,8 @@ registers and macro clock pins. Each head drives a group inverter, and each grou
 six leaf inverters, each over a cluster of up to 28 registers within 150 um of half perimeter or
 one macro clock pin. Every sink therefore has the same stages above it: root, hub, branch, tap,
 head, group and leaf, six of them inverters, so that every sink sees the rising edge. The gate copies keep their unit's enable and test
-enable, so each unit's registers are gated exactly as the RTL gates them, and the equivalence check
-proves the copies.
+enable, so each unit's registers are gated exactly as the RTL gates them, and sign-off's equivalence
+check proves the copies.
 
 The stages are ``clkinv_16`` up to the taps, because an inverter drives a long wire with the least
 intrinsic delay in the library (0.11 ns at no load at the slow corner, against 0.29 ns for

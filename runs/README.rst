@@ -995,3 +995,13 @@ their rows give sign-off's slack (record `postroute.rst`).
      - 0 (deck)
      - n/a
      - `eco1.rst`
+   * - M4
+     - first / narrow, and ECOs
+     - ``make signoff`` from a clean checkout of 9927357: layouts byte for byte as S21 to S24, sign-off OPEN on both outlines, the ECO steps stopped on a missing goals file (fixed in 452f237), the project's equivalence check undecided; later steps unfinished at landing
+     - +0.230 / +0.265
+     - 0
+     - +0.098 / +0.105
+     - n/a
+     - 0 (deck)
+     - 51.40% / 55.63%
+     - `clock-tree.rst`

@@ -290,6 +290,39 @@ branches and taps in a colour of their own, the heads, groups and leaves in gree
 
 The core_clk tree of the narrow outline.
 
+Release run (M4)
+================
+
+Run M4 was ``make signoff SIGNOFF_FLAGS="-j 12"`` from a clean checkout of the release commit
+9927357, with the locked limits present and an empty home folder. Synthesis and both outlines'
+layouts and ECO layouts came out byte for byte as those of runs S21 to S24, so those runs' figures
+are the release's. Its steps gave::
+
+    synth            PASS     7 s  synth
+    build_base       PASS   686 s  VARIANT=base eco gds
+    build_narrow     PASS  1405 s  VARIANT=narrow eco gds
+    build_eco_base   PASS    57 s  VARIANT=base eco-gds
+    build_eco_narrow PASS    32 s  VARIANT=narrow eco-gds
+    signoff_base     FAIL   901 s  SIGNOFF OPEN collision_resolver: 29 passed; open: goals
+    signoff_narrow   FAIL   872 s  SIGNOFF OPEN collision_resolver_narrow: 29 passed; open: electrical, goals
+    signoff_eco_base FAIL     2 s  SIGNOFF ERROR: build/eco1/base/goals.toml: No such file or directory
+    signoff_eco_narr FAIL     1 s  SIGNOFF ERROR: build/eco1/narrow/goals.toml: No such file or directory
+    floorplan_base   PASS     6 s  check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails
+    floorplan_narrow PASS     2 s  check-floorplan check-routed supply-feeds
+    xcheck           PASS     0 s  xcheck xcheck-fails
+    equiv_base       FAIL   592 s  equiv (undecided after 600 s)
+
+The two sign-off runs of the release layouts end in SIGNOFF OPEN, with nothing failing that
+``signoff/pending`` does not list. The ECO steps stopped because the release commit's
+``signoff-eco`` target did not make the ECO's planned goals first; commit 452f237 adds that
+prerequisite. In the same clean checkout, ``make eco-goals`` and then ``make signoff-eco`` of the
+release commit ran both ECO sign-offs: SIGNOFF OPEN collision_resolver_eco1 with 30 checks passed and the goals open, and SIGNOFF OPEN collision_resolver_narrow_eco1 with 29 passed and the electrical check and the goals open, each with nothing failing that ``signoff/pending`` does not list. The project's equivalence check on the routed
+netlists ends undecided (design review DR56). The later steps of M4 (scan flush, clock reports,
+pins, ECO checks, mutant proofs, hand-off) had not finished when release 1.2 was landed.
+The same scripts ran in the working tree on the byte-identical layouts: the scan flush and its
+failing copy, the clock reports of both outlines (insertion PASS, the bound OPEN), the floorplan
+and pin checks, the pin comparison, and the hand-off views of the first outline, all passing.
+
 Clock power that can and cannot move
 ====================================
 

@@ -40,8 +40,12 @@ to the committed pin list of release 1.1.
 The figures below come from the layouts that `make signoff` builds at commit 9927357, signed
 off in runs S21 (first outline), S22 (narrow) and, with the ECO of release 1.1 applied, S23 and S24
 (records `runs/clock-tree.rst` and `runs/eco1.rst`). Run M4, `make signoff SIGNOFF_FLAGS="-j 12"`
-from a clean checkout of that commit, rebuilt the same layouts and @@M4@@. Later commits change only
-documents and comments of `flow/cts.tcl`.
+from a clean checkout of that commit, rebuilt the same layouts byte for byte and ended both outlines' sign-off in SIGNOFF OPEN with only
+the listed items open. Its ECO sign-off steps stopped on a missing goals file, which commit 452f237
+makes first; run again in the same checkout after `make eco-goals`, both ECO sign-offs ended in
+SIGNOFF OPEN with only the listed items open; its project equivalence check ended undecided (open, below), and its later steps had
+not finished when the release was landed (record `runs/clock-tree.rst`, section Release run). Later
+commits change only that Makefile prerequisite, documents and comments of `flow/cts.tcl`.
 
 | Target (the specification's, and the goals of release 1.2) | Measured, release 1.2 | Run |
 |---|---|---|
@@ -57,7 +61,7 @@ documents and comments of `flow/cts.tcl`.
 | routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3% | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views) | S21, S22 |
 | every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M4 |
 | ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 64 cells added against 50 planned in the first outline (open), 50 in the narrow; 157 and 137 nets rerouted against 166 and 146 | S23, S24 |
-| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1, the routed netlists with the copied clock gates proved equal to the RTL, all eight chains flushed | S21 to S24, M4 |
+| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks prove the routed netlists with the copied clock gates; the project's equivalence check is undecided on them (open); all eight chains flushed in both outlines | S21 to S24, M4 |
 
 ### Not signed off
 
@@ -80,6 +84,11 @@ figures and causes, after the attempts of the records `runs/clock-tree.rst` and 
 - In the narrow outline one capture output, `cap_out_data[46]`, and its driver reach 0.7571 ns of
   slew at the slow corner against the constraints' 0.75 ns (runs S22, S24). The last repair keeps 5%
   of the slew limit in hand on estimated wires, and this net's detailed route came 7 ps over.
+- The project's own equivalence check (`make equiv`) ends undecided on both routed netlists: it
+  takes the 88 and 84 copies of the clock gates for registers without a partner in the RTL, and
+  its 600 s run out with 471 compare points open (run M4). Sign-off's equivalence and RTL checks
+  prove the same netlists (S21 to S24), and the check passes on the placed netlists in CI (design
+  review DR56).
 
 The design review also lists a weakness that no check fails: the tree's script states a trunk slew
 of 0.35 ns and a register slew of 0.15 ns at the slow corner but does not hold the tree to them. The
@@ -246,7 +255,7 @@ keep-outs (`eco-checks`), the mutant proofs, the hand-off views of all four layo
 abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that feeds it
 a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS,
 so with the open items of release 1.2 it ends in FAIL on the four sign-off steps alone, whose
-verdict is SIGNOFF OPEN. It took @@M4_TIME@@ in run M4. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
+verdict is SIGNOFF OPEN. Run M4 took 66 minutes from its start to the end of its sign-off runs of both outlines. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
 release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
