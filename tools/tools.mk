@@ -57,6 +57,24 @@ cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tai
 tail -n 3 $(2)/eqcheck.out
 endef
 
+# Equivalence of a layout's netlist with the synthesized netlist that it was built from, register
+# by register: $(1) golden netlist, $(2) layout netlist, $(3) folder. Each copy of a clock gate that
+# the clock tree made is taken as its original ("cloned_gates: allow", which the pass line names),
+# and filler, tap and antenna cells are dropped.
+define run_paired_equivalence
+rm -rf $(3)
+mkdir -p $(3)/inputs
+cp $(STD_LIB) $(SRAM_LIBS) $(3)/inputs/
+awk -v top=$(TOP) -v ports="$(EQCHECK_REMOVED_PORTS)" -f tools/remove_ports.awk $(1) > $(3)/inputs/golden.v
+awk -v top=$(TOP) -v ports="$(EQCHECK_REMOVED_PORTS)" -f tools/remove_ports.awk $(2) > $(3)/inputs/candidate.v
+sed -e "s|@TOP@|$(TOP)|" -e "s|@CLOCKS@|$(call quote_list,$(EQCHECK_CLOCKS))|" \
+	-e "s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
+	-e "s|@LIBERTY@|$(call quote_list,$(addprefix inputs/,$(notdir $(STD_LIB) $(SRAM_LIBS))))|" \
+	tools/eqcheck_paired.yaml > $(3)/job.yaml
+cd $$(realpath $(3)) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+tail -n 1 $(3)/eqcheck.out
+endef
+
 # Four-state simulation of a bench: $(1) file list, $(2) top, $(3) plusargs, $(4) log
 POPPY ?= poppy
 run_four_state = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(3) > $(4) 2>&1
