@@ -391,11 +391,44 @@ unit: $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/obj/bench)
 	touch $(UNIT_PASS)
 
 # Equivalence of a scan-stitched netlist with the RTL
-# The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST.
+# The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST. The
+# check goes in two steps. The synthesized netlist that the layout was built from (EQUIV_GOLDEN) is
+# proved against the RTL, with registers free. The layout's netlist is then proved against it
+# register by register. The clock tree copies each clock gate into the tap areas of its registers;
+# the first step, run on a routed netlist directly, took the copies for registers without a partner
+# and ended undecided. The second step takes each copy as its original and pairs every register by
+# name, so a copy that reads another enable, or any changed logic, fails it (equiv-fails).
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+EQUIV_GOLDEN ?= $(NETLIST)
 EQUIV_DIR := $(BUILD)/equiv/$(VARIANT)/$(basename $(notdir $(EQUIV_NETLIST)))
-equiv: $(EQUIV_NETLIST)
-	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
+.PHONY: equiv-fails
+equiv: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
+	$(call run_equivalence,$(EQUIV_GOLDEN),$(EQUIV_DIR)/rtl)
+	$(call run_paired_equivalence,$(EQUIV_GOLDEN),$(EQUIV_NETLIST),$(EQUIV_DIR)/netlist)
+	test "$$(cat $(EQUIV_DIR)/netlist/exit_code)" = 0
+
+# Two faulty copies of the netlist must fail the second step, each naming a register that the fault
+# reaches: one copy of the table's clock gate reading the peak gate's enable (the table's clock
+# differs), and one input of a result-queue gate tied to another net (its data differs). The
+# checker names the first register that does not pair and ends without a verdict of equal (exit 1
+# or 2); any other end fails the target.
+EQUIV_FAULTS := tests/cases/equiv_faults
+equiv-fails: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
+	mkdir -p $(EQUIV_DIR)
+	for fault in gate logic; do \
+	  $(PYTHON) $(EQUIV_FAULTS)/rewire_gate.py $(EQUIV_FAULTS)/$${fault}_fault.txt $(EQUIV_NETLIST) \
+	    $(EQUIV_DIR)/faulty_$$fault.v || exit 1; \
+	done
+	$(call run_paired_equivalence,$(EQUIV_GOLDEN),$(EQUIV_DIR)/faulty_gate.v,$(EQUIV_DIR)/faulty_gate)
+	$(call run_paired_equivalence,$(EQUIV_GOLDEN),$(EQUIV_DIR)/faulty_logic.v,$(EQUIV_DIR)/faulty_logic)
+	for fault in gate logic; do \
+	  $(PYTHON) tools/equiv_reasons.py $(EQUIV_DIR)/faulty_$$fault/report.json > $(EQUIV_DIR)/faulty_$$fault/reasons.txt || exit 1; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(EQUIV_DIR)/faulty_$$fault/reasons.txt || \
+	      { echo "equiv-fails: $$fault fault: no line matches $$pattern"; cat $(EQUIV_DIR)/faulty_$$fault/reasons.txt; exit 1; }; \
+	  done < $(EQUIV_FAULTS)/$${fault}_expected.txt; \
+	  cat $(EQUIV_DIR)/faulty_$$fault/reasons.txt; \
+	done
 
 # Sign-off runs of CI
 # Only a PARTIAL or OPEN verdict passes: --only and --early never give PASS.
@@ -741,7 +774,8 @@ eco-checks: $(ECO_LAYOUT)/$(ECO_STAGE).odb
 	cp $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_LAYOUT)/$(ECO_STAGE).def $(ECO_LAYOUT)/$(ECO_STAGE).v $(ECO_CHECKS)/inputs/
 	cp $(LAYOUT_DIR)/2_floorplan_area.rpt $(LAYOUT_DIR)/3_place_freeze_density.rpt $(ECO_CHECKS)/inputs/
 	$(MAKE) --no-print-directory EQUIV_NETLIST=$(ECO_CHECKS)/inputs/$(ECO_STAGE).v EQUIV_DIR=$(ECO_CHECKS)/equiv \
-		RTL_FILES="$(sort $(wildcard $(ECO_TREE)/rtl/*.sv))" EQUIV_STAGES=$(ECO_DIR)/synth/stages equiv
+		RTL_FILES="$(sort $(wildcard $(ECO_TREE)/rtl/*.sv))" EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+		EQUIV_GOLDEN=$(ECO_NETLIST) equiv
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO_CHECKS)/inputs/$(ECO_STAGE).v SCAN_DIR=$(ECO_CHECKS)/scan \
 		scan-flush scan-flush-fails
 	$(MAKE) --no-print-directory CLOCK_DB=$(ECO_CHECKS)/inputs/$(ECO_STAGE).odb CLOCK_DIR=$(ECO_CHECKS)/clock \
@@ -804,7 +838,7 @@ signoff:
 	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails)
 	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan check-routed supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
-	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv)
+	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv equiv-fails)
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)
 	$(call signoff_step,scan_base,VARIANT=base SCAN_NETLIST=$(FLOW_BUILD)/base/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,scan_narrow,VARIANT=narrow SCAN_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v scan-flush scan-flush-fails)
