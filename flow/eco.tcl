@@ -45,7 +45,22 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # extraction, so 15% of each load limit is kept in hand. Only 5% of the slew limit is: at 15% the
 # repair split 29 nets of the narrow outline, and the reroute of one of them in the channel below
 # u_queue_low went round the macro, 2.06 mm for 0.24 mm (run S11).
+# An output's slew is judged at the pin, at the far end of its wire, where the board's load sits.
+# Detailed routing took one output net of the narrow outline 7 ps over the 0.75 ns limit after
+# this repair had seen it within 5% on its global route (cap_out_data[46], runs S22 and S24), so
+# the output pins are held to 90% of the limit for this repair, and to the limit again after it.
+set port_slew_limit [expr {0.9 * 0.75}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $port_slew_limit [all_outputs]
+}
+set_mode func
 repair_design -slew_margin 5 -cap_margin 15 -case_ports
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition 0.75 [all_outputs]
+}
+set_mode func
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_mode shift
 set_case_analysis 1 [get_ports test_mode]

@@ -44,9 +44,13 @@ foreach cell [get_lib_cells sky130_fd_sc_hd__*] {
   }
 }
 
+# The loads of a net are its cells' input pins and the block's output ports that it drives: an
+# output's slew is judged at the pin, where the board's load sits.
 proc worst_load_slew {pin} {
   set worst 0.0
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+  set net [get_nets -of_objects $pin]
+  foreach load [concat [get_pins -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net]] {
     set slew [get_property $load slew_max]
     if {$slew ne "" && $slew > $worst} {
       set worst $slew
