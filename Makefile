@@ -891,6 +891,22 @@ clock-report: $(CLOCK_DB) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@cat $(CLOCK_REPORT)/clock_tree.rpt
 	@grep -E "^(PASS|OPEN|clock_tree)" $(CLOCK_REPORT)/verdict.log
 
+# Arrivals at the heads of core_clk, on the placement estimates with which the tree's stage sizes
+# the heads and on the routed layout's slow-corner extraction from the clock report, and the
+# estimate's error head by head (record runs/clock-tree.rst, run A1). An analysis, with no verdict.
+CLOCK_HEADS := $(BUILD)/clock_heads/$(VARIANT)
+.PHONY: clock-heads
+clock-heads: $(LAYOUT_DIR)/4_cts.odb $(CLOCK_DB)
+	@test -f $(CLOCK_REPORT)/parasitics/ss_100C_1v60.spef || \
+		{ echo "clock-heads: $(CLOCK_REPORT)/parasitics/ss_100C_1v60.spef is missing (make clock-report)"; exit 1; }
+	mkdir -p $(CLOCK_HEADS)
+	CLOCK_HEADS_DB=$(LAYOUT_DIR)/4_cts.odb CLOCK_HEADS_OUT=$(CLOCK_HEADS)/estimated.txt $(FLOW_ENV) \
+		$(call run_router,scripts/clock_heads.tcl,$(CLOCK_HEADS)/estimated.log) || { tail -n 20 $(CLOCK_HEADS)/estimated.log; exit 1; }
+	CLOCK_HEADS_DB=$(CLOCK_DB) CLOCK_HEADS_SPEF=$(CLOCK_REPORT)/parasitics/ss_100C_1v60.spef \
+		CLOCK_HEADS_OUT=$(CLOCK_HEADS)/routed.txt $(FLOW_ENV) \
+		$(call run_router,scripts/clock_heads.tcl,$(CLOCK_HEADS)/routed.log) || { tail -n 20 $(CLOCK_HEADS)/routed.log; exit 1; }
+	$(PYTHON) scripts/clock_heads_summary.py $(CLOCK_HEADS)/estimated.txt $(CLOCK_HEADS)/routed.txt | tee $(CLOCK_HEADS)/summary.txt
+
 # A copy of the routed layout with one macro clock pin open, one on the core_clk port and one
 # capture flop's clock open must fail on exactly the items that these faults break.
 CLOCK_FAULTS := tests/cases/clock_faults
