@@ -614,11 +614,15 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        enable or test enable would clock its registers freely or stop them in scan shift.
      - major
      - Every copy takes the original gate's enable and test enable nets. Sign-off's equivalence
-       and RTL checks prove the copies as enables. The project's equivalence check takes them for
-       registers without a partner and ends undecided after its 600 s (runs M4 and S21), which
-       stays open.
+       and RTL checks prove the copies as enables. The project's equivalence check, run on the
+       routed netlist against the RTL in one step, took the copies for registers without a partner
+       and ended undecided after its 600 s (run M4). It now goes in two steps: the synthesized
+       netlist against the RTL, then the routed netlist against the synthesized one register by
+       register, with each copy taken as its original; a copy that reads another gate's enable
+       fails the second step (``make equiv-fails``).
      - Sign-off's ``equiv`` and ``rtl`` checks (runs S21 to S24), ``make scan-flush`` on both
-       routed outlines (passes); ``make equiv`` on the routed netlists (undecided, open).
+       routed outlines, ``make equiv`` and ``make equiv-fails`` on the routed netlists (runs V1 and M5,
+       all passing).
    * - DR57
      - The tree's script states slew limits of 0.35 ns on the trunk and 0.15 ns at the registers at
        the slow corner, but builds the leaves by count and span and the trunk by its plan, and
@@ -630,6 +634,15 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        split the root's load and size the leaves by a timed slew.
      - ``make clock-report`` (slew at every sink, stage slews to the latest sink) and sign-off's
        ``clocks`` check.
+   * - DR58
+     - Power recovery shrinks a driver while its loads' slew stays within 80% of the limit, but it
+       took only cell input pins for loads. An output pin's slew is judged at the pin, where the
+       board's load sits, so output drivers were shrunk up to the limit, and the last repair round
+       on estimated wires left one capture output 7 ps over it in the narrow outline (S22).
+     - major
+     - Closed. Output pins count as loads in the power stage's test, and both ECO rounds hold them
+       to 90% of the limit (record ``runs/postroute.rst``, runs P25 to P28).
+     - Sign-off's ``electrical`` check (runs S25 to S28), the flow's electrical stage report.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

@@ -20,7 +20,13 @@ sources (record `keepouts-and-pins.rst`). Runs T2 to T5 try release 1.2's core_c
 S21 to S24 sign off release 1.2's layouts and ECO layouts (record `clock-tree.rst`); their rows
 give sign-off's slack, and the router's own report agrees with it to the picosecond.
 Runs P20 to P24 build layouts with the repair on sign-off's wires and the power recovery, and
-their rows give sign-off's slack (record `postroute.rst`).
+their rows give sign-off's slack (record `postroute.rst`). Runs P25 to P28 rebuild both outlines
+with output pins counted in the repair's and the power stage's slew tests (record `postroute.rst`),
+runs E15 and E16 apply the ECO to P27 and P28, and runs S25 to S28 sign off those four layouts and
+record their figures (record `clock-tree.rst`); run M5 rebuilds and signs them off from a clean
+checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on the routes (record
+`clock-tree.rst`), and run V1 proves the routed netlists of M4 with the two-step equivalence check
+(design review DR56); neither changes a layout, so neither has a row.
 
 .. list-table::
    :header-rows: 1
@@ -1005,3 +1011,83 @@ their rows give sign-off's slack (record `postroute.rst`).
      - 0 (deck)
      - 51.40% / 55.63%
      - `clock-tree.rst`
+   * - P25
+     - first
+     - output pins held to 90% of the slew limit in the ECO rounds, commit 722cae9 (flow's report)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - `postroute.rst`
+   * - P26
+     - narrow
+     - as P25; the last round buffered 78 nets and left ``cap_out_data[42]`` at 0.816 ns (flow's report)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - `postroute.rst`
+   * - P27
+     - first
+     - P25 with power recovery counting output pins as loads, commit d3babcc (flow's report)
+     - +0.274
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - 51.40%
+     - `postroute.rst`
+   * - P28
+     - narrow
+     - as P27, no slew over the limit; sign-off ``--only electrical,slack`` passed every limit item (flow's report)
+     - +0.256
+     - 0
+     - +0.105
+     - n/a
+     - 0 (router)
+     - 55.62%
+     - `postroute.rst`
+   * - S25
+     - first
+     - release 1.2 (P27), full sign-off with ``--record``, SIGNOFF OPEN (goals in the pending list)
+     - +0.275
+     - 0
+     - +0.098
+     - n/a
+     - 0 (deck)
+     - 51.40%
+     - `clock-tree.rst`
+   * - S26
+     - narrow
+     - release 1.2 (P28), full sign-off with ``--record``, SIGNOFF OPEN (goals in the pending list)
+     - +0.256
+     - 0
+     - +0.105
+     - n/a
+     - 0 (deck)
+     - 55.62%
+     - `clock-tree.rst`
+   * - S27
+     - first, ECO
+     - release 1.2's ECO on P27 (E15), full sign-off with ``--record``, SIGNOFF OPEN (goals: 59 cells added against 50, listed)
+     - +0.275
+     - 0
+     - +0.098
+     - n/a
+     - 0 (deck)
+     - 51.42%
+     - `eco1.rst`
+   * - S28
+     - narrow, ECO
+     - release 1.2's ECO on P28 (E16), full sign-off with ``--record``, SIGNOFF OPEN (goals in the pending list)
+     - +0.256
+     - 0
+     - +0.105
+     - n/a
+     - 0 (deck)
+     - 55.64%
+     - `eco1.rst`

@@ -36,6 +36,10 @@ T2 to T4 are routed layouts with sign-off's ``clocks``, ``slack`` and ``power`` 
    * - T5
      - T4 with the heads sized again on the routed wires, as a stage after the route
      - the heads' latest arrivals on sign-off's extraction, and the setup slack, in both outlines
+   * - A1
+     - T4's tree as in S21
+     - arrivals at every head on the tree stage's estimates and on sign-off's extraction
+       (``make clock-heads``)
    * - S21, S22
      - T4's tree in the release flow
      - the release sign-off runs of both outlines
@@ -136,6 +140,41 @@ removed, and the release keeps the sizing at the tree's stage.
      - +0.099
      - 13.42
      - 109.40
+
+Where the skew comes from (A1)
+==============================
+
+Run A1 is ``make VARIANT=base clock-heads`` with ``CLOCK_DB`` naming run M4's routed first
+outline (byte for byte that of S21), with the clock report's slow-corner extraction of it. For every head it gives the late arrival at
+ss (with the constraints' 5% derate) at the head's clock input, at its group inverter's input and
+output, and at the latest sink below it, once on the placement estimates of the tree's stage
+(``4_cts``) and once on the routed wires. Of the 142 heads, 125 drive registers and 17 drive macro
+clock pins. For the register heads (ns)::
+
+    arrival          estimated          routed error mean     sd     error range
+    head_in      1.642-1.799   1.865-2.103      0.267  0.027   0.200..0.325
+    group_in     1.998-2.405   2.236-2.706      0.282  0.031   0.195..0.345
+    group_out    2.297-2.623   2.590-2.944      0.295  0.034   0.193..0.369
+    latest       2.556-2.771   2.818-3.139      0.319  0.040   0.199..0.429
+    error from the head's input to its latest sink: sd 0.024, range -0.000..0.136
+
+Two causes add up. First, the sizing leaves the heads' latest arrivals 0.215 ns apart already on
+its own estimates. The 16 taps reach their heads 1.642 to 1.799 ns after the pin: a tap with 2
+heads (``tap_7_0``) is lighter than one with 18 (``tap_3_0``), and nothing balances the taps.
+The heads then have too few choices to make up for that: the earliest on the estimates
+(``core_clk_head_30``, a ``clkbuf_2`` with a ``clkinv_8`` at 2.556 ns, and four gate copies on
+``sdlclkp_2`` at 2.569 to 2.605 ns) had no choice between theirs and the target of 2.733 ns that
+kept the group inverter's input within the head slew of 0.65 ns. Second, the routes move each head by 0.20 to 0.43 ns
+against the estimate, and the spread of that error, 0.23 ns, comes about equally from the tree
+above the heads (0.13 ns over the taps) and from the wires below them (up to 0.14 ns). Within a
+head the sinks lie 0.029 ns apart on average, and within a leaf 0.002 ns, so the leaves are not
+the cause.
+
+A tree that meets release 1.1's skew would need both: the taps balanced against each other (by
+sizing the tap inverters to their load, or by one more choice of delay at the light taps), and the
+heads sized on wires closer to the routed ones than the placement estimates. T5 sized on the
+routed wires after the route and cost setup; sizing on global routes at the tree's stage has not
+been tried. Neither is in release 1.2.
 
 Release layouts (S21 to S24)
 ============================
@@ -322,6 +361,60 @@ pins, ECO checks, mutant proofs, hand-off) had not finished when release 1.2 was
 The same scripts ran in the working tree on the byte-identical layouts: the scan flush and its
 failing copy, the clock reports of both outlines (insertion PASS, the bound OPEN), the floorplan
 and pin checks, the pin comparison, and the hand-off views of the first outline, all passing.
+
+Equivalence of the routed netlists (V1)
+=======================================
+
+``make equiv`` on a routed netlist against the RTL, in one step, took the 83 copies of the clock
+gates (79 in the narrow outline) for registers without a partner and ended undecided after its
+600 s (run M4). It now goes in two steps: the synthesized netlist against the RTL with registers
+free, then the routed netlist against the synthesized one with registers paired by name and each
+gate copy taken as its original (``tools/README.rst``, section Equivalence). Run V1 ran both steps
+on run M4's four routed netlists (byte for byte those of S21 to S24), with ``EQUIV_NETLIST``,
+``EQUIV_GOLDEN`` and, for the ECO layouts, the ECO's RTL and synthesized netlist named on the
+command line, and ``make equiv-fails`` on the first outline:
+
+.. list-table:: Run V1, second step (register by register)
+   :header-rows: 1
+
+   * - Netlist
+     - Verdict
+     - Registers paired
+     - Gate copies
+     - Compare points
+     - Cells dropped (filler, tap) / let off (antenna diodes)
+   * - first
+     - equivalent
+     - 8,688
+     - 83
+     - 18,597
+     - 103,297 / 206
+   * - narrow
+     - equivalent
+     - 8,688
+     - 79
+     - 18,597
+     - 84,717 / 164
+   * - first, ECO
+     - equivalent
+     - 8,689
+     - 83
+     - 18,599
+     - 103,242 / 206
+   * - narrow, ECO
+     - equivalent
+     - 8,689
+     - 79
+     - 18,599
+     - 84,669 / 164
+
+The first step proved the synthesized netlists in about 21 s each and the second took under 3 s.
+Of the two faulty copies, the gate copy ``u_classifier/u_table_gate/u_cell_copy1`` reading the
+peak gate's enable ended with 2, naming ``u_classifier.entry_age[2][0]`` (clock differs), and the
+result-queue gate ``_2300_`` with one input tied to another net ended with 2, naming
+``u_result_queue.write_data[18]`` (data differs). The checker stops at the first register that does
+not pair, so a fault ends as no answer rather than as a difference; the target requires that end
+and the named register.
 
 Clock power that can and cannot move
 ====================================

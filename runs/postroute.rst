@@ -32,6 +32,15 @@ the run's own ``6_eco.def``.
    * - P24
      - the narrow outline at 18d1915 in a scratch export of that commit, sign-off as for P23
      - the narrow baseline, both checks PASS, 110.96 mW
+   * - P25, P26
+     - both outlines at commit 722cae9 with the output pins held to 90% of the slew limit in the
+       two ECO rounds alone (``TOOL_THREADS=6``); the flow's stage reports on sign-off's wires
+     - narrow: worse, 0.816 ns at ``cap_out_data[42]``
+   * - P27, P28
+     - both outlines at commit d3babcc, where power recovery also counts the output pins as loads;
+       sign-off ``--only electrical,slack`` on P28, then full sign-off runs S25 and S26
+       (record ``clock-tree.rst``)
+     - no slew over the limit; setup +0.274 ns (first) and +0.256 ns (narrow) on the flow's report
 
 The wires the repair sees
 =========================
@@ -348,6 +357,32 @@ small by chance.
 Setup at ss went from +0.5607 to +0.2067 ns and hold at ff from +0.1072 to +0.0998 ns, with every
 corner and mode passing in both runs. The P24 layout was built from an export of commit 18d1915
 outside the worktree, with the synthesized netlist of these runs.
+
+The output slew of the narrow outline (P25 to P28)
+=================================================
+
+Sign-off of the narrow outline (S22, S24) found one output, ``cap_out_data[46]``, and its driver
+at 0.7571 ns of slew at ss against the constraints' 0.75 ns; the flow's own stage report on the
+same extraction read it too (0.76 ns). An output's slew is judged at the pin, at the far end of
+its wire, where the board's 20 fF sit. The last ECO round repairs on the global routes of the nets
+that it changes, with 5% of the slew limit in hand, and this net's detailed route came 7 ps over.
+
+P25 and P26 held the output pins to 90% of the limit (0.675 ns) for the repair of both ECO rounds,
+and to the limit again after it. The first round of the narrow outline found 2 nets to repair, as
+before, but the last round found 98, against 45 in S22, and inserted 78 buffers; their reroute
+through the capture corridor left ``cap_out_data[42]`` at 0.816 ns and at least three more outputs over the
+limit. The power stage between the rounds was the cause: it sizes down a driver while every
+load's slew stays within 0.6 ns, but it took the loads to be cell input pins only, so it shrank
+the drivers of output pins up to the limit, and the last round then had to buffer them again.
+
+P27 and P28 count an output pin driven by the net as a load in that test as well. The narrow
+outline's power stage then sized 4,993 of 8,949 candidates (5,045 in S22) and its repair added 19
+buffers (37); the last round found 11 nets to repair (45) and rerouted 36. The first outline's
+last round found one (13 in S21). The flow's stage reports on sign-off's wires list no slew or
+load over a limit in either outline; setup at ss reads +0.274 ns (first) and +0.256 ns (narrow),
+hold +0.099 and +0.105 ns. Sign-off ``--only electrical,slack`` on P28 passed every slew, load and
+slack item; its one failing item was the stale open-items row of this slew, which the list then
+lost. The sign-off runs of these layouts are S25 to S28 (record ``clock-tree.rst``).
 
 What failed or is open
 ======================
