@@ -908,15 +908,19 @@ clock-heads: $(LAYOUT_DIR)/4_cts.odb $(CLOCK_DB)
 	$(PYTHON) scripts/clock_heads_summary.py $(CLOCK_HEADS)/estimated.txt $(CLOCK_HEADS)/routed.txt | tee $(CLOCK_HEADS)/summary.txt
 
 # A copy of the routed layout with one macro clock pin open, one on the core_clk port and one
-# capture flop's clock open must fail on exactly the items that these faults break.
+# capture flop's clock open must fail on exactly the items that these faults break. The macro pin
+# on the port's net also loads the root, which delays every sink by about 0.06 ns, so whether the
+# insertion verdict (latest sink at most 3.0 ns) fails on the copy depends on the layout's margin:
+# it did on the first outline of run M5 (3.046 ns) and not on the narrow one. That verdict is left
+# out of the comparison; run C24 saw it fail on release 1.1's tree.
 CLOCK_FAULTS := tests/cases/clock_faults
 clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@mkdir -p $(CLOCK_DIR)
 	sh $(CLOCK_FAULTS)/make_faulty_def.sh $(CLOCK_DEF) $(CLOCK_DIR)/faulty.def
 	$(call clock_corners,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
 	! $(call clock_verdict,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
-	sed -n 's/^FAIL .*\[clock_\([a-z_]*\)_$(VARIANT)\]$$/\1/p' $(CLOCK_DIR)/faulty/verdict.log | sort -u \
-		> $(CLOCK_DIR)/faulty.keys
+	sed -n 's/^FAIL .*\[clock_\([a-z_]*\)_$(VARIANT)\]$$/\1/p' $(CLOCK_DIR)/faulty/verdict.log | \
+		sed '/^insertion$$/d' | sort -u > $(CLOCK_DIR)/faulty.keys
 	diff $(CLOCK_FAULTS)/expected_failures.txt $(CLOCK_DIR)/faulty.keys
 	@grep -E "^FAIL" $(CLOCK_DIR)/faulty/verdict.log
 
