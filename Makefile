@@ -785,10 +785,14 @@ eco-checks: $(ECO_LAYOUT)/$(ECO_STAGE).odb
 	$(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/$(ECO_STAGE).def \
 		CHECK_CELLS=$(ECO_CHECKS)/inputs/added_cells.txt check-floorplan
 
-# The keep-out rule of a change must refuse a list that names a release cell standing in a channel
-# of the routed first outline.
+# The keep-out rule of a change must refuse a copy of the ECO layout in which one of two listed new
+# cells, a NAND gate, stands in the capture corridor (x = 1469.70 um, its row kept). Release 1.2's
+# layouts have no logic cell in any channel (run M5), so the fault is placed by a script; the list
+# had named a release cell that stood in a channel of an earlier layout.
 eco-floorplan-fails:
-	! $(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/$(ECO_STAGE).def \
+	sh $(FAULTS)/move_cell.sh $(ECO_CHECKS)/inputs/$(ECO_STAGE).def $(ECO_CHECKS)/inputs/faulty_$(ECO_STAGE).def \
+		u_classifier/eco1_06169 1469700
+	! $(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/faulty_$(ECO_STAGE).def \
 		CHECK_CELLS=$(FAULTS)/eco_cells_in_channel.txt check-floorplan > $(ECO_CHECKS)/floorplan_faulty.log 2>&1
 	grep "^FAIL 1 logic cells of the 2 listed cells inside" $(ECO_CHECKS)/floorplan_faulty.log
 
