@@ -540,7 +540,8 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        margin.
      - moderate
      - Listed. The integration notes, section Port budgets, give the credit by port group. With
-       release 1.2's shorter tree it is at most 0.19 ns (capture outputs, first outline).
+       release 1.2's shorter tree it is at most 0.133 ns (host result outputs, first outline, run
+       M5).
      - ``make check-sdc`` (the resolved files time every port within 1 ps of the project's).
    * - DR50
      - The keep-out rule of the floorplan check is judged on the placed layouts. On the routed

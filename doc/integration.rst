@@ -249,10 +249,11 @@ Insertion delay and skew
 ------------------------
 
 Release 1.2 builds core_clk's tree from the floorplan (the specification, section Clocking). Its
-insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.639 to 2.989 ns against
-3.887 to 4.183 ns in the first outline), and its skew 0.05 ns larger. A chip's tree that balances
-the block's clock pin against the neighbours' registers takes the mean arrival, 2.868 ns in the
-first outline and 2.765 ns in the narrow one at the slow corner, as the pin's insertion delay.
+insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.640 to 2.984 ns against
+3.887 to 4.183 ns in the first outline), and its skew 0.04 ns larger. A chip's tree that balances
+the block's clock pin against the neighbours' registers takes the mean arrival, 2.864 ns in the
+first outline and 2.766 ns in the narrow one at the slow corner (sign-off, runs S25 and S26), as
+the pin's insertion delay.
 
 The clock tree report (``make clock-report``) gives the arrival and clock-pin slew at every sink
 of the routed layout at each corner, in both modes, and the structure of the core_clk tree. It
@@ -260,7 +261,7 @@ reads each corner's wires as sign-off extracts them, and its mean arrivals lie w
 sign-off's. The shift mode gives the same figures as the functional mode, because the tree is the
 same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks of release 1.2, clock tree report on the layouts of runs S21 (first) and S22 (narrow) (ns)
+.. list-table:: Insertion delay and skew over all sinks of release 1.2, clock tree report on the layouts of runs S25 (first) and S26 (narrow) (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -272,40 +273,40 @@ same and only the period differs.
      - Narrow, skew
    * - core_clk
      - ss_100C_1v60
-     - 2.639 to 2.989
-     - 0.350
-     - 2.525 to 2.884
-     - 0.359
+     - 2.640 to 2.984
+     - 0.343
+     - 2.526 to 2.888
+     - 0.362
    * - core_clk
      - tt_025C_1v80
-     - 1.493 to 1.718
-     - 0.225
-     - 1.432 to 1.619
-     - 0.187
+     - 1.495 to 1.716
+     - 0.221
+     - 1.432 to 1.621
+     - 0.189
    * - core_clk
      - ff_n40C_1v95
-     - 1.006 to 1.155
-     - 0.149
-     - 0.970 to 1.099
-     - 0.129
+     - 1.008 to 1.154
+     - 0.147
+     - 0.970 to 1.098
+     - 0.128
    * - cap_clk
      - ss_100C_1v60
-     - 1.851 to 1.870
-     - 0.019
-     - 2.136 to 2.166
-     - 0.030
+     - 1.847 to 1.865
+     - 0.018
+     - 2.126 to 2.163
+     - 0.037
    * - cap_clk
      - tt_025C_1v80
-     - 1.044 to 1.059
-     - 0.015
-     - 1.203 to 1.221
-     - 0.018
+     - 1.042 to 1.056
+     - 0.014
+     - 1.197 to 1.216
+     - 0.019
    * - cap_clk
      - ff_n40C_1v95
-     - 0.684 to 0.697
-     - 0.013
-     - 0.794 to 0.805
+     - 0.684 to 0.696
      - 0.012
+     - 0.790 to 0.802
+     - 0.011
 
 Release 1.0's report (run L13) extracted the wires with the router's single rule set at every
 corner, and put core_clk's sinks at ss_100C_1v60 about 0.25 ns earlier than sign-off does. The
@@ -437,17 +438,20 @@ delivers one file for each mode and corner, written on the routed layout with th
 parasitics, in which every budget is resolved to a plain figure against the clock edge at the
 port. The file names in comments the mean arrival, the reference register and its early and late
 arrival from which the figures come. At ss_100C_1v60 in the first outline of release 1.2, for
-example, the reference register of core_clk sees the edge 2.7243 ns early and 3.0111 ns late, so
-the east inputs' 5.3 ns budget becomes ``set_input_delay -max 8.3111`` and their 0 ns minimum
-becomes ``-min 2.7243`` (release 1.1: 3.8238 and 4.2263 ns).
+example, the reference register of core_clk sees the edge 2.7207 ns early and 3.0071 ns late, so
+the east inputs' 5.3 ns budget becomes ``set_input_delay -max 8.3071`` and their 0 ns minimum
+becomes ``-min 2.7207`` (release 1.1: 3.8238 and 4.2263 ns; hand-off of run M5).
 
 An output's figure subtracts the reference arrival instead, and also carries the clock
 reconvergence credit that the timer gives a path whose launching register shares part of the tree
 with the reference register. The credit differs between registers, so the output figures differ
-by port. It is largest at the slow corner. In the first outline of release 1.2 it is up to
-0.19 ns on the capture outputs, 0.15 ns on ``scan_out[7]``, 0.13 ns on ``demod_desc_tready`` and
-0.07 ns on the host outputs (release 1.1: 0.27 ns on ``scan_out[0]`` to ``scan_out[4]`` and 0.19 ns
-on the host outputs). The shorter tree shares less with the reference register, so the credit
+by port. It is largest at the slow corner. In the first outline of release 1.2 (hand-off of run
+M5, each port's budget less the reference arrival less its figure at ss_100C_1v60) it is 0.133 ns
+on ``host_result_tdata`` and ``scan_out[4]`` to ``scan_out[6]``, 0.104 ns on the capture outputs
+and ``scan_out[7]``, and 0.071 ns on the demodulator outputs, ``host_config_tready`` and
+``scan_out[0]`` to ``scan_out[3]`` (release 1.1: 0.27 ns on ``scan_out[0]`` to ``scan_out[4]``
+and 0.19 ns on the host outputs). The layouts of the first landing of release 1.2 (run S21) gave
+up to 0.19 ns on the capture outputs. The shorter tree shares less with the reference register, so the credit
 shrank with it (design review DR49). In a chip run the neighbour's register hangs on the
 chip's own tree, which shares less with the block's registers, so a block output can have up to its
 credit less margin there than these figures and sign-off show.

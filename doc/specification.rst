@@ -1423,9 +1423,9 @@ most 3.0 ns, measured on sign-off's extraction. Release 1.2's tree has one stage
 bound, the taps below the branches, and its balance brings every sink near the latest head's delay,
 so it meets 3.0 ns but not 2.59 ns (design review DR51, an open item).
 
-In the routed first outline of release 1.2 (run S21) core_clk reaches its 8,503 sinks after 2.639
-to 2.989 ns at the slow corner on sign-off's extraction, macro clock pins included, and sign-off
-measures a mean of 2.868 ns, 0.338 ns of skew and a worst clock-pin slew of 128.4 ps at the
+In the routed first outline of release 1.2 (run S25) core_clk reaches its 8,503 sinks after 2.640
+to 2.984 ns at the slow corner on sign-off's extraction, macro clock pins included, and sign-off
+measures a mean of 2.864 ns, 0.327 ns of skew and a worst clock-pin slew of 128.3 ps at the
 typical corner (release 1.1: 4.024 ns, 0.286 ns and 115.5 ps, run S18).
 ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
 modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest

@@ -1091,3 +1091,13 @@ checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on t
      - 0 (deck)
      - 55.64%
      - `eco1.rst`
+   * - M5
+     - first / narrow, and ECOs
+     - ``make signoff`` from a clean checkout of 5638ad3 (111 min): layouts byte for byte as P27, P28, E15, E16; all four sign-off runs OPEN with only listed goals; two own fault tests failed on their faulty inputs (fixed in a83f2a3 and 1d590a9, both steps passing when run again in the same checkout)
+     - +0.275 / +0.256
+     - 0
+     - +0.098 / +0.105
+     - n/a
+     - 0 (deck)
+     - 51.40% / 55.62%
+     - `clock-tree.rst`

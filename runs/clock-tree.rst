@@ -329,6 +329,72 @@ branches and taps in a colour of their own, the heads, groups and leaves in gree
 
 The core_clk tree of the narrow outline.
 
+Release layouts rebuilt (S25 to S28)
+====================================
+
+The layouts of S21 to S24 had one slew over the limit in the narrow outline, which power recovery
+had caused (design review DR58). The flow now counts output pins as loads there, and runs P27 and
+P28 rebuilt both outlines at commit d3babcc with the same tree; their DEFs equal those of S21 and
+S22 byte for byte up to the first ECO round, and differ from the power stage on
+(record ``postroute.rst``); E15 and E16 applied the ECO. Sign-off runs S25 to S28 judged all four
+with every check and wrote their figures into ``runs/signoff.csv`` (``--record``). Each ends in
+SIGNOFF OPEN with only the goals that ``signoff/pending`` lists open, and no slew or load over a
+limit.
+
+.. list-table:: Sign-off's figures of the rebuilt layouts against S21 to S24 (func mode; delay and skew at ss_100C_1v60, slew and power at tt_025C_1v80)
+   :header-rows: 1
+
+   * - Figure
+     - First, S21
+     - First, S25
+     - Narrow, S22
+     - Narrow, S26
+   * - Insertion delay, mean of all sinks (ns)
+     - 2.868
+     - 2.864
+     - 2.765
+     - 2.766
+   * - Latest sink, clock report on sign-off's extraction (ns)
+     - 2.989
+     - 2.984
+     - 2.884
+     - 2.888
+   * - Skew (ns)
+     - 0.338
+     - 0.327
+     - 0.335
+     - 0.340
+   * - Worst clock-pin slew (ps)
+     - 128.4
+     - 128.3
+     - 119.4
+     - 119.9
+   * - Setup, worst of both modes (ns)
+     - +0.230
+     - +0.275
+     - +0.265
+     - +0.256
+   * - Hold, worst of all corners (ns)
+     - +0.098
+     - +0.098
+     - +0.105
+     - +0.105
+   * - ``clock_power_mw``
+     - 13.61
+     - 13.60
+     - 13.39
+     - 13.38
+   * - ``power_mw``
+     - 109.57
+     - 109.53
+     - 108.24
+     - 108.18
+
+The ECO layouts read as their release layouts: setup +0.275 and +0.256 ns, hold +0.098 and
++0.105 ns, skew 0.322 and 0.354 ns, ``clock_power_mw`` 13.61 and 13.39, ``power_mw`` 109.55 and
+108.20 (S27, S28; record ``eco1.rst``). The skew moves by up to 0.019 ns between layouts with the
+same tree, since the post-route stages reroute thousands of nets near the leaves.
+
 Release run (M4)
 ================
 
@@ -361,6 +427,70 @@ pins, ECO checks, mutant proofs, hand-off) had not finished when release 1.2 was
 The same scripts ran in the working tree on the byte-identical layouts: the scan flush and its
 failing copy, the clock reports of both outlines (insertion PASS, the bound OPEN), the floorplan
 and pin checks, the pin comparison, and the hand-off views of the first outline, all passing.
+
+Release run (M5)
+================
+
+Run M5 was ``make signoff SIGNOFF_FLAGS="-j 12"`` from a clean checkout of commit 5638ad3, with the
+locked limits present and an empty home folder. It took 111 minutes 39 seconds. Synthesis, both
+outlines' layouts and both ECO layouts came out byte for byte as those of runs P27, P28, E15 and
+E16, so the figures of S25 to S28 are the release's. Its steps gave::
+
+    synth            PASS     8 s  synth
+    build_base       PASS   631 s  VARIANT=base eco gds
+    build_narrow     PASS   613 s  VARIANT=narrow eco gds
+    build_eco_base   PASS    48 s  VARIANT=base eco-gds
+    build_eco_narrow PASS    31 s  VARIANT=narrow eco-gds
+    signoff_base     FAIL   929 s  VARIANT=base signoff-full
+        SIGNOFF OPEN collision_resolver (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    signoff_narrow   FAIL   958 s  VARIANT=narrow signoff-full
+        SIGNOFF OPEN collision_resolver_narrow (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    signoff_eco_base FAIL   997 s  VARIANT=base signoff-eco
+        SIGNOFF OPEN collision_resolver_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    signoff_eco_narr FAIL   943 s  VARIANT=narrow signoff-eco
+        SIGNOFF OPEN collision_resolver_narrow_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    floorplan_base   PASS     5 s  ... check-floorplan check-floorplan-fails pin-list-fails check-routed ...
+    floorplan_narrow PASS     3 s  ... check-floorplan check-routed supply-feeds
+    xcheck           PASS     0 s  xcheck xcheck-fails
+    equiv_base       PASS   103 s  ... equiv equiv-fails
+    equiv_narrow     PASS    20 s  ... equiv
+    scan_base        PASS     4 s  ... scan-flush scan-flush-fails
+    scan_narrow      PASS     4 s  ... scan-flush scan-flush-fails
+    clock_base       FAIL   192 s  VARIANT=base clock-report clock-report-fails
+    clock_narrow     PASS   199 s  VARIANT=narrow clock-report clock-report-fails
+    pins             PASS     4 s  ... compare-pins compare-pins-fails pin-tables pin-tables-fails
+    eco_checks_base  FAIL   212 s  VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list
+    eco_checks_narr  PASS   207 s  VARIANT=narrow eco-checks pin-list
+    eco_pins         PASS     0 s  ... compare-pins
+    mutants          PASS   109 s  mutant-proofs mutant-proofs-fails
+    handoff          PASS   455 s  handoff
+    liberty_base     PASS     7 s  ... check-liberty check-liberty-fails check-abstract-fails check-sdc-fails
+    liberty_narrow   PASS     7 s  ... check-liberty check-liberty-fails check-abstract-fails check-sdc-fails
+    liberty_eco_base PASS     4 s  ... check-liberty check-sdc-fails
+    liberty_eco_narr PASS     5 s  ... check-liberty check-sdc-fails
+
+The four sign-off steps count as FAIL because ``make signoff`` passes only on SIGNOFF PASS; each
+ended in SIGNOFF OPEN with nothing failing that ``signoff/pending`` does not list, and each passed
+its ``record`` check against the figures of S25 to S28. The project's two-step equivalence check
+proved both routed netlists, and its faulty copies failed as they must.
+
+Two of the project's own fault tests failed on the rebuilt first outline, both on their faulty
+inputs and not on the layout:
+
+- ``clock-report-fails``: the copy that puts a macro clock pin on the core_clk port's net loads
+  the root, and every sink came 0.06 ns later, so besides the five expected items the insertion
+  verdict failed too (3.046 ns against 3.0 ns). The narrow outline's copy stayed under 3.0 ns.
+  Commit a83f2a3 leaves the insertion verdict out of that comparison.
+- ``eco-floorplan-fails``: its list named a release cell that had stood in a channel of an earlier
+  layout; in the rebuilt layouts no logic cell stands in any channel (all 65,392 cells of the
+  first outline's ECO layout listed: none inside), so the check passed where it had to fail, and
+  ``eco-checks`` stopped before its pin and keep-out steps. Commit 1d590a9 moves one listed new
+  gate into the capture corridor in a copy of the layout instead.
+
+In the same checkout, brought to those commits (which change only the Makefile and the fault
+inputs), ``make VARIANT=base clock-report clock-report-fails`` passed in 181 s and ``make
+VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list`` in 222 s. The layouts were
+not rebuilt, since no input of a layout stage changed.
 
 Equivalence of the routed netlists (V1)
 =======================================

@@ -401,6 +401,45 @@ new paths (``rebuffer`` cells), which the repair allowance of 15%, taken from th
 1.0's layouts, did not foresee on the new placement. The item is open in ``signoff/pending``. The
 narrow outline's ECO added 50 cells, 5 of them from setup repair.
 
+The ECO on the rebuilt layouts (S27, S28)
+-----------------------------------------
+
+Runs P27 and P28 rebuild both outlines with output pins counted in the post-route slew tests
+(record ``postroute.rst``), and runs E15 and E16 apply the ECO's stage to them unchanged. Sign-off
+runs S27 and S28 judge them: SIGNOFF OPEN, with only the goals that ``signoff/pending`` lists open.
+
+.. list-table:: ECO on the layouts of P27 and P28, planned goals against sign-off's counts
+   :header-rows: 1
+
+   * - Figure
+     - First, planned
+     - First, S27
+     - Narrow, planned
+     - Narrow, S28
+   * - ``cells_added``
+     - 50 (43 + 7)
+     - 59
+     - 50 (43 + 7)
+     - 50
+   * - ``nets_rerouted``
+     - 161 (90 + 71)
+     - 151
+     - 144 (81 + 63)
+     - 136
+   * - ``cells_removed``, ``cells_moved``
+     - 2, 0
+     - 2, 0
+     - 2, 0
+     - 2, 0
+
+The router moved 61 of the 118 release nets that it was free to move in the first outline (52%)
+and 55 of 105 in the narrow one (52%). The first outline's ECO again added more cells than its
+plan: besides the 43 patch cells and 3 slew buffers, setup repair put 13 buffers on the
+classifier's new paths, whose worst endpoint (``entry_valid[12]``) missed setup by 0.16 ns on
+the new placement before the repair. The narrow outline's ECO added 50 cells, 5 of them from
+setup repair and 2 slew buffers. Setup at ss is +0.275 ns (first) and +0.256 ns (narrow), as on the
+layouts without the ECO.
+
 Not checked
 ===========
 

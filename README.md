@@ -16,7 +16,7 @@ in the first outline, and in a narrower one that gives the east neighbour a stri
 
 ![Routed first outline](doc/images/layout.png)
 
-The picture is the routed first outline of run L13 (`build/flow/base/6_eco.png`, scaled by
+The picture is the routed first outline of release 1.2, run P27 (`build/flow/base/6_eco.png`, scaled by
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
@@ -37,58 +37,63 @@ now holds every release net that it does not free as fixed wiring (record `runs/
 keeps logic out of the channel keep-outs (design review DR50), and the floorplan check holds every pin
 to the committed pin list of release 1.1.
 
-The figures below come from the layouts that `make signoff` builds at commit 9927357, signed
-off in runs S21 (first outline), S22 (narrow) and, with the ECO of release 1.1 applied, S23 and S24
-(records `runs/clock-tree.rst` and `runs/eco1.rst`). Run M4, `make signoff SIGNOFF_FLAGS="-j 12"`
-from a clean checkout of that commit, rebuilt the same layouts byte for byte and ended both outlines' sign-off in SIGNOFF OPEN with only
-the listed items open. Its ECO sign-off steps stopped on a missing goals file, which commit 452f237
-makes first; run again in the same checkout after `make eco-goals`, both ECO sign-offs ended in
-SIGNOFF OPEN with only the listed items open; its project equivalence check ended undecided (open, below), and its later steps had
-not finished when the release was landed (record `runs/clock-tree.rst`, section Release run). Later
-commits change only that Makefile prerequisite, documents and comments of `flow/cts.tcl`.
+The figures below come from the layouts that `make signoff` builds at commit 5638ad3, signed off in
+runs S25 (first outline), S26 (narrow) and, with the ECO of release 1.1 applied, S27 and S28
+(records `runs/clock-tree.rst`, `runs/postroute.rst` and `runs/eco1.rst`). Run M5, `make signoff SIGNOFF_FLAGS="-j 12"` from a clean
+checkout of that commit with an empty home folder, rebuilt the same four layouts byte for byte in
+112 minutes; all four sign-off runs ended in SIGNOFF OPEN with only the listed items open and
+passed their record check. Two of the project's fault tests failed on their own faulty inputs in
+the first outline (the clock report's copy also missed the insertion limit, and the ECO keep-out
+test's list no longer named a cell in a channel); commits a83f2a3 and 1d590a9 mend the two tests,
+and both steps passed when run again in the same checkout (record `runs/clock-tree.rst`, section
+Release run (M5)). Later commits change only documents.
+
+Since the first landing of release 1.2 (commit 9927357, runs S21 to S24 and M4), two things
+changed. Power recovery now counts an output pin as a load of its driver, so it no longer shrinks
+output drivers up to the slew limit, and the ECO rounds hold output pins to 90% of that limit: the
+narrow outline's capture output that came 7 ps over it in S22 is gone, and both outlines' setup at
+ss improved (record `runs/postroute.rst`, runs P25 to P28). And `make equiv` proves the routed
+netlists in two steps, the synthesized netlist against the RTL and the routed netlist against it
+register by register with the clock gate copies taken as their originals, where the one-step
+check had ended undecided (design review DR56, run V1).
 
 | Target (the specification's, and the goals of release 1.2) | Measured, release 1.2 | Run |
 |---|---|---|
-| core_clk 85 MHz at ss_100C_1v60 with 5% OCV, setup at least +0.15 ns after power recovery | +0.230 ns first, +0.265 ns narrow; the router's own report agrees with sign-off to the picosecond | S21, S22 |
-| hold 50 ps at the slow and fast corners | +0.098 ns first, +0.105 ns narrow, with 321 and 207 hold buffers (452 and 904 in release 1.1) | S21, S22 |
-| latest core_clk sink at most 3.0 ns at ss, on sign-off's extraction | 2.989 ns first, 2.884 ns narrow (4.183 and 4.117 in release 1.1); sign-off's mean 2.868 and 2.765 ns (4.024 and 3.936) | S21, S22 |
-| latest sink within 15% of the shortest insertion delay (2.25 ns, specification, section Clocking) | missed: 2.989 and 2.884 ns against 2.59 ns (open) | S21, S22 |
-| skew no larger than release 1.1's (0.286 ns first, 0.314 ns narrow) | missed: 0.338 ns first, 0.335 ns narrow (open) | S21, S22 |
-| clock-pin slew at most 150 ps at the typical corner | 128.4 ps first, 119.4 ps narrow | S21, S22 |
-| clock power 30% under release 1.1's (9.42 mW first, 9.19 mW narrow) | missed: 13.61 mW first, 13.39 mW narrow (13.46 and 13.13 in release 1.1) (open) | S21, S22 |
-| total power at most 105.0 mW | missed: 109.57 mW first, 108.24 mW narrow (109.64 and 109.28 in release 1.1) (open) | S21, S22 |
-| pass of at most 1,300 cycles | 1,242 | S21 |
-| routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3% | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views) | S21, S22 |
-| every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M4 |
-| ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 64 cells added against 50 planned in the first outline (open), 50 in the narrow; 157 and 137 nets rerouted against 166 and 146 | S23, S24 |
-| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks prove the routed netlists with the copied clock gates; the project's equivalence check is undecided on them (open); all eight chains flushed in both outlines | S21 to S24, M4 |
+| core_clk 85 MHz at ss_100C_1v60 with 5% OCV, setup at least +0.15 ns after power recovery | +0.275 ns first, +0.256 ns narrow; the router's own report agrees with sign-off to the picosecond | S25, S26 |
+| hold 50 ps at the slow and fast corners | +0.098 ns first, +0.105 ns narrow, with 321 and 207 hold buffers (452 and 904 in release 1.1) | S25, S26 |
+| latest core_clk sink at most 3.0 ns at ss, on sign-off's extraction | 2.984 ns first, 2.888 ns narrow (4.183 and 4.117 in release 1.1); sign-off's mean 2.864 and 2.766 ns (4.024 and 3.936) | S25, S26 |
+| latest sink within 15% of the shortest insertion delay (2.25 ns, specification, section Clocking) | missed: 2.984 and 2.888 ns against 2.59 ns (open) | S25, S26 |
+| skew no larger than release 1.1's (0.286 ns first, 0.314 ns narrow) | missed: 0.327 ns first, 0.340 ns narrow (open) | S25, S26 |
+| clock-pin slew at most 150 ps at the typical corner | 128.3 ps first, 119.9 ps narrow | S25, S26 |
+| clock power 30% under release 1.1's (9.42 mW first, 9.19 mW narrow) | missed: 13.60 mW first, 13.38 mW narrow (13.46 and 13.13 in release 1.1) (open) | S25, S26 |
+| total power at most 105.0 mW | missed: 109.53 mW first, 108.18 mW narrow (109.64 and 109.28 in release 1.1) (open) | S25, S26 |
+| pass of at most 1,300 cycles | 1,242 | S25 |
+| routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3%; slew, load and fanout limits | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views); no slew or load over a limit in either outline | S25, S26 |
+| every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M5 |
+| ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 59 cells added against 50 planned in the first outline (open), 50 in the narrow; 151 and 136 nets rerouted against 161 and 144 | S27, S28 |
+| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks and the project's two-step equivalence check prove the routed netlists with the copied clock gates; all eight chains flushed in both outlines | S25 to S28, M5 |
 
 ### Not signed off
 
 The four sign-off runs end in SIGNOFF OPEN. These items stand in `signoff/pending` with their best
 figures and causes, after the attempts of the records `runs/clock-tree.rst` and `runs/postroute.rst`:
 
-- `clock_power_mw`: 13.61 mW first and 13.39 mW narrow against 9.42 and 9.19 mW. The sink
+- `clock_power_mw`: 13.60 mW first and 13.38 mW narrow against 9.42 and 9.19 mW. The sink
   clock pins and the leaf wires take about 5 mW whatever the tree, and no tree of three tried came
   under 11.4 mW (design review DR55).
-- `power_mw`: 109.57 mW first and 108.24 mW narrow against 105.0 mW. The macros take 54.85 mW,
+- `power_mw`: 109.53 mW first and 108.18 mW narrow against 105.0 mW. The macros take 54.85 mW,
   34.7 mW of it on their ungated clock pins, and the flops' own clock pins most of the sequential
   24.4 mW. A clock gate for each SRAM port would save about 22 mW, but needs an RTL release
   (design review DR54, record `runs/clock-power.rst`).
-- `clock_skew_ns`: 0.338 ns first and 0.335 ns narrow, over release 1.1's. The heads are sized on
-  placement estimates, and sizing them on the routed wires cost setup (record `runs/clock-tree.rst`).
+- `clock_skew_ns`: 0.327 ns first and 0.340 ns narrow, over release 1.1's 0.286 and 0.314 ns.
+  The heads' sizing leaves them 0.215 ns apart on its own placement estimates, because nothing
+  balances the 16 taps, and the routes move each head by 0.20 to 0.43 ns against those estimates;
+  sizing the heads on the routed wires cost setup (record `runs/clock-tree.rst`, runs T5 and A1).
 - The latest sink against 15% over the shortest insertion delay (the clock report's
-  `insertion_bound`): the tree has one stage more than the bound (design review DR51).
-- The first outline's ECO added 64 cells against the 50 that its rule planned, since setup repair
+  `insertion_bound`): 2.984 and 2.888 ns against 2.587 ns; the tree has one stage more than the
+  bound (design review DR51).
+- The first outline's ECO added 59 cells against the 50 that its rule planned, since setup repair
   buffered the classifier's new paths on the new placement (record `runs/eco1.rst`).
-- In the narrow outline one capture output, `cap_out_data[46]`, and its driver reach 0.7571 ns of
-  slew at the slow corner against the constraints' 0.75 ns (runs S22, S24). The last repair keeps 5%
-  of the slew limit in hand on estimated wires, and this net's detailed route came 7 ps over.
-- The project's own equivalence check (`make equiv`) ends undecided on both routed netlists: it
-  takes the 88 and 84 copies of the clock gates for registers without a partner in the RTL, and
-  its 600 s run out with 471 compare points open (run M4). Sign-off's equivalence and RTL checks
-  prove the same netlists (S21 to S24), and the check passes on the placed netlists in CI (design
-  review DR56).
 
 The design review also lists a weakness that no check fails: the tree's script states a trunk slew
 of 0.35 ns and a register slew of 0.15 ns at the slow corner but does not hold the tree to them. The
@@ -247,7 +252,8 @@ rebuilds both outlines of release 1.2 from a clean checkout to GDS (`synth`, the
 eco gds` and `VARIANT=narrow eco gds`), then the ECO of release 1.1 on each (`VARIANT=base eco-gds`
 and `narrow`, with `eco-goals`), runs the sign-off command on all four layouts, and runs the project's own scripts
 on them: the floorplan and utilization check with the pin lists and keep-outs of the routed layouts, the supply feed tables, the four-state
-reset check, the equivalence of the routed netlists with the RTL, the scan flush of the routed
+reset check, the equivalence of the routed netlists with the RTL (through the synthesized netlist,
+with faulty copies that must fail), the scan flush of the routed
 netlists, the clock tree report (insertion delay and skew at every sink, macro clock pins included,
 at each corner and mode), the pin comparison and the integration notes' pin tables, the ECO
 layouts' equivalence with the changed RTL, scan flush, clock report, pins against the release layouts and
@@ -255,12 +261,12 @@ keep-outs (`eco-checks`), the mutant proofs, the hand-off views of all four layo
 abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that feeds it
 a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS,
 so with the open items of release 1.2 it ends in FAIL on the four sign-off steps alone, whose
-verdict is SIGNOFF OPEN. Run M4 took 66 minutes from its start to the end of its sign-off runs of both outlines. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
+verdict is SIGNOFF OPEN. Run M5 took 112 minutes in all. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
 release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make clock-report`, `make clock-picture`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
+`make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`, `make equiv-fails`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
 `make VARIANT=base check-sdc`, `make mutant-proofs`, and for the ECO `make eco-patch`,
 `make VARIANT=base eco-gds` (or `narrow`), `eco-goals`, `eco-checks`, `eco-picture`, `make eco-tests` and
 `make eco-tests-fails`.
@@ -289,7 +295,7 @@ runs the mutant proofs, and the PDK is read from `$PDK_ROOT` (sky130A).
 | `tests/` | model self-test, the case generator, the generated cases and the faulty inputs of the checks in `tests/cases/`, unit testbenches in `tests/unit/`, mutant proofs in `tests/mutants/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, repair, route, the extraction of each routed stage at every corner, the last repair and the power recovery on those wires, pictures, GDS and hand-off views |
-| `scripts/` | table generator, floorplan check, supply feed points, clock tree report, scan chain tracer, pin comparison and pin tables, abstract and Liberty checks, bench runner |
+| `scripts/` | table generator, floorplan check, supply feed points, clock tree report and head arrivals, scan chain tracer, pin comparison and pin tables, abstract and Liberty checks, bench runner |
 | `signoff/` | sign-off configurations, the locked limits, the generated supply feed tables and the pending list |
 | `doc/` | specification, interface, design review, integration notes (the pin tables generated by `scripts/pin_table.py`) |
 | `runs/` | runs table, run records and the sign-off record `signoff.csv` |
