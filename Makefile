@@ -584,7 +584,8 @@ compare-pins-fails:
 # The change comes as patches of the released sources in eco/NAME, applied to a copy under
 # build/NAME. The copy is synthesized with the release's script and settings, the two netlists are
 # compared register by register, and the cones of the changed registers are copied into each
-# released routed layout by flow/eco_change.tcl. Release 1.0's sources and layouts stay as they are.
+# released routed layout by flow/eco_change.tcl and flow/eco_repair.tcl. Release 1.0's sources and
+# layouts stay as they are.
 ECO_NAME ?= eco1
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
@@ -677,25 +678,50 @@ $(ECO_PATCH): $(ECO_COMPARE)/points.txt
 eco-patch: $(ECO_PATCH)
 
 # The ECO on each outline's released routed layout
+# The first round makes the change, places the new cells and routes the changed nets. The second
+# repairs them on the first round's wires as sign-off extracts them, and routes what it changed. The
+# report times the result on its own extracted wires and gives the verdict on what the change added.
+ECO_FIRST := $(ECO_STAGE)_first
 ECO_FLOW_ENV = ECO_FROM=6_release ECO_TO=$(ECO_STAGE) ECO_PREFIX=$(ECO_NAME) ECO_PATCH=$(ECO_PATCH) \
-	KIT_TECH_LEF=$(TECH_LEF) RCX_MAX_RULES=$(RCX_MAX_RULES) $(FLOW_ENV) FLOW_OUT=$(ECO_LAYOUT)
+	$(FLOW_ENV) FLOW_OUT=$(ECO_LAYOUT)
+ECO_EXTRACT_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV) FLOW_OUT=$(ECO_LAYOUT)
+ECO_VERDICT := $(ECO_LAYOUT)/$(ECO_STAGE)_verdict.txt
 
 $(ECO_LAYOUT)/6_release.odb: $(LAYOUT_DIR)/6_eco.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_LAYOUT)/$(ECO_STAGE).stamp: $(ECO_LAYOUT)/6_release.odb $(ECO_PATCH) $(SCENE_FLOW) flow/eco_change.tcl \
-		$(TECH_LEF) $(RCX_MAX_RULES) FORCE
+$(ECO_LAYOUT)/$(ECO_FIRST).stamp: $(ECO_LAYOUT)/6_release.odb $(ECO_PATCH) $(SCENE_FLOW) flow/eco_change.tcl \
+		flow/eco_procs.tcl FORCE
+	$(call update_stamp,$^,$(VARIANT))
+
+$(ECO_LAYOUT)/$(ECO_FIRST).odb: $(ECO_LAYOUT)/$(ECO_FIRST).stamp
+	$(ECO_FLOW_ENV) $(call run_router,flow/eco_change.tcl,$(ECO_LAYOUT)/$(ECO_FIRST).log) || \
+		{ grep -E "^(Error|eco:)" $(ECO_LAYOUT)/$(ECO_FIRST).log; exit 1; }
+	@grep "^eco:" $(ECO_LAYOUT)/$(ECO_FIRST).log
+
+ECO_SPEFS := $(foreach stage,$(ECO_FIRST) $(ECO_STAGE),$(ECO_LAYOUT)/$(stage)_ss_100C_1v60.spef)
+$(ECO_SPEFS): $(ECO_LAYOUT)/%_ss_100C_1v60.spef: $(ECO_LAYOUT)/%.odb flow/extract.tcl $(TECH_LEF)
+	STAGE=$* $(ECO_EXTRACT_ENV) $(call run_extraction,flow/extract.tcl,$(ECO_LAYOUT)/$*_extract.log) || \
+		{ tail -n 20 $(ECO_LAYOUT)/$*_extract.log; exit 1; }
+
+$(ECO_LAYOUT)/$(ECO_STAGE).stamp: $(ECO_LAYOUT)/$(ECO_FIRST).odb $(ECO_LAYOUT)/$(ECO_FIRST)_ss_100C_1v60.spef \
+		$(SCENE_FLOW) flow/eco_repair.tcl flow/eco_procs.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
 $(ECO_LAYOUT)/$(ECO_STAGE).odb: $(ECO_LAYOUT)/$(ECO_STAGE).stamp
-	$(ECO_FLOW_ENV) $(call run_router,flow/eco_change.tcl,$(ECO_LAYOUT)/$(ECO_STAGE).log) || \
+	$(ECO_FLOW_ENV) $(call run_router,flow/eco_repair.tcl,$(ECO_LAYOUT)/$(ECO_STAGE).log) || \
 		{ grep -E "^(Error|eco:)" $(ECO_LAYOUT)/$(ECO_STAGE).log; exit 1; }
 	@grep "^eco:" $(ECO_LAYOUT)/$(ECO_STAGE).log
 
 $(ECO_LAYOUT)/$(ECO_STAGE).def $(ECO_LAYOUT)/$(ECO_STAGE).v: $(ECO_LAYOUT)/$(ECO_STAGE).odb ;
 
-$(ECO_LAYOUT)/7_gds.stamp: $(ECO_LAYOUT)/$(ECO_STAGE).def flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(LAYOUT_TECH_LEF) \
+$(ECO_VERDICT): $(ECO_LAYOUT)/$(ECO_STAGE)_ss_100C_1v60.spef $(ECO_PATCH) $(SCENE_FLOW) flow/eco_report.tcl
+	$(ECO_FLOW_ENV) $(call run_router,flow/eco_report.tcl,$(ECO_LAYOUT)/$(ECO_STAGE)_report.log) || \
+		{ grep -E "^(Error|eco:)" $(ECO_LAYOUT)/$(ECO_STAGE)_report.log; exit 1; }
+	@cat $@
+
+$(ECO_LAYOUT)/7_gds.stamp: $(ECO_LAYOUT)/$(ECO_STAGE).def $(ECO_VERDICT) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(LAYOUT_TECH_LEF) \
 		$(LAYOUT_STD_LEF) $(SRAM_LAYOUT_LEFS) $(STD_GDS) $(SRAM_GDS) FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
@@ -705,7 +731,7 @@ $(ECO_GDS): $(ECO_LAYOUT)/7_gds.stamp
 		$(KLAYOUT_PYTHON) flow/gds.py > $(ECO_LAYOUT)/7_gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/7_gds.log; exit 1; }
 	@grep "^gds:" $(ECO_LAYOUT)/7_gds.log
 
-eco-layout: $(ECO_LAYOUT)/$(ECO_STAGE).odb
+eco-layout: $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_VERDICT)
 eco-gds: $(ECO_GDS)
 
 # Picture of the new cells, highlighted among the release cells around them

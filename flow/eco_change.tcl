@@ -1,13 +1,18 @@
-# Functional ECO on a released routed layout
+# Functional ECO on a released routed layout, first round
 # The patch lists the cells of the changed registers' cones, as synthesis built them from the
 # changed RTL, and the layout pins that feed them. Release cells keep their places, and only the
-# nets whose pins change are routed again.
+# nets whose pins change are routed again. This round places the new cells, repairs their slew and
+# load on placement estimates and routes the changed nets. The second round (flow/eco_repair.tcl)
+# repairs them on the wires as sign-off extracts them from this round's layout.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+set first ${to}_first
+set freed [dict create]
 set prefix $::env(ECO_PREFIX)
 load_scenes $from
 set block [ord::get_db_block]
@@ -277,322 +282,24 @@ foreach entry $eco_registers {
   }
 }
 
-# Repair of what the change added
-# Release cells are locked in place and held with the release nets that the change leaves alone,
-# so that repair sizes and buffers only what the change added, and legalization moves only new
-# cells. The margins are those of the last repair of the release.
-proc repair_new_cells {timing} {
-  global block routed touched new_insts
-  set masters [dict create]
-  foreach inst $new_insts {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set locked {}
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $routed [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-
-  set before [llength [$block getInsts]]
-  repair_design -slew_margin 5 -cap_margin 15
-  if {$timing} {
-    repair_timing -setup -setup_margin 0.05
-  }
-  detailed_placement
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Nets of the cells that repair added or resized
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name]} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    if {![dict exists $masters $name]} {
-      lappend new_insts $inst
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells, [dict size $changed] nets changed"
-  check_release_cells
-  return $changed
-}
-
-proc check_release_cells {} {
-  global block routed
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $routed $name] && [dict get $routed $name] ne $now} {
-      incr moved
-      puts "eco: release cell $name moved or changed: [dict get $routed $name] to $now"
-    }
-  }
-  if {$moved} {
-    error "eco: $moved release cells moved or changed"
-  }
-}
-
-# Release nets with metal on the given layers within the halo of the given pins
-proc nets_over_pins {pins halo layers} {
-  global block
-  set boxes {}
-  foreach iterm $pins {
-    set box [$iterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-  set found [dict create]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [set extent [$wire getBBox]] eq "NULL"} continue
-    set near 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$extent xMin] < $x1 && $x0 < [$extent xMax] && [$extent yMin] < $y1 && $y0 < [$extent yMax]} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    $shapes begin $wire
-    while {![dict exists $found [$net getName]] && [$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni $layers} continue
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
-          dict set found [$net getName] $net
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Only the given nets are routed. Every other routed net is held as fixed wiring, apart from those
-# with metal over the pins of new cells, which the router may move to reach the pins. A pin that
-# still has no access point (DRT-0073) frees the nets a little further round every new pin, first
-# on met1 and then up to met2, and the route starts again.
-set freed [dict create]
-
-proc route_nets {nets to} {
-  global block out dbu routed freed touched
-  set routing [dict create]
-  set pins {}
-  foreach net $nets {
-    dict set routing [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      if {![dict exists $routed [[$iterm getInst] getName]]} {
-        lappend pins $iterm
-      }
-    }
-  }
-  set held [dict create]
-  foreach net [$block getNets] {
-    if {[dict exists $routing [$net getName]]} continue
-    if {[$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} continue
-    $net setWireType FIXED
-    dict set held [$net getName] $net
-  }
-
-  global_route -end_incremental
-  set pitch [[[ord::get_db_tech] findLayer met1] getPitch]
-  foreach {halo layers} [list 0 {li1 met1} $pitch {li1 met1} $pitch {li1 met1 met2} [expr {2 * $pitch}] {li1 met1 met2}] {
-    set free 0
-    dict for {name net} [nets_over_pins $pins $halo $layers] {
-      if {[dict exists $held $name]} {
-        $net setWireType ROUTED
-        dict unset held $name
-      }
-      if {![dict exists $touched $name]} {
-        dict set freed $name 1
-      }
-      incr free
-    }
-    puts "eco: [dict size $routing] nets to route, $free release nets free within [expr {double($halo) / $dbu}] um of new pins on [join $layers /], [dict size $held] held"
-    if {![catch {detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1} message]} {
-      break
-    }
-    if {![string match *DRT-0073* $message] || $halo == 2 * $pitch} {
-      error $message
-    }
-  }
-
-  # Violations against held wiring
-  # A new wire can end hemmed in by a held neighbour. The held nets that the report names are
-  # freed and the route goes on from where it stopped.
-  for {set round 0} {1} {incr round} {
-    set named [dict create]
-    set violations 0
-    set channel [open $out/${to}_drc.rpt]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-        if {[dict exists $held $name]} {
-          dict set named $name [dict get $held $name]
-        }
-      }
-    }
-    close $channel
-    if {!$violations} break
-    if {![dict size $named] || $round == 3} {
-      error "eco: $violations routing violations left in $to"
-    }
-    dict for {name net} $named {
-      $net setWireType ROUTED
-      dict unset held $name
-      dict set freed $name 1
-    }
-    puts "eco: $violations violations, [dict size $named] held nets named in them freed"
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-      -output_drc $out/${to}_drc.rpt -droute_stop_file $out/$to.stop -verbose 1
-  }
-
-  dict for {name net} $held {
-    $net setWireType ROUTED
-  }
-}
-
 # First round on estimated wires
 estimate_parasitics -placement
-repair_new_cells 0
+repair_new_cells
 check_placement -verbose
 
 set added [llength $new_insts]
 puts "eco: $added cells added, [llength $removed] removed ([join $removed {, }]), [dict size $touched] nets to route"
-route_nets [dict values $touched] $to
+route_nets [dict values $touched] $first
+save_stage $first
 
-# Second round on the routed wires
-# The new nets are routed last, round the release wiring of a full band, and some came out longer
-# than their placement estimate. They are repaired again on the extracted wires, as the release's
-# last repair does, and the nets that this changes are routed again. Setup is repaired here too:
-# the new loads on the classifier's state register slowed a release path of the narrow outline
-# by 0.29 ns (run E5), and buffers on the new branches take them off it again.
-set_cut_resistance $::env(KIT_TECH_LEF)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_MAX_RULES)
-global_route -start_incremental
-set changed [repair_new_cells 1]
-check_placement -verbose
-route_nets [dict values $changed] $to
-
-report_utilization $out/${to}_utilization.rpt
-check_antennas -report_file $out/${to}_antennas.rpt
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-
-set added [llength $new_insts]
-save_stage $to
-report_routing $to
-
-# Record of the change
-set channel [open $out/${to}_change.rpt w]
-puts $channel "cells_added $added"
-puts $channel "cells_removed [llength $removed]"
-puts $channel "nets_rerouted [dict size $touched]"
-puts $channel "nets_freed [dict size [dict remove $freed {*}[dict keys $touched]]]"
-foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  puts $channel [format "added %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-foreach name $removed {
-  puts $channel "removed $name"
-}
-foreach name [lsort [dict keys $touched]] {
-  puts $channel "rerouted $name"
-}
-foreach name [lsort [dict keys [dict remove $freed {*}[dict keys $touched]]]] {
-  puts $channel "freed $name"
-}
+# What the second round needs: the release cells as routed, the new cells, the removed ones, and
+# the nets that the change touched or freed
+set channel [open $out/${first}_state.tcl w]
+puts $channel "# State of the ECO after its first round, written by flow/eco_change.tcl"
+puts $channel [list set routed $routed]
+puts $channel [list set new_names [lmap inst $new_insts { $inst getName }]]
+puts $channel [list set removed $removed]
+puts $channel [list set touched_names [dict keys $touched]]
+puts $channel [list set freed_names [dict keys $freed]]
 close $channel
-
-# Timing on the extracted wires
-set_cut_resistance $::env(KIT_TECH_LEF)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_MAX_RULES)
-write_spef $out/$to.spef
-report_scene_timing $to
-report_clock_tree $to
-
-# Paths through the new cells
-set changed_pins {}
-foreach entry $eco_registers {
-  lappend changed_pins [get_pins [lindex $entry 0]/D]
-}
-set channel [open $out/${to}_changed_paths.rpt w]
-foreach scene $scene_names {
-  foreach delay {max min} {
-    set paths [find_timing_paths -to $changed_pins -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
-    foreach path $paths {
-      puts $channel [format "%-11s %s %8.3f %s" $scene $delay [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
-    }
-  }
-}
-close $channel
-report_checks -to $changed_pins -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 3 \
-  > $out/${to}_changed_setup.rpt
-report_checks -to $changed_pins -path_delay min -scenes func_fast -digits 3 >> $out/${to}_changed_setup.rpt
-
-# Verdict on what the change added: slack of the changed registers and the limits of the new cells
-set failures 0
-foreach line [split [read [set channel [open $out/${to}_changed_paths.rpt]]] \n] {
-  if {[llength $line] >= 3 && [lindex $line 2] < 0} {
-    puts "eco: negative slack: $line"
-    incr failures
-  }
-}
-close $channel
-set channel [open $out/${to}_electrical.rpt]
-set electrical [read $channel]
-close $channel
-foreach inst $new_insts {
-  if {[string first [$inst getName] $electrical] >= 0} {
-    puts "eco: [$inst getName] breaks a slew, load or fanout limit"
-    incr failures
-  }
-}
-if {$failures} {
-  error "eco: $failures misses on the paths and cells that the change added"
-}
-puts "eco: changed paths and new cells meet their limits"
+puts "eco: first round saved as $first"

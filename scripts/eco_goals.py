@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Planned goals of an ECO layout, from the patch and the change report of flow/eco_change.tcl."""
+"""Planned goals of an ECO layout, from the patch and the change report of flow/eco_repair.tcl."""
 
 import argparse
 import math
