@@ -644,6 +644,17 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Closed. Output pins count as loads in the power stage's test, and both ECO rounds hold them
        to 90% of the limit (record ``runs/postroute.rst``, runs P25 to P28).
      - Sign-off's ``electrical`` check (runs S25 to S28), the flow's electrical stage report.
+   * - DR59
+     - The ECO stage timed its second repair round and its own report on the router's extraction,
+       while every other routed stage reads the wires as sign-off extracts them. On the first
+       outline's ECO (E15) it read the worst release path at -0.116 ns, where sign-off read
+       +0.275 ns (S27), so setup repair buffered 13 paths that met setup and the ECO added 59 cells
+       against a planned 50.
+     - major
+     - Closed. The ECO's first round is saved and extracted like every routed stage, and the second
+       round and the report time on those files, with the setup floor of +0.15 ns that power
+       recovery keeps (record ``runs/eco1.rst``, runs E17 to E19).
+     - Runs E17 to E19, sign-off runs S29 and S30.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

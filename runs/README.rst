@@ -26,7 +26,10 @@ runs E15 and E16 apply the ECO to P27 and P28, and runs S25 to S28 sign off thos
 record their figures (record `clock-tree.rst`); run M5 rebuilds and signs them off from a clean
 checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on the routes (record
 `clock-tree.rst`), and run V1 proves the routed netlists of M4 with the two-step equivalence check
-(design review DR56); neither changes a layout, so neither has a row.
+(design review DR56); neither changes a layout, so neither has a row. Run T6 sizes the core_clk
+heads on global routes in a trial of the first outline (record `clock-tree.rst`). Runs E17 to E19
+repair the ECO on sign-off's extraction of its first round, and runs S29 and S30 sign off E19's
+layouts and record their figures (record `eco1.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -1101,3 +1104,63 @@ checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on t
      - 0 (deck)
      - 51.40% / 55.62%
      - `clock-tree.rst`
+   * - T6
+     - first
+     - heads sized on global routes at the tree stage with finer choices (``t6-tree.patch``); sign-off ``--only clocks,slack,power``: skew 0.355 ns
+     - +0.127
+     - 0
+     - +0.093
+     - n/a
+     - 0 (router)
+     - n/a
+     - `clock-tree.rst`
+   * - E17
+     - first, ECO
+     - second round repaired on sign-off's extraction of the first round, release margin 0.05 ns: 45 cells, 76 nets (flow's report)
+     - +0.187
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - 51.42%
+     - `eco1.rst`
+   * - E18
+     - narrow, ECO
+     - as E17: 46 cells, 77 nets, ``entry_valid[6]`` left under +0.15 ns (flow's report)
+     - +0.147
+     - 0
+     - +0.105
+     - n/a
+     - 0 (router)
+     - 55.64%
+     - `eco1.rst`
+   * - E19
+     - first / narrow, ECO
+     - second round repairs setup to +0.15 ns: first as E17, narrow 46 cells, 77 nets (flow's report)
+     - +0.187 / +0.153
+     - 0
+     - +0.099 / +0.105
+     - n/a
+     - 0 (router)
+     - 51.42% / 55.64%
+     - `eco1.rst`
+   * - S29
+     - first, ECO
+     - E19, full sign-off with ``--record``, SIGNOFF OPEN (release-wide goals listed): 45 cells added, 119 nets rerouted
+     - +0.188
+     - 0
+     - +0.098
+     - n/a
+     - 0 (deck)
+     - 51.42%
+     - `eco1.rst`
+   * - S30
+     - narrow, ECO
+     - E19, full sign-off with ``--record``, SIGNOFF OPEN (release-wide goals listed): 46 cells added, 128 nets rerouted
+     - +0.156
+     - 0
+     - +0.105
+     - n/a
+     - 0 (deck)
+     - 55.64%
+     - `eco1.rst`

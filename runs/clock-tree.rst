@@ -40,6 +40,11 @@ T2 to T4 are routed layouts with sign-off's ``clocks``, ``slack`` and ``power`` 
      - T4's tree as in S21
      - arrivals at every head on the tree stage's estimates and on sign-off's extraction
        (``make clock-heads``)
+   * - T6
+     - T4's tree with the heads sized on global routes, more head and group choices, and rounds on
+       the chosen mix
+     - the heads' arrivals on the stage's global routes and on the routed wires, and sign-off
+       ``clocks``, ``slack`` and ``power``, first outline
    * - S21, S22
      - T4's tree in the release flow
      - the release sign-off runs of both outlines
@@ -175,6 +180,65 @@ sizing the tap inverters to their load, or by one more choice of delay at the li
 heads sized on wires closer to the routed ones than the placement estimates. T5 sized on the
 routed wires after the route and cost setup; sizing on global routes at the tree's stage has not
 been tried. Neither is in release 1.2.
+
+Sizing on global routes (T6)
+============================
+
+A1 pointed at two causes, so T6 took on both at the tree's stage. The tree is legalized and routed
+globally (with the route stage's layer adjustments) before the sizing, and every choice is timed
+on those routes. The heads get finer steps: ``clkbuf_1`` and the four ``clkdlybuf4s`` cells of
+drive 1 join their family, and ``clkinv_4`` joins the group inverters of register heads, with the
+leaves' input slew held to the trunk's 0.35 ns. Each choice is still timed with every head on it,
+so after the first pick four rounds time the chosen mix, take each head's offset from its choice's
+figure, and move the head to the choice whose figure plus offset comes nearest the target. Sizing
+the tap inverters to their load was tried first and dropped: a smaller tap inverter also lightens
+its branch, so no tap moved by more than 0.04 ns and their spread stayed at 0.243 ns. The trial's
+change to ``flow/cts.tcl`` and ``flow/clock_balance.tcl`` is kept as ``t6-tree.patch`` beside this
+record.
+
+On its own global routes the sizing brought the heads' latest arrivals from 2.999-3.277 ns to
+3.031-3.238 ns. The layout then lost it. Once the resized cells were legalized and the stage was
+routed again, the register heads read 2.988-3.348 ns on the saved stage's global routes and
+2.836-3.206 ns routed. Global routes miss the routed arrivals by -0.264 to -0.048 ns a head (sd
+0.046 ns), no closer than the placement estimates of A1 (sd 0.040 ns). Sign-off read more skew and
+less setup slack than the release tree, because balancing also delays the launching registers of
+the worst paths (``u_butterfly/outputs`` into the multipliers, launched 0.064 ns later):
+
+.. list-table:: T6 against the release tree, first outline, sign-off (func mode; delay, skew and setup at ss_100C_1v60, slew and power at tt_025C_1v80)
+   :header-rows: 1
+
+   * - Figure
+     - Release tree (S25)
+     - T6
+   * - Skew (ns)
+     - 0.327
+     - 0.355
+   * - Mean insertion delay (ns)
+     - 2.864
+     - 2.880
+   * - Setup (ns)
+     - +0.275
+     - +0.127
+   * - Hold (ns)
+     - +0.098
+     - +0.093
+   * - Worst clock-pin slew (ps)
+     - 128.3
+     - 132.8
+   * - ``clock_power_mw``
+     - 13.60
+     - 13.35
+   * - ``power_mw``
+     - 109.53
+     - 108.72
+
+T6 breaks the setup floor of +0.15 ns and misses the skew goal by more than the release tree, so
+the release keeps T4's sizing. With T4 (sizing on placement estimates), T5 (on the routed wires) and
+T6 (on global routes), three ways of sizing the heads have missed release 1.1's skew, and the goal
+stays in ``signoff/pending``. The router's own clock tree repair command was also tried on the
+routed stage of P27 and left core_clk's tree as it was (run T6a, ``tools/README.rst``). A tree that
+meets the goal would need its trunk balanced by construction, with equal wire from each hub to its
+branches, which costs a stage of insertion delay that the 3.0 ns bound does not leave.
 
 Release layouts (S21 to S24)
 ============================

@@ -440,6 +440,69 @@ the new placement before the repair. The narrow outline's ECO added 50 cells, 5 
 setup repair and 2 slew buffers. Setup at ss is +0.275 ns (first) and +0.256 ns (narrow), as on the
 layouts without the ECO.
 
+Repair on sign-off's extraction (E17 to E19, S29, S30)
+------------------------------------------------------
+
+S27's extra cells had a plainer cause than the placement. The ECO stage timed its second round on
+the router's own extraction, which every other routed stage had stopped using (record
+``postroute.rst``). On E15's first outline that extraction put ``entry_valid[12]`` at -0.116 ns,
+where sign-off read the same layout at +0.275 ns, so setup repair saw 47 endpoints under its margin
+and buffered 13 paths that met setup (design review DR59).
+
+The stage now runs in two steps with an extraction between them. ``flow/eco_change.tcl`` makes the
+change, places the new cells, repairs their slew and load on placement estimates, routes the
+changed nets and saves the result as ``7_eco1_first`` with its state (release cells as routed, new
+cells, touched and freed nets). ``flow/extract.tcl`` extracts it at each corner as it does every
+routed stage, and ``flow/eco_repair.tcl`` repairs the new cells on those files and routes what it
+changed. ``flow/eco_report.tcl`` then times the finished layout on its own extraction and writes
+the verdict on the changed paths and the new cells, which the GDS waits for. The shared procedures
+are in ``flow/eco_procs.tcl``.
+
+With the release's repair margin of 0.05 ns the first outline's second round found no setup miss
+and added one slew buffer (E17). In the narrow outline the new loads left a release path,
+``entry_valid[6]``, at +0.147 ns (E18), under the +0.15 ns that power recovery keeps at ss because
+the SRAM paths rest on typical views. The second round therefore repairs setup to +0.15 ns (E19),
+which added three cells in the narrow outline and none in the first.
+
+.. list-table:: ECO on the layouts of P27 and P28 with the repair on sign-off's extraction, planned goals against sign-off's counts
+   :header-rows: 1
+
+   * - Figure
+     - First, planned
+     - First, S29
+     - Narrow, planned
+     - Narrow, S30
+   * - ``cells_added``
+     - 50 (43 + 7)
+     - 45
+     - 50 (43 + 7)
+     - 46
+   * - ``nets_rerouted``
+     - 134 (76 + 58)
+     - 119
+     - 139 (77 + 62)
+     - 128
+   * - ``cells_removed``, ``cells_moved``
+     - 2, 0
+     - 2, 0
+     - 2, 0
+     - 2, 0
+   * - Setup at ss (ns)
+     -
+     - +0.188
+     -
+     - +0.156
+   * - Hold (ns)
+     -
+     - +0.098
+     -
+     - +0.105
+
+Against S27 and S28 the first outline's ECO adds 14 fewer cells and reroutes 32 fewer nets, and
+the router moved 43 of the 96 release nets that it was free to move (45%). The narrow outline's ECO adds 4 fewer cells than S28 and reroutes 8 fewer nets, with 51 of 102 free release nets moved (50%), and sign-off reads its setup within 3 ps of the flow's report (+0.156 against +0.153 ns). Both
+sign-off runs end in SIGNOFF OPEN with only the release-wide goals of ``signoff/pending`` open, so
+the ECO's cell count has left the list.
+
 Not checked
 ===========
 

@@ -70,7 +70,7 @@ check had ended undecided (design review DR56, run V1).
 | pass of at most 1,300 cycles | 1,242 | S25 |
 | routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3%; slew, load and fanout limits | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views); no slew or load over a limit in either outline | S25, S26 |
 | every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M5 |
-| ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 59 cells added against 50 planned in the first outline (open), 50 in the narrow; 151 and 136 nets rerouted against 161 and 144 | S27, S28 |
+| ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 45 and 46 cells added against 50 planned; 119 and 128 nets rerouted against 134 and 139; setup +0.188 and +0.156 ns | S29, S30 |
 | bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks and the project's two-step equivalence check prove the routed netlists with the copied clock gates; all eight chains flushed in both outlines | S25 to S28, M5 |
 
 ### Not signed off
@@ -86,14 +86,14 @@ figures and causes, after the attempts of the records `runs/clock-tree.rst` and 
   24.4 mW. A clock gate for each SRAM port would save about 22 mW, but needs an RTL release
   (design review DR54, record `runs/clock-power.rst`).
 - `clock_skew_ns`: 0.327 ns first and 0.340 ns narrow, over release 1.1's 0.286 and 0.314 ns.
-  The heads' sizing leaves them 0.215 ns apart on its own placement estimates, because nothing
-  balances the 16 taps, and the routes move each head by 0.20 to 0.43 ns against those estimates;
-  sizing the heads on the routed wires cost setup (record `runs/clock-tree.rst`, runs T5 and A1).
+  Three ways of sizing the heads were tried: on placement estimates (the release), on the routed
+  wires (T5, which cost setup) and on global routes at the tree's stage with finer choices (T6,
+  0.355 ns and +0.127 ns of setup in the first outline). Neither estimate predicts a head's routed
+  arrival to better than 0.04 ns, and the trunk is not balanced by construction (record
+  `runs/clock-tree.rst`, runs A1 and T4 to T6).
 - The latest sink against 15% over the shortest insertion delay (the clock report's
   `insertion_bound`): 2.984 and 2.888 ns against 2.587 ns; the tree has one stage more than the
   bound (design review DR51).
-- The first outline's ECO added 59 cells against the 50 that its rule planned, since setup repair
-  buffered the classifier's new paths on the new placement (record `runs/eco1.rst`).
 
 The design review also lists a weakness that no check fails: the tree's script states a trunk slew
 of 0.35 ns and a register slew of 0.15 ns at the slow corner but does not hold the tree to them. The
