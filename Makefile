@@ -791,7 +791,7 @@ signoff-eco: $(ECO_GDS) eco-signoff-sources $(ECO_LAYOUT)/goals.toml
 # Own checks of an ECO layout: equivalence with the changed RTL, scan flush, clock tree, pins
 # against the released layout of the same outline, and the floorplan rules
 ECO_CHECKS := $(BUILD)/checks/$(ECO_NAME)_$(VARIANT)
-.PHONY: eco-checks eco-pins-fails eco-floorplan-fails
+.PHONY: eco-checks eco-pins-fails eco-floorplan-fails eco-verdict-fails
 
 # The checks read copies of the layout, so that none of their rules can rebuild it.
 eco-checks: $(ECO_LAYOUT)/$(ECO_STAGE).odb
@@ -821,6 +821,22 @@ eco-floorplan-fails:
 	! $(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/faulty_$(ECO_STAGE).def \
 		CHECK_CELLS=$(FAULTS)/eco_cells_in_channel.txt check-floorplan > $(ECO_CHECKS)/floorplan_faulty.log 2>&1
 	grep "^FAIL 1 logic cells of the 2 listed cells inside" $(ECO_CHECKS)/floorplan_faulty.log
+
+# The ECO's verdict must refuse its own layout timed against a core_clk of 5 ns, where the changed
+# paths miss setup.
+ECO_VERDICT_FAULT := $(ECO_CHECKS)/verdict_faulty
+eco-verdict-fails: $(ECO_VERDICT)
+	rm -rf $(ECO_VERDICT_FAULT)
+	mkdir -p $(ECO_VERDICT_FAULT)
+	cp $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt $(ECO_LAYOUT)/$(ECO_STAGE)_*.spef \
+		$(ECO_VERDICT_FAULT)/
+	sed 's/^create_clock -name core_clk -period 11.764 /create_clock -name core_clk -period 5.0 /' $(SDC_FUNC) \
+		> $(ECO_VERDICT_FAULT)/func.sdc
+	grep -q "^create_clock -name core_clk -period 5.0 " $(ECO_VERDICT_FAULT)/func.sdc
+	! $(ECO_FLOW_ENV) FLOW_OUT=$(ECO_VERDICT_FAULT) SDC_FUNC=$(ECO_VERDICT_FAULT)/func.sdc \
+		$(call run_router,flow/eco_report.tcl,$(ECO_VERDICT_FAULT)/report.log)
+	grep "^eco: negative slack: func_slow   max" $(ECO_VERDICT_FAULT)/report.log
+	test ! -f $(ECO_VERDICT_FAULT)/$(ECO_STAGE)_verdict.txt
 
 # The pin comparison of a change must refuse the other outline's layout.
 eco-pins-fails:
@@ -875,7 +891,7 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list)
+	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails eco-verdict-fails pin-list)
 	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks pin-list)
 	$(call signoff_step,eco_pins,PINS_FIRST=$(ECO_DIR)/base/7_$(ECO_NAME).def PINS_NARROW=$(ECO_DIR)/narrow/7_$(ECO_NAME).def compare-pins)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
