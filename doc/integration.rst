@@ -440,13 +440,13 @@ port. The file names in comments the mean arrival, the reference register and it
 arrival from which the figures come. At ss_100C_1v60 in the first outline of release 1.2, for
 example, the reference register of core_clk sees the edge 2.7207 ns early and 3.0071 ns late, so
 the east inputs' 5.3 ns budget becomes ``set_input_delay -max 8.3071`` and their 0 ns minimum
-becomes ``-min 2.7207`` (release 1.1: 3.8238 and 4.2263 ns; hand-off of run M5).
+becomes ``-min 2.7207`` (release 1.1: 3.8238 and 4.2263 ns; hand-off of runs M5 and M7).
 
 An output's figure subtracts the reference arrival instead, and also carries the clock
 reconvergence credit that the timer gives a path whose launching register shares part of the tree
 with the reference register. The credit differs between registers, so the output figures differ
-by port. It is largest at the slow corner. In the first outline of release 1.2 (hand-off of run
-M5, each port's budget less the reference arrival less its figure at ss_100C_1v60) it is 0.133 ns
+by port. It is largest at the slow corner. In the first outline of release 1.2 (hand-off of runs
+M5 and M7, each port's budget less the reference arrival less its figure at ss_100C_1v60) it is 0.133 ns
 on ``host_result_tdata`` and ``scan_out[4]`` to ``scan_out[6]``, 0.104 ns on the capture outputs
 and ``scan_out[7]``, and 0.071 ns on the demodulator outputs, ``host_config_tready`` and
 ``scan_out[0]`` to ``scan_out[3]`` (release 1.1: 0.27 ns on ``scan_out[0]`` to ``scan_out[4]``

@@ -29,7 +29,8 @@ checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on t
 (design review DR56); neither changes a layout, so neither has a row. Run T6 sizes the core_clk
 heads on global routes in a trial of the first outline (record `clock-tree.rst`). Runs E17 to E19
 repair the ECO on sign-off's extraction of its first round, and runs S29 and S30 sign off E19's
-layouts and record their figures (record `eco1.rst`).
+layouts and record their figures (record `eco1.rst`). Run M6 rebuilds and signs off commit b62166a from a clean checkout,
+and run M7 the release commit 2158e46 (record `clock-tree.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -1164,3 +1165,23 @@ layouts and record their figures (record `eco1.rst`).
      - 0 (deck)
      - 55.64%
      - `eco1.rst`
+   * - M6
+     - first / narrow, and ECOs
+     - ``make signoff`` from a clean checkout of b62166a (117 min): first outline byte for byte as P27; all four sign-off runs OPEN with only listed goals; every own step passed, the two mended fault tests among them
+     - +0.275 / +0.256
+     - 0
+     - +0.098 / +0.105
+     - n/a
+     - 0 (deck)
+     - 51.40% / 55.62%
+     - `clock-tree.rst`
+   * - M7
+     - first / narrow, and ECOs
+     - ``make signoff`` from a clean checkout of 2158e46 (121 min): layouts byte for byte as P27, P28 and E19; all four sign-off runs OPEN with only listed goals and passing their record check; every own step passed
+     - +0.275 / +0.256
+     - 0
+     - +0.098 / +0.105
+     - n/a
+     - 0 (deck)
+     - 51.40% / 55.62%
+     - `clock-tree.rst`

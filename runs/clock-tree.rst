@@ -556,6 +556,62 @@ inputs), ``make VARIANT=base clock-report clock-report-fails`` passed in 181 s a
 VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list`` in 222 s. The layouts were
 not rebuilt, since no input of a layout stage changed.
 
+Release runs (M6, M7)
+=====================
+
+Run M6 was ``make signoff SIGNOFF_FLAGS="-j 8"`` from a clean checkout of commit b62166a, which
+holds the two mended fault tests, with an empty home folder and a bare environment. It took 116
+minutes 47 seconds and rebuilt the first outline byte for byte as P27 (the DEF's checksum). Every
+step of the project's own passed, ``clock_base`` (208 s) and ``eco_checks_base`` (241 s) among
+them, and the four sign-off steps ended in SIGNOFF OPEN with only listed goals, each passing its
+record check.
+
+Run M7 was ``make signoff SIGNOFF_FLAGS="-j 8"`` from a clean checkout of commit 2158e46, which
+holds the ECO stage in two rounds, with an empty home folder. It took 120 minutes 59 seconds.
+Synthesis and all four layouts came out byte for byte as those of P27, P28 and E19 (the DEFs'
+checksums), so the figures of S25, S26, S29 and S30 are the release's. Its steps gave::
+
+    synth            PASS     8 s  synth
+    build_base       PASS   647 s  VARIANT=base eco gds
+    build_narrow     PASS   655 s  VARIANT=narrow eco gds
+    build_eco_base   PASS   238 s  VARIANT=base eco-gds
+    build_eco_narrow PASS   218 s  VARIANT=narrow eco-gds
+    signoff_base     FAIL   971 s  VARIANT=base signoff-full
+        SIGNOFF OPEN collision_resolver (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    signoff_narrow   FAIL   980 s  VARIANT=narrow signoff-full
+        SIGNOFF OPEN collision_resolver_narrow (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    signoff_eco_base FAIL   982 s  VARIANT=base signoff-eco
+        SIGNOFF OPEN collision_resolver_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    signoff_eco_narr FAIL  1004 s  VARIANT=narrow signoff-eco
+        SIGNOFF OPEN collision_resolver_narrow_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    floorplan_base   PASS     5 s  ... check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails
+    floorplan_narrow PASS     3 s  ... check-floorplan check-routed supply-feeds
+    xcheck           PASS     0 s  xcheck xcheck-fails
+    equiv_base       PASS    97 s  ... equiv equiv-fails
+    equiv_narrow     PASS    19 s  ... equiv
+    scan_base        PASS     4 s  ... scan-flush scan-flush-fails
+    scan_narrow      PASS     4 s  ... scan-flush scan-flush-fails
+    clock_base       PASS   191 s  VARIANT=base clock-report clock-report-fails
+    clock_narrow     PASS   187 s  VARIANT=narrow clock-report clock-report-fails
+    pins             PASS     4 s  ... compare-pins compare-pins-fails pin-tables pin-tables-fails
+    eco_checks_base  PASS   219 s  VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails pin-list
+    eco_checks_narr  PASS   226 s  VARIANT=narrow eco-checks pin-list
+    eco_pins         PASS     1 s  ... compare-pins
+    mutants          PASS   127 s  mutant-proofs mutant-proofs-fails
+    handoff          PASS   448 s  handoff
+    liberty_base     PASS     7 s  ... check-liberty check-liberty-fails check-abstract-fails check-sdc-fails
+    liberty_narrow   PASS     6 s  ... check-liberty check-liberty-fails check-abstract-fails check-sdc-fails
+    liberty_eco_base PASS     4 s  ... check-liberty check-sdc-fails
+    liberty_eco_narr PASS     5 s  ... check-liberty check-sdc-fails
+
+The four sign-off steps count as FAIL because ``make signoff`` passes only on SIGNOFF PASS; each
+ended in SIGNOFF OPEN with nothing failing that ``signoff/pending`` does not list, and each passed
+its ``record`` check. The ECO layouts met their planned goals (45 and 46 cells added, 119 and 128
+nets rerouted). The hand-off gave the same resolved constraints as M5's for the first outline
+(core_clk's reference register at 2.7207 ns early and 3.0071 ns late at ss_100C_1v60). The ECO
+verdict's fault test (``make eco-verdict-fails``) came after M7, in commit 1ef776f, which adds it
+to the first outline's ECO checks; it was run in the main checkout on the same layout and passed.
+
 Equivalence of the routed netlists (V1)
 =======================================
 

@@ -503,6 +503,12 @@ the router moved 43 of the 96 release nets that it was free to move (45%). The n
 sign-off runs end in SIGNOFF OPEN with only the release-wide goals of ``signoff/pending`` open, so
 the ECO's cell count has left the list.
 
+The verdict is shown failing by ``make eco-verdict-fails``, which times a copy of the first
+outline's ECO layout against a core_clk of 5 ns: the changed register ``resolved`` then misses
+setup by 1.658 ns, the report stops with an error and writes no verdict file. Its guard against a
+report with fewer slack lines than two for each scene was not seen failing, since no input that
+we could make removes a path from the report without stopping it first.
+
 Not checked
 ===========
 

@@ -37,25 +37,28 @@ now holds every release net that it does not free as fixed wiring (record `runs/
 keeps logic out of the channel keep-outs (design review DR50), and the floorplan check holds every pin
 to the committed pin list of release 1.1.
 
-The figures below come from the layouts that `make signoff` builds at commit 5638ad3, signed off in
-runs S25 (first outline), S26 (narrow) and, with the ECO of release 1.1 applied, S27 and S28
-(records `runs/clock-tree.rst`, `runs/postroute.rst` and `runs/eco1.rst`). Run M5, `make signoff SIGNOFF_FLAGS="-j 12"` from a clean
-checkout of that commit with an empty home folder, rebuilt the same four layouts byte for byte in
-112 minutes; all four sign-off runs ended in SIGNOFF OPEN with only the listed items open and
-passed their record check. Two of the project's fault tests failed on their own faulty inputs in
-the first outline (the clock report's copy also missed the insertion limit, and the ECO keep-out
-test's list no longer named a cell in a channel); commits a83f2a3 and 1d590a9 mend the two tests,
-and both steps passed when run again in the same checkout (record `runs/clock-tree.rst`, section
-Release run (M5)). Later commits change only documents.
+The figures below come from the layouts that `make signoff` builds at commit 2158e46: the first and
+narrow outlines as since commit 5638ad3, signed off in runs S25 and S26, and the ECO layouts of
+release 1.1's change, signed off in runs S29 and S30 (records `runs/clock-tree.rst`,
+`runs/postroute.rst` and `runs/eco1.rst`). Run M7, `make signoff SIGNOFF_FLAGS="-j 8"` from a clean checkout of that commit with an
+empty home folder, rebuilt the same four layouts byte for byte in 121 minutes; all four sign-off
+runs ended in SIGNOFF OPEN with only the listed items open and passed their record check, and
+every script of the project's own passed (record `runs/clock-tree.rst`, section Release runs).
+Commit 1ef776f then adds the ECO verdict's fault test to `make signoff`, which passed on the same
+layout in the main checkout. Later commits change only documents.
 
-Since the first landing of release 1.2 (commit 9927357, runs S21 to S24 and M4), two things
+Since the first landing of release 1.2 (commit 9927357, runs S21 to S24 and M4), three things
 changed. Power recovery now counts an output pin as a load of its driver, so it no longer shrinks
 output drivers up to the slew limit, and the ECO rounds hold output pins to 90% of that limit: the
 narrow outline's capture output that came 7 ps over it in S22 is gone, and both outlines' setup at
-ss improved (record `runs/postroute.rst`, runs P25 to P28). And `make equiv` proves the routed
+ss improved (record `runs/postroute.rst`, runs P25 to P28). `make equiv` proves the routed
 netlists in two steps, the synthesized netlist against the RTL and the routed netlist against it
 register by register with the clock gate copies taken as their originals, where the one-step
-check had ended undecided (design review DR56, run V1).
+check had ended undecided (design review DR56, run V1). And the ECO's second round repairs the new
+cells on its first round's wires as sign-off extracts them, where it had read the router's own
+extraction 0.39 ns under sign-off's and buffered paths that met setup: the first outline's ECO
+adds 45 cells where it added 59, within the 50 that its rule plans (design review DR59, runs E17
+to E19).
 
 | Target (the specification's, and the goals of release 1.2) | Measured, release 1.2 | Run |
 |---|---|---|
@@ -69,9 +72,9 @@ check had ended undecided (design review DR56, run V1).
 | total power at most 105.0 mW | missed: 109.53 mW first, 108.18 mW narrow (109.64 and 109.28 in release 1.1) (open) | S25, S26 |
 | pass of at most 1,300 cycles | 1,242 | S25 |
 | routing on met1 to met4, DRC, LVS, antennas, static IR drop within 3%; slew, load and fanout limits | no router violation, no DRC marker, LVS clean, no antenna violation; IR drop 0.34% first (estimates: typical-only SRAM views); no slew or load over a limit in either outline | S25, S26 |
-| every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M5 |
+| every pin as in release 1.1 (side, layer, position) | every pin equal to the committed pin list of its outline; west, north and south pins exact between the outlines | M7 |
 | ECO 1 on the new layouts, goals planned by a stated rule | kept every release cell and pin; 45 and 46 cells added against 50 planned; 119 and 128 nets rerouted against 134 and 139; setup +0.188 and +0.156 ns | S29, S30 |
-| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks and the project's two-step equivalence check prove the routed netlists with the copied clock gates; all eight chains flushed in both outlines | S25 to S28, M5 |
+| bench, mutants, coverage, equivalence, scan | 12 of 12 runs pass, mutants and coverage as in release 1.1; sign-off's equivalence and RTL checks and the project's two-step equivalence check prove the routed netlists with the copied clock gates; all eight chains flushed in both outlines | S25, S26, S29, S30, M7 |
 
 ### Not signed off
 
@@ -257,11 +260,11 @@ with faulty copies that must fail), the scan flush of the routed
 netlists, the clock tree report (insertion delay and skew at every sink, macro clock pins included,
 at each corner and mode), the pin comparison and the integration notes' pin tables, the ECO
 layouts' equivalence with the changed RTL, scan flush, clock report, pins against the release layouts and
-keep-outs (`eco-checks`), the mutant proofs, the hand-off views of all four layouts, and the
+keep-outs (`eco-checks`), the ECO verdict (`eco-verdict-fails`), the mutant proofs, the hand-off views of all four layouts, and the
 abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that feeds it
 a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS,
 so with the open items of release 1.2 it ends in FAIL on the four sign-off steps alone, whose
-verdict is SIGNOFF OPEN. Run M5 took 112 minutes in all. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
+verdict is SIGNOFF OPEN. Run M7 took 121 minutes in all. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
 release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
