@@ -268,22 +268,21 @@ check-routed-fails: $(LAYOUT_DIR)/6_eco.odb
 	@grep "^FAIL" $(LAYOUT_DIR)/check_routed_faulty.log
 
 # Pin lists
-# Every pin of each outline keeps its side, layer and shapes of release 1.1. The lists are written
-# from release 1.1's routed layouts, and the floorplan check holds every layout to its outline's.
+# Every pin of each outline keeps its side, layer and shapes of release 1.1. The lists were written
+# from release 1.1's routed layouts (release commit 60b3ade, 7_eco1.def of each outline) and stay as
+# they are. The floorplan check holds every layout to its outline's, and pin-list compares a routed
+# layout's pins with it once more.
 PIN_LIST := flow/pins_$(VARIANT).txt
-PIN_LIST_DEF ?= $(BUILD)/eco1/$(VARIANT)/7_eco1.def
+PIN_LIST_DEF ?= $(LAYOUT_DIR)/6_eco.def
 PIN_LIST_SOURCE_base := release 1.1's routed layout of the first outline (7_eco1.def)
 PIN_LIST_SOURCE_narrow := release 1.1's routed layout of the narrow outline (7_eco1.def)
 PIN_LIST_DIR := $(LAYOUT_DIR)/pin_list
-.PHONY: check-routed check-routed-fails pin-list pin-list-update pin-list-fails
+.PHONY: check-routed check-routed-fails pin-list pin-list-fails
 
 pin-list:
 	@mkdir -p $(PIN_LIST_DIR)
 	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST_DIR)/pins_$(VARIANT).txt --source "$(PIN_LIST_SOURCE_$(VARIANT))"
 	diff $(PIN_LIST_DIR)/pins_$(VARIANT).txt $(PIN_LIST)
-
-pin-list-update:
-	$(PYTHON) scripts/pin_list.py $(PIN_LIST_DEF) $(PIN_LIST) --source "$(PIN_LIST_SOURCE_$(VARIANT))"
 
 # A copy of the placed design with scan_in[0] one met3 track (0.68 um) higher must fail the pin
 # list alone.
@@ -491,7 +490,6 @@ ci:
 	$(call ci_step,xcheck,xcheck xcheck-fails)
 	$(call ci_step,function,signoff-function)
 	$(call ci_step,flow,ci-flow)
-	$(call ci_step,eco,eco-patch eco-model)
 	$(call ci_step,equiv,ci-equiv)
 	$(call ci_step,scan,ci-scan)
 	$(call ci_step,early,ci-early)
@@ -581,12 +579,12 @@ compare-pins-fails:
 	@grep "^FAIL" $(PINS_DIR)/faulty.log
 
 # Functional ECO
-# The change comes as patches of the released sources in eco/NAME, applied to a copy under
-# build/NAME. The copy is synthesized with the release's script and settings, the two netlists are
-# compared register by register, and the cones of the changed registers are copied into each
-# released routed layout by flow/eco_change.tcl and flow/eco_repair.tcl. Release 1.0's sources and
-# layouts stay as they are.
-ECO_NAME ?= eco1
+# A change to a released layout comes as patches of the released sources in eco/NAME, applied to
+# a copy under build/NAME, and make is called with ECO_NAME=NAME. The copy is synthesized with the
+# release's script and settings, the two netlists are compared register by register, and the cones
+# of the changed registers are copied into each released routed layout by flow/eco_change.tcl and
+# flow/eco_repair.tcl. The released sources and layouts stay as they are. Release 2.0 has no ECO.
+ECO_NAME ?= none
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -619,33 +617,12 @@ eco-tree: $(ECO_DIR)/design.json
 
 # Tests of the changed copy: the model's self-test, its generated cases and the unit benches, each
 # run in the copy by the copy's own Makefile
-.PHONY: eco-model eco-tests eco-tests-fails
+.PHONY: eco-model eco-tests
 eco-model: $(ECO_DIR)/design.json
 	$(MAKE) -C $(ECO_TREE) --no-print-directory model-test generated
 
 eco-tests: eco-model
 	$(MAKE) -C $(ECO_TREE) --no-print-directory -j 3 unit
-
-# The changed tests must fail on release 1.0's RTL and model. A second copy takes the test patch
-# with the release model put back: the model's checks of the contested case must fail there, and
-# the top-level bench's collision run, which plays that case, must fail on the release RTL.
-ECO_RELEASE_TESTS := $(ECO_DIR)/release_tests
-ECO_BENCH_FILES = $(addprefix $(ECO_RELEASE_TESTS)/,tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv \
-	$(RTL_FILES)) $(wildcard $(MODELS)/*.v)
-
-eco-tests-fails: $(ECO_DIR)/design.json
-	rm -rf $(ECO_RELEASE_TESTS)
-	mkdir -p $(ECO_RELEASE_TESTS)
-	cp -r $(ECO_COPIED) $(ECO_RELEASE_TESTS)/
-	patch -p1 -d $(ECO_RELEASE_TESTS) -F 0 --no-backup-if-mismatch < eco/$(ECO_NAME)/tests.patch > $(ECO_RELEASE_TESTS).log
-	cp model/*.py $(ECO_RELEASE_TESTS)/model/
-	! $(PYTHON) $(ECO_RELEASE_TESTS)/tests/test_model.py > $(ECO_RELEASE_TESTS)/model_test.log 2>&1
-	grep "^FAIL  contested peak" $(ECO_RELEASE_TESTS)/model_test.log
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module collision_resolver_tb -o bench -Mdir $(ECO_RELEASE_TESTS)/obj \
-		$(ECO_BENCH_FILES) > $(ECO_RELEASE_TESTS)/bench_build.log 2>&1 || { tail -n 20 $(ECO_RELEASE_TESTS)/bench_build.log; exit 1; }
-	cd $(ECO_RELEASE_TESTS) && { obj/bench +test=collision +period_ns=11.764 > bench.log 2>&1 || true; }
-	! grep -q "BENCH PASS" $(ECO_RELEASE_TESTS)/bench.log
-	grep "BENCH FAIL" $(ECO_RELEASE_TESTS)/bench.log
 
 # Synthesis of the changed copy, with the release's script and settings
 $(ECO_DIR)/synth/inputs.stamp: $(ECO_DIR)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) FORCE
@@ -758,9 +735,9 @@ eco-goals: $(ECO_LAYOUT)/goals.toml
 $(ECO_LAYOUT)/goals.toml: $(ECO_LAYOUT)/$(ECO_STAGE).odb $(ECO_PATCH) scripts/eco_goals.py
 	$(PYTHON) scripts/eco_goals.py --patch $(ECO_PATCH) --change $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt --toml $@
 
-# Sign-off of an ECO layout
-SIGNOFF_CONFIG_eco1_base := signoff/collision_resolver_eco1.toml
-SIGNOFF_CONFIG_eco1_narrow := signoff/collision_resolver_narrow_eco1.toml
+# Sign-off of an ECO layout, in a configuration of its own with the same limits
+SIGNOFF_CONFIG_$(ECO_NAME)_base := signoff/$(TOP)_$(ECO_NAME).toml
+SIGNOFF_CONFIG_$(ECO_NAME)_narrow := signoff/$(TOP)_narrow_$(ECO_NAME).toml
 ECO_SIGNOFF := $(ECO_NAME)_$(VARIANT)
 .PHONY: eco-picture signoff-eco
 
@@ -791,7 +768,7 @@ signoff-eco: $(ECO_GDS) eco-signoff-sources $(ECO_LAYOUT)/goals.toml
 # Own checks of an ECO layout: equivalence with the changed RTL, scan flush, clock tree, pins
 # against the released layout of the same outline, and the floorplan rules
 ECO_CHECKS := $(BUILD)/checks/$(ECO_NAME)_$(VARIANT)
-.PHONY: eco-checks eco-pins-fails eco-floorplan-fails eco-verdict-fails
+.PHONY: eco-checks eco-pins-fails eco-verdict-fails
 
 # The checks read copies of the layout, so that none of their rules can rebuild it.
 eco-checks: $(ECO_LAYOUT)/$(ECO_STAGE).odb
@@ -810,17 +787,6 @@ eco-checks: $(ECO_LAYOUT)/$(ECO_STAGE).odb
 	sed -n 's/^added \([^ ]*\) .*/\1/p' $(ECO_LAYOUT)/$(ECO_STAGE)_change.rpt > $(ECO_CHECKS)/inputs/added_cells.txt
 	$(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/$(ECO_STAGE).def \
 		CHECK_CELLS=$(ECO_CHECKS)/inputs/added_cells.txt check-floorplan
-
-# The keep-out rule of a change must refuse a copy of the ECO layout in which one of two listed new
-# cells, a NAND gate, stands in the capture corridor (x = 1469.70 um, its row kept). Release 1.2's
-# layouts have no logic cell in any channel (run M5), so the fault is placed by a script; the list
-# had named a release cell that stood in a channel of an earlier layout.
-eco-floorplan-fails:
-	sh $(FAULTS)/move_cell.sh $(ECO_CHECKS)/inputs/$(ECO_STAGE).def $(ECO_CHECKS)/inputs/faulty_$(ECO_STAGE).def \
-		u_classifier/eco1_06169 1469700
-	! $(MAKE) --no-print-directory CHECK_DEF=$(ECO_CHECKS)/inputs/faulty_$(ECO_STAGE).def \
-		CHECK_CELLS=$(FAULTS)/eco_cells_in_channel.txt check-floorplan > $(ECO_CHECKS)/floorplan_faulty.log 2>&1
-	grep "^FAIL 1 logic cells of the 2 listed cells inside" $(ECO_CHECKS)/floorplan_faulty.log
 
 # The ECO's verdict must refuse its own layout timed against a core_clk of 5 ns, where the changed
 # paths miss setup.
@@ -875,14 +841,10 @@ signoff:
 	$(call signoff_step,synth,synth,stop)
 	$(call signoff_step,build_base,VARIANT=base eco gds,stop)
 	$(call signoff_step,build_narrow,VARIANT=narrow eco gds,stop)
-	$(call signoff_step,build_eco_base,VARIANT=base eco-gds,stop)
-	$(call signoff_step,build_eco_narrow,VARIANT=narrow eco-gds,stop)
 	$(call signoff_step,signoff_base,VARIANT=base signoff-full)
 	$(call signoff_step,signoff_narrow,VARIANT=narrow signoff-full)
-	$(call signoff_step,signoff_eco_base,VARIANT=base signoff-eco)
-	$(call signoff_step,signoff_eco_narr,VARIANT=narrow signoff-eco)
-	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails)
-	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan check-routed supply-feeds)
+	$(call signoff_step,floorplan_base,VARIANT=base check-floorplan check-floorplan-fails pin-list pin-list-fails check-routed check-routed-fails supply-feeds supply-feeds-fails)
+	$(call signoff_step,floorplan_narrow,VARIANT=narrow check-floorplan pin-list check-routed supply-feeds)
 	$(call signoff_step,xcheck,xcheck xcheck-fails)
 	$(call signoff_step,equiv_base,VARIANT=base EQUIV_NETLIST=$(FLOW_BUILD)/base/6_eco.v equiv equiv-fails)
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)
@@ -891,15 +853,10 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,eco_checks_base,VARIANT=base eco-checks eco-floorplan-fails eco-pins-fails eco-verdict-fails pin-list)
-	$(call signoff_step,eco_checks_narr,VARIANT=narrow eco-checks pin-list)
-	$(call signoff_step,eco_pins,PINS_FIRST=$(ECO_DIR)/base/7_$(ECO_NAME).def PINS_NARROW=$(ECO_DIR)/narrow/7_$(ECO_NAME).def compare-pins)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,handoff,handoff,stop)
 	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
 	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
-	$(call signoff_step,liberty_eco_base,$(call ECO_HANDOFF,base) check-liberty check-sdc-fails)
-	$(call signoff_step,liberty_eco_narr,$(call ECO_HANDOFF,narrow) check-liberty check-sdc-fails)
 	@echo; cat $(SIGNOFF_LOG)/summary.txt
 	@if grep -q "^[^ ]* *FAIL " $(SIGNOFF_LOG)/summary.txt; then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"
@@ -972,7 +929,7 @@ clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 
 # Power of a sign-off run by group, from its power per instance and the clock report's tree cells,
 # with the macros' clock-pin share at the workload's port activity
-POWER_RUN ?= $(SIGNOFF_OUT)/full_$(ECO_NAME)_$(VARIANT)
+POWER_RUN ?= $(SIGNOFF_OUT)/full_$(VARIANT)
 POWER_LIB := $(STD_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 .PHONY: power-groups
 
@@ -1003,15 +960,13 @@ HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SD
 # $(1) abstract, $(2) log
 check_abstract = ABSTRACT_DB=$(HANDOFF_OUT)/$(TOP).odb ABSTRACT_LEF=$(1) $(call run_router,scripts/check_abstract.tcl,$(2))
 
-# The ECO layouts get the same views, in build/handoff/NAME_VARIANT.
+# An ECO layout gets the same views, in build/handoff/NAME_VARIANT.
 ECO_HANDOFF = VARIANT=$(1) HANDOFF_FROM=$(BUILD)/$(ECO_NAME)/$(1) HANDOFF_STAGE=7_$(ECO_NAME) \
 	HANDOFF_OUT=$(BUILD)/handoff/$(ECO_NAME)_$(1)
 
 handoff:
 	$(MAKE) VARIANT=base handoff-views
 	$(MAKE) VARIANT=narrow handoff-views
-	$(MAKE) $(call ECO_HANDOFF,base) handoff-views
-	$(MAKE) $(call ECO_HANDOFF,narrow) handoff-views
 
 handoff-views: $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@for file in $(HANDOFF_STAGE).odb $(HANDOFF_STAGE).def $(TOP).gds; do \

@@ -534,6 +534,12 @@ def owner_of(peak, candidates, tolerance):
     return None
 
 
+def contested(peak, candidates, tolerance):
+    """Another entry expects a fraction within the tolerance of the peak."""
+    return any(fraction_distance(peak.fraction, f) <= tolerance
+               for name, expected in candidates if name != OWN for f in expected)
+
+
 def bin_distance(a, b, n_points):
     return min((a - b) % n_points, (b - a) % n_points)
 
@@ -722,7 +728,7 @@ class Resolver:
             if first == OWN or first is None or number == passes:
                 reported = next((peak for peak, owner in zip(peaks, owners) if owner == OWN),
                                 peaks[0])
-                resolved = first == OWN
+                resolved = first == OWN and not contested(peaks[0], candidates, tolerance)
                 trace["passes"].append(PassTrace(number, peaks, owners, "stop", []))
                 trace["reported"] = reported
                 return symbol_record(descriptor, untracked, resolved, number, reported)

@@ -247,6 +247,26 @@ def case_collision():
     return traffic_stream(traffic)
 
 
+def case_contested():
+    traffic = Traffic(seed=109)
+
+    # In each pair the interferer's symbol v lands at bin v - 200 = 300 of the wanted windows, and
+    # the wanted symbol 100 at bin 100 + 200 = 300 of the interferer's.
+
+    # stronger interferer at the wanted packet's fraction
+    victim = traffic.add(Packet(8, 9, 110, start16(3000), 0, 1000.0, [100, 100]), noise=20.0)
+    traffic.add(interferer(8, 111, victim, 200, 0, 4000.0, [500, 500, 500], phase=0.6))
+
+    # weaker interferer at the wanted packet's fraction
+    victim = traffic.add(Packet(9, 9, 112, start16(3100), 0, 4000.0, [100, 100]), noise=20.0)
+    traffic.add(interferer(9, 113, victim, 200, 0, 1000.0, [500, 500, 500], phase=0.6))
+
+    # weaker interferer 6/32 bin off, whose whole-window read of 5/32 is one past the tolerance
+    victim = traffic.add(Packet(10, 9, 114, start16(3200), 0, 4000.0, [100, 100]), noise=20.0)
+    traffic.add(interferer(10, 115, victim, 200, 6, 1000.0, [500, 500, 500], phase=0.6))
+    return traffic_stream(traffic)
+
+
 def case_table():
     traffic = Traffic(seed=104)
     pick = traffic.random
@@ -387,6 +407,7 @@ CASES = {
     "smoke": case_smoke,
     "sizes": case_sizes,
     "collision": case_collision,
+    "contested": case_contested,
     "table": case_table,
     "errors": case_errors,
     "workload": case_workload,

@@ -684,6 +684,64 @@ def check_review_cases(result_pair, cases=REVIEW_CASES):
             assert worst is not None and worst <= limit, f"{label}: residual {worst:.1f} dB"
 
 
+# Contested strongest peak
+
+TOLERANCE = 4
+
+CONTESTED_CASES = [
+    # label, wanted packet, reported value, resolved, distance from p0 to the nearest fraction
+    # that another entry expects
+    ("stronger interferer at the own fraction", 110, 300, 0, 0),
+    ("weaker interferer at the own fraction", 112, 100, 0, 0),
+    ("weaker interferer one past the tolerance", 114, 100, 1, TOLERANCE + 1),
+]
+
+
+def contest_distance(stream, number):
+    """Distance from the last pass's p0 of window `number` to the other entries' expected fractions."""
+    resolver = model.Resolver()
+    result = resolver.run(stream.descriptors, stream.windows[:number + 1], tolerance=TOLERANCE)
+    trace = result.traces[number]
+    peak = trace["passes"][-1].peaks[0]
+    candidates = model.candidates_for(resolver.table, trace["descriptor"], trace["entry"])
+    return min(model.fraction_distance(peak.fraction, f)
+               for name, expected in candidates if name != model.OWN for f in expected)
+
+
+def check_contested(result_pair, case):
+    stream, result = result_pair
+    label, wanted, reported, resolved, nearest = case
+    rows = decoded(stream, result, {wanted})
+    assert len(rows) == 2, f"{label}: {len(rows)} windows"
+    for trace, fields, sent in rows:
+        distance = contest_distance(stream, trace["window"])
+        print(f"      {label}: sent {sent} got {fields['value']} resolved {fields['resolved']}, "
+              f"other entries {distance}/32 from p0")
+        assert distance == nearest, f"{label}: other entries {distance}/32 from p0, {nearest} planned"
+        assert fields["passes"] == 1, f"{label}: {fields['passes']} passes"
+        assert (fields["value"], fields["resolved"]) == (reported, resolved), \
+            f"{label}: {fields['value']} with resolved {fields['resolved']}, " \
+            f"{reported} with resolved {resolved} expected"
+
+
+def run_with_contest_rule(change):
+    """The contested case with the model's rule replaced by change(rule)."""
+    saved = model.contested
+    model.contested = change(saved)
+    try:
+        return run_case("contested")
+    finally:
+        model.contested = saved
+
+
+def never_contested(rule):
+    return lambda peak, candidates, tolerance: False
+
+
+def contested_one_wider(rule):
+    return lambda peak, candidates, tolerance: rule(peak, candidates, tolerance + 1)
+
+
 # Least bit of the gain table
 
 def committed_symbols(name):
@@ -711,8 +769,8 @@ def check_gain_least_bit(name, table):
 
 
 # symbols decoded as sent, per generated case
-CASE_COUNTS = {"smoke": 6, "sizes": 24, "collision": 40, "table": 39, "errors": 16,
-               "workload": 29, "load": 54}
+CASE_COUNTS = {"smoke": 6, "sizes": 24, "collision": 40, "contested": 12, "table": 39,
+               "errors": 16, "workload": 29, "load": 54}
 
 
 def check_case_counts(results, expected=CASE_COUNTS):
@@ -771,6 +829,15 @@ def main():
     expect_fail("review and DR3 cases", check_review_cases, collision,
                 [("DR3 four packets, three passes", 22, 23, 2, -40.0)])
 
+    contested = run_case("contested")
+    for case in CONTESTED_CASES:
+        expect_pass(f"contested peak, {case[0]}", check_contested, contested, case)
+    without_rule = run_with_contest_rule(never_contested)
+    for case in CONTESTED_CASES[:2]:
+        expect_fail(f"contested peak, {case[0]}", check_contested, without_rule, case)
+    expect_fail(f"contested peak, {CONTESTED_CASES[2][0]}", check_contested,
+                run_with_contest_rule(contested_one_wider), CONTESTED_CASES[2])
+
     expect_pass("gain table least bit", check_gain_least_bit, "collision", model.H)
     expect_fail("gain table least bit", check_gain_least_bit, "smoke", model.H)
     expect_fail("gain table least bit", check_gain_least_bit, "collision",
@@ -800,7 +867,8 @@ def main():
     expect_fail("workload passes", check_workload, collision)
 
     results = {name: run_case(name) for name in ("smoke", "sizes", "load")}
-    results.update(collision=collision, table=table, errors=errors, workload=workload)
+    results.update(collision=collision, contested=contested, table=table, errors=errors,
+                   workload=workload)
     expect_pass("symbols right per case", check_case_counts, results)
     expect_fail("symbols right per case", check_case_counts, results,
                 dict(CASE_COUNTS, collision=29, workload=28, load=55))

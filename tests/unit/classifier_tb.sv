@@ -487,7 +487,9 @@ module classifier_tb;
       set_peak(k, 10 + k, 900 - k, 0);
     end
     decide(1);
-    expect_record("untracked", 7, 200, 0, 1, 1, 1, 0);
+
+    // the nine entries of channel 7 at tone 0 all expect 0, so p0 is contested
+    expect_record("untracked", 7, 200, 0, 1, 0, 1, 0);
 
     // a full table replaces its lowest ended entry
     start_window(make_descriptor(7, 7, 112, 1, 1, 70, 0, 0));
@@ -588,11 +590,18 @@ module classifier_tb;
     // p2 at 15 is owned through the short head
     expect_plan("rounded boundary", 2, 0, 64, 2, 64, 192, 0, 8);
 
-    // fraction 4 is 4 from own and from the whole window's 8: own wins the tie
+    // fraction 4 is 4 from own and from the whole window's 8: own wins the tie, and entry 0
+    // within the tolerance contests it
     set_peak(0, 30, 9000, 4);
     decide(1);
     check("tie own", 64'(cancel), 64'd0);
-    expect_record("tie own", 6, 40, 0, 0, 1, 1, 0);
+    expect_record("tie own", 6, 40, 0, 0, 0, 1, 0);
+
+    // fraction 3 is 5 from the whole window's 8, one past the tolerance
+    set_peak(0, 30, 9000, 3);
+    decide(1);
+    check("uncontested own", 64'(cancel), 64'd0);
+    expect_record("uncontested own", 6, 40, 0, 0, 1, 1, 0);
     set_peak(0, 30, 9000, 5);
     decide(1);
     expect_plan("one nearer", 2, 0, 64, 2, 64, 192, 0, 8);

@@ -79,7 +79,10 @@ def decide(table, descriptor, own_index, peaks, number, max_passes, tolerance, t
     first = owners[0]
     if first == model.OWN or first is None or number == max_passes:
         reported = next((peak for peak, owner in zip(peaks, owners) if owner == model.OWN), peaks[0])
-        record = model.symbol_record(descriptor, own_index is None, first == model.OWN, number, reported)
+        contested = first == model.OWN and model.contested(peaks[0], candidates, tolerance)
+        tally["own peak contested"] += contested
+        record = model.symbol_record(descriptor, own_index is None, first == model.OWN and not contested, number,
+                                     reported)
         return 0, record, []
     segments = model.plan_segments(descriptor, table.entries[first], peaks, owners, first)
     tally["cancel"] += 1

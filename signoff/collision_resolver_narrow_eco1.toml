@@ -1,113 +1,0 @@
-# Second revision of the collision resolver, narrow outline, with the ECO of release 1.1.
-include = ["signoff/collision_resolver.limits.toml", "signoff/supply_feeds_narrow.toml",
-  "build/eco1/narrow/goals.toml"]
-name = "collision_resolver_narrow_eco1"
-design = "build/eco1/signoff_narrow/design.json"
-# Tool time-outs doubled for a 3.3 mm2 die with eight macros
-patience = 2
-
-[files]
-synth = "build/eco1/synth/collision_resolver.v"
-def = "build/eco1/narrow/7_eco1.def"
-gds = "build/eco1/narrow/collision_resolver.gds"
-
-[frozen]
-start = "build/flow/narrow/6_eco.def"
-keep = ["placement", "pins", "outline", "clock_tree"]
-except = ["u_classifier/contested$_DFFE_PP_", "u_classifier/_10233_", "u_classifier/_10234_"]
-reason = "the ECO adds the contested register, which joins a clock leaf and a scan chain, and removes the two gates that fed only the old resolved register. Every other cell of the release layout keeps its place, master and clock"
-
-# ECO size, planned before the run by make eco-goals from the patch and the change report, which
-# writes the goals on cells added and nets rerouted into the included file. cells_added is the
-# patch's cells (42 cone cells and one register) and a repair allowance of 15% of them, rounded up.
-# nets_rerouted is the nets that gain or lose a pin and a neighbour allowance of 60% of the release
-# nets that the router was free to move, rounded up. Every other release net is held as fixed wiring
-# during the route.
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Narrow outline: 48.0% of the netlist at freeze, 2,224.10 by 1,444.32 um (3,212,312 um2)
-[[goal]]
-figure = "die_area_um2"
-max = 3212400
-
-# Power of release 1.2, planned before its layout runs from release 1.1's figures: clock power
-# 30% under release 1.1's 13.13 mW in this outline (run S19), and at most 105.0 mW in all.
-[[goal]]
-figure = "clock_power_mw"
-max = 9.19
-
-[[goal]]
-figure = "power_mw"
-max = 105.0
-
-# core_clk's skew no larger than release 1.1's in this outline (run S19)
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.314
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Our own behavioural models: the kit's models print every access and carry arbitrary delays.
-# The LEFs are the layout's copies, whose inputs have a gate area, so that the antenna rules judge
-# the nets into the macros.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAM views ask for 0.04 ns at the address and mask pins, which no standard cell drives, so they are held to the constraints' slew limit"
-
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after placement, and the RTL holds scan_out low"
-
-# Reserved descriptor bits
-[[allow]]
-what = "unread_input"
-names = ["demod_desc_tdata[29]", "demod_desc_tdata[30]", "demod_desc_tdata[31]"]
-reason = "descriptor bits 31 to 29 are reserved, sent as 0 and ignored (the interface specification, section Descriptor)"
-
-# Resets
-# In scan shift, test_mode takes both resets past their synchronizers, so that mode has an entry
-# of its own.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cap_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes both resets past their synchronizers in scan shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous core reset into its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["cap_rst_n"]
-modes = ["func"]
-reason = "asynchronous capture reset into its synchronizer"

@@ -20,6 +20,22 @@ The picture is the routed first outline of release 1.2, run P27 (`build/flow/bas
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
+## Release 2.0, in progress
+
+Release 2.0 is a new netlist that gates the SRAM clock pins and the busiest free registers, with
+release 1.1's change in its sources. The source tree now carries that change: the classifier's
+contested-peak rule, the model, the case generator, the generated cases (`tests/cases/contested`
+among them) and the unit and top-level benches that release 1.1's two patches held. The cases
+generated again from the model equal the committed ones (`make generated`). The patches, their
+copy of the sources and the two ECO sign-off configurations are gone from the tree, while the ECO
+stage's scripts (`flow/eco_change.tcl`, `flow/eco_repair.tcl`, `flow/eco_report.tcl`) stay in the
+flow for the next change to a released layout.
+
+Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits, 7a22f43, 60b3ade and 2158e46.
+There, the sign-off lock item now fails on the testbench files alone (the top-level bench, its
+package and the generated cases), because the lock holds release 2.0's testbench, which is release
+1.1's.
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with a new core_clk tree and power recovery in both outlines, and the
