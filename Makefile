@@ -910,6 +910,20 @@ clock-heads: $(LAYOUT_DIR)/4_cts.odb $(CLOCK_DB)
 		$(call run_router,scripts/clock_heads.tcl,$(CLOCK_HEADS)/routed.log) || { tail -n 20 $(CLOCK_HEADS)/routed.log; exit 1; }
 	$(PYTHON) scripts/clock_heads_summary.py $(CLOCK_HEADS)/estimated.txt $(CLOCK_HEADS)/routed.txt | tee $(CLOCK_HEADS)/summary.txt
 
+# Slack of every SRAM chip-select path at ss with a clock gate in place of each macro pin's head:
+# the path ends three stages earlier and takes the gate's setup (design review DR-Q4). It reads a
+# routed layout without port gates, GATE_STAGE in GATE_FROM with that stage's SPEF files beside it.
+# An analysis, with no verdict.
+GATE_FROM ?= $(LAYOUT_DIR)
+GATE_STAGE ?= 6_eco
+GATE_BUDGET := $(BUILD)/gate_budget/$(VARIANT).txt
+.PHONY: gate-budget
+gate-budget: $(SRAM_LIBS)
+	@mkdir -p $(dir $(GATE_BUDGET))
+	GATE_STAGE=$(GATE_STAGE) GATE_CELL=sky130_fd_sc_hd__sdlclkp_4 GATE_OUT=$(GATE_BUDGET) $(FLOW_ENV) FLOW_OUT=$(GATE_FROM) \
+		$(call run_router,scripts/gate_budget.tcl,$(GATE_BUDGET:.txt=.log)) || { tail -n 20 $(GATE_BUDGET:.txt=.log); exit 1; }
+	@cat $(GATE_BUDGET)
+
 # A copy of the routed layout with one macro clock pin open, one on the core_clk port and one
 # capture flop's clock open must fail on exactly the items that these faults break. The macro pin
 # on the port's net also loads the root, which delays every sink by about 0.06 ns, so whether the

@@ -9,20 +9,28 @@ synth = "build/flow/synth/collision_resolver.v"
 def = "build/flow/base/6_eco.def"
 gds = "build/flow/base/collision_resolver.gds"
 
-# Power of release 1.2, planned before its layout runs from release 1.1's figures: clock power
-# 30% under release 1.1's 13.46 mW in this outline (run S18), and at most 105.0 mW in all.
-[[goal]]
-figure = "clock_power_mw"
-max = 9.42
-
+# Goals of release 2.0, written before its first layout run: power at most 90.0 mW with the
+# macros at most 35.0 mW, and clock power and skew no higher than release 1.2's in this outline
+# (run S25). Setup at ss must keep 0.15 ns after power recovery.
 [[goal]]
 figure = "power_mw"
-max = 105.0
+max = 90.0
 
-# core_clk's skew no larger than release 1.1's in this outline (run S18)
+[[goal]]
+figure = "macro_power_mw"
+max = 35.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.60
+
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.286
+max = 0.327
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
 
 [[mode]]
 name = "func"

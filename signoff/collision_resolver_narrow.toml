@@ -21,20 +21,28 @@ reason = "the narrow revision is built from the first revision's synthesized net
 figure = "die_area_um2"
 max = 3212400
 
-# Power of release 1.2, planned before its layout runs from release 1.1's figures: clock power
-# 30% under release 1.1's 13.13 mW in this outline (run S19), and at most 105.0 mW in all.
-[[goal]]
-figure = "clock_power_mw"
-max = 9.19
-
+# Goals of release 2.0, written before its first layout run: power at most 90.0 mW with the
+# macros at most 35.0 mW, and clock power and skew no higher than release 1.2's in this outline
+# (run S26). Setup at ss must keep 0.15 ns after power recovery.
 [[goal]]
 figure = "power_mw"
-max = 105.0
+max = 90.0
 
-# core_clk's skew no larger than release 1.1's in this outline (run S19)
+[[goal]]
+figure = "macro_power_mw"
+max = 35.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.38
+
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.314
+max = 0.340
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
 
 [[mode]]
 name = "func"
