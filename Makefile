@@ -520,8 +520,7 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 # the netlist, which is the placed one unless SCAN_NETLIST names another.
 SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
 SCAN_DIR := $(BUILD)/scan/$(VARIANT)
-SCAN_MODELS := $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v \
-	$(wildcard $(MODELS)/sky130_sram_*.v)
+SCAN_MODELS := $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v tests/scan/sram_stubs.v
 SCAN_BENCH := tests/scan/scan_flush_tb.sv
 
 $(SCAN_DIR)/lengths.txt: $(SCAN_NETLIST) scripts/scan_chains.py FORCE

@@ -8,30 +8,20 @@ set dbu [$block getDefUnits]
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Outline
-# The first revision's die is fixed at RTL freeze, sized for 43% utilization of the frozen netlist
-# with scan flops (0.528 mm2 of cells over 1.227 mm2 left by the macros). The narrow revision gives
-# the neighbour a strip along the east edge, as many whole sites wide as bring this netlist nearest
-# to 48.0%. Because the macros keep their area, that strip is wider than 3% of the die.
+# Both dies are fixed by the chip's floorplan. The first revision's die was sized at release 1.0's
+# RTL freeze for 43% utilization of that netlist with scan flops (0.528 mm2 of cells over 1.227 mm2
+# left by the macros). The narrow revision gives the neighbour a strip of 187 whole sites
+# (86.02 um) along the east edge, the strip that brought release 1.0's netlist nearest to 48.0%.
+# Because the macros keep their area, that strip is wider than 3% of the die. Release 2.0's netlist
+# keeps both dies, so its utilization is whatever its cells give (the specification, section
+# Floorplan).
 set die_height 1444.32
 set die_width 2310.12
 set core_margin_x 2.76
 set core_margin_y 2.72
 set east_shift 0.0
 if {$variant eq "narrow"} {
-  set cell_area 0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-    }
-  }
-  set core_height [expr {$die_height - 2 * $core_margin_y}]
-  set core_width [expr {($cell_area / 0.48 + $macro_area) / $core_height}]
-  set strip_sites [expr {round(($die_width - 2 * $core_margin_x - $core_width) / 0.46)}]
+  set strip_sites 187
   set east_shift [expr {-0.46 * $strip_sites}]
   set die_width [expr {round(100 * ($die_width + $east_shift)) / 100.0}]
   puts [format "narrow outline: %d sites (%.2f um) off the east edge, die %.2f um wide" $strip_sites [expr {-$east_shift}] $die_width]
