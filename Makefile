@@ -952,6 +952,20 @@ power-groups: $(SRAM_LIBS)
 		$(foreach lib,$(SRAM_LIBS),--macro-lib $(lib)) --sdc $(SDC_FUNC) > $(CLOCK_DIR)/power_groups.txt
 	@cat $(CLOCK_DIR)/power_groups.txt
 
+# Free registers of a routed netlist by load enable, and the saving of clock gates on the
+# qualifying groups and the SRAM ports, from a sign-off run's workload activity and instance power
+SURVEY_NETLIST ?= $(LAYOUT_DIR)/6_eco.v
+SURVEY_RUN ?= $(SIGNOFF_OUT)/full_$(VARIANT)
+SURVEY_ACTIVITY ?= $(SURVEY_RUN)/activity/activity.tcl
+SURVEY_DIR := $(BUILD)/survey/$(VARIANT)
+.PHONY: register-survey
+register-survey: $(SRAM_LIBS)
+	@mkdir -p $(SURVEY_DIR)
+	$(PYTHON) scripts/register_survey.py $(SURVEY_NETLIST) --activity $(SURVEY_ACTIVITY) --run $(SURVEY_RUN) \
+		--liberty $(POWER_LIB) $(foreach lib,$(SRAM_LIBS),--macro-lib $(lib)) --sdc $(SDC_FUNC) \
+		--goals $(SIGNOFF_CONFIG_$(VARIANT)) --rtl $(RTL_FILES) > $(SURVEY_DIR)/register_survey.txt
+	@cat $(SURVEY_DIR)/register_survey.txt
+
 # Hand-off views
 # Each outline's views are written from the routed layout that lies in HANDOFF_FROM, as it is: the
 # target builds no layout. HANDOFF_FROM and HANDOFF_OUT may name any routed layout and output

@@ -1,0 +1,614 @@
+============================
+Power revision (release 2.0)
+============================
+
+Release 2.0 gates the clock of every SRAM port and of every large group of free registers that
+loads rarely in the workload. Before the RTL changes we surveyed release 1.2's netlist of the first
+outline by the workload's activity and estimated what those gates save. Every figure below is an
+estimate from the typical Liberty, and the macros have no other.
+
+.. list-table:: Runs of this record
+   :header-rows: 1
+
+   * - Run
+     - What was run
+     - Outcome
+   * - W1
+     - ``make VARIANT=base SURVEY_NETLIST=RELEASE/6_eco.v SURVEY_RUN=RELEASE_SIGNOFF register-survey``,
+       where ``RELEASE`` holds a copy of release 1.2's routed first outline and
+       ``RELEASE_SIGNOFF`` a copy of its sign-off run folder (run S25's layout)
+     - tables below, 6 s
+   * - W2
+     - the same for the narrow outline, with ``VARIANT=narrow`` and the narrow copies
+     - the same groups, totals below, 6 s
+   * - W3
+     - the target without a netlist, with an empty activity file, with the narrow outline's
+       activity on the first outline's netlist, and with a run folder that has no
+       ``report.json``
+     - all four fail on the missing input, 1 to 7 s
+
+The inputs are copies of release 1.2's routed netlist (``6_eco.v``) and of the sign-off run of
+that layout, whose ``power_mw`` is 109.53 mW (108.18 mW in the narrow outline). The RTL lines
+below are those of the current sources, which already hold release 1.1's contested-peak rule.
+
+Estimate before the change
+==========================
+
+Free registers
+--------------
+
+A free register is a flop whose clock comes from core_clk without passing one of the five unit
+gates. Of the 8,683 flops, 6,065 sit behind a unit gate, 196 are on cap_clk and 2,422 are free.
+
+``scripts/register_survey.py`` finds a flop's load enable in the netlist. It builds the truth table
+of the logic in front of D over the nets at its edge and takes the condition under which D does
+not simply keep Q. A net whose one value always keeps Q, in at least half of a register's flops, is
+that register's enable. The script also reads the condition of every nonblocking assignment in the
+RTL, so registers whose enable is the same RTL expression in one instance form one group even
+where synthesis left no single net for it (a counter's bits, for example). The share of the
+workload in which the enable is high comes from sign-off's activity. Where the RTL registers the
+enable unchanged (``write_enable``, ``read_enable``, ``descriptor_push`` and the like), that copy
+gives the share a cycle late. Otherwise the enable's net gives it, and where there is no single net
+the union of the enable's prime implicants bounds it.
+
+Of the free flops, 1,746 load under an enable. The other 676 have none, and load in every cycle
+or count. The groups of 8 flops or more are below. A group qualifies with at least 16 flops and its
+enable high in at most half of the cycles, and 27 groups of 1,385 flops in all do.
+
+.. list-table:: Free registers by load enable, groups of 8 flops or more (W1)
+   :header-rows: 1
+   :widths: 6 12 30 40 8 6
+
+   * - Flops
+     - Instance
+     - Registers (flops)
+     - Enable in the RTL (file and lines)
+     - High
+     - Qualifies
+   * - 134
+     - ``u_classifier``
+     - ``segment0_bin`` (9), ``segment0_fraction`` (6), ``segment0_length`` (10), ``segment0_peak``
+       (32), ``segment0_start`` (9), ``segment1_bin`` (9), ``segment1_fraction`` (6),
+       ``segment1_length`` (10), ``segment1_peak`` (32), ``segment1_start`` (9),
+       ``segment_count`` (2)
+     - ``state == PLAN_SEGMENTS`` (classifier.sv 753)
+     - 0.0008
+     - yes
+   * - 81
+     - ``u_result_queue``
+     - ``write_address`` (8), ``write_data`` (64), ``write_pointer`` (9)
+     - ``write_any`` (result_queue.sv 108, 116)
+     - 0.0010
+     - yes
+   * - 65
+     - ``u_result_queue``
+     - ``out_data`` (64), ``out_valid`` (1)
+     - ``out_load`` (result_queue.sv 194, 202)
+     - 1.0000
+     - no
+   * - 65
+     - ``u_result_queue``
+     - ``port_data`` (64), ``port_valid`` (1)
+     - ``port_load`` (result_queue.sv 236, 245)
+     - 1.0000
+     - no
+   * - 64
+     - ``u_result_queue``
+     - ``buffer_word[0]`` (64)
+     - ``from_buffer || (read_stage2 && !(out_load && buffer_count == 2'd0) && arriving_slot ==
+       0)`` (result_queue.sv 205, 209, 210)
+     - at most 0.0000
+     - yes
+   * - 64
+     - ``u_result_queue``
+     - ``buffer_word[1]`` (64)
+     - ``from_buffer || (read_stage2 && !(out_load && buffer_count == 2'd0) && arriving_slot ==
+       1)`` (result_queue.sv 205, 209, 210)
+     - at most 0.0000
+     - yes
+   * - 64
+     - ``u_result_queue``
+     - ``buffer_word[2]`` (64)
+     - ``read_stage2 && !(out_load && buffer_count == 2'd0) && arriving_slot == 2``
+       (result_queue.sv 209, 210)
+     - 0.0000
+     - yes
+   * - 64
+     - ``u_result_queue``
+     - ``skid_data`` (64)
+     - ``skid_load`` (result_queue.sv 248)
+     - 0.0000
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``arriving_descriptor`` (61)
+     - ``descriptor_accept`` (window_ingress.sv 80)
+     - 0.0005
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``bank_descriptor[0]`` (61)
+     - ``sample_take && window_start && descriptor_matched && fill_bank == 0`` (window_ingress.sv
+       317, 318)
+     - 0.0002
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``bank_descriptor[1]`` (61)
+     - ``sample_take && window_start && descriptor_matched && fill_bank == 1`` (window_ingress.sv
+       317, 318)
+     - 0.0002
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``descriptor_entry[0]`` (61)
+     - ``descriptor_pop == 2'd1 || descriptor_pop == 2'd2 || (descriptor_push &&
+       descriptor_remaining == 0)`` (window_ingress.sv 104, 108, 111, 112)
+     - 0.0005
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``descriptor_entry[1]`` (61)
+     - ``descriptor_pop == 2'd1 || (descriptor_push && descriptor_remaining == 1)``
+       (window_ingress.sv 104, 111, 112)
+     - at most 0.0154
+     - yes
+   * - 61
+     - ``u_ingress``
+     - ``descriptor_entry[2]`` (61)
+     - ``descriptor_push && descriptor_remaining == 2`` (window_ingress.sv 111, 112)
+     - at most 0.0139
+     - yes
+   * - 60
+     - ``u_classifier``
+     - ``window_channel`` (4), ``window_fractional`` (1), ``window_last`` (1), ``window_packet``
+       (8), ``window_sf`` (4), ``window_symbol`` (12), ``window_time`` (20),
+       ``window_tone_offset`` (10)
+     - ``update_start`` (classifier.sv 84)
+     - 0.0005
+     - yes
+   * - 58
+     - ``u_ingress``
+     - ``staged_fields[1]`` (24), ``staged_fields[2]`` (24), ``staged_tag`` (8),
+       ``staged_sf_error`` (1), ``staged_tag_error`` (1)
+     - ``sample_take`` (window_ingress.sv 417)
+     - 0.2456
+     - yes
+   * - 42
+     - ``u_ingress``
+     - ``buffer_data`` (41), ``buffer_valid`` (1)
+     - ``buffer_load`` (window_ingress.sv 152, 162)
+     - 1.0000
+     - no
+   * - 42
+     - ``u_ingress``
+     - ``sample_write_bank`` (1), ``sample_write_data`` (32), ``sample_write_address`` (9)
+     - ``write_sample`` (window_ingress.sv 334, 342)
+     - 0.2456
+     - yes
+   * - 41
+     - ``u_ingress``
+     - ``skid_data`` (41)
+     - ``skid_load`` (window_ingress.sv 165)
+     - 0.0000
+     - yes
+   * - 36
+     - ``u_config_port``
+     - ``reply_data`` (32), ``reply_type`` (4)
+     - ``reply_load`` (config_port.sv 344)
+     - 0.0005
+     - yes
+   * - 36
+     - ``u_config_port``
+     - ``reply_opcode`` (4), ``reply_sequence`` (16), ``reply_address`` (8), ``request_address``
+       (8)
+     - ``header_take`` (config_port.sv 213, 339)
+     - 0.0005
+     - yes
+   * - 35
+     - ``u_ingress``
+     - ``error_entry[0]`` (35)
+     - ``(orphan_stored[0] && error_write_pointer == 0) || (orphan_stored[1] &&
+       error_write_pointer + 2'd1 == 0) || (window_stored && error_write_pointer + staged_orphans
+       == 0)`` (window_ingress.sv 475 to 482)
+     - 0.0000
+     - yes
+   * - 35
+     - ``u_ingress``
+     - ``error_entry[1]`` (35)
+     - the same with ``== 1``
+     - 0.0000
+     - yes
+   * - 35
+     - ``u_ingress``
+     - ``error_entry[2]`` (35)
+     - the same with ``== 2``
+     - 0.0000
+     - yes
+   * - 35
+     - ``u_ingress``
+     - ``error_entry[3]`` (35)
+     - the same with ``== 3``
+     - 0.0000
+     - yes
+   * - 34
+     - ``u_config_port``
+     - ``buffer_data`` (33), ``buffer_valid`` (1)
+     - ``buffer_load`` (config_port.sv 80, 89)
+     - 0.9988
+     - no
+   * - 33
+     - ``u_config_port``
+     - ``skid_data`` (33)
+     - ``skid_load`` (config_port.sv 92)
+     - 0.0004
+     - yes
+   * - 32
+     - ``u_classifier``
+     - ``table_read_data`` (32)
+     - ``state == ACCESS`` (classifier.sv 366)
+     - 0.0003
+     - yes
+   * - 29
+     - ``u_classifier``
+     - ``owner_boundary`` (9), ``owner_delta`` (5), ``owner_full`` (5), ``owner_head`` (5),
+       ``owner_tail`` (5)
+     - ``nearest_active && nearest_candidate && nearest_distance[0] < best_distance[0]``
+       (classifier.sv 605)
+     - 0.0005
+     - yes
+   * - 24
+     - ``u_ingress``
+     - ``staged_fields[0]`` (24)
+     - ``sample_take || release_due`` (window_ingress.sv 414)
+     - 0.2456
+     - yes
+   * - 17
+     - ``u_result_queue``
+     - ``read_address`` (8), ``read_pointer`` (9)
+     - ``read_request`` (result_queue.sv 165)
+     - 0.0010
+     - yes
+   * - 12
+     - ``u_ingress``
+     - ``release_count`` (12)
+     - ``release_restart || release_wait`` (window_ingress.sv 189, 191)
+     - at most 0.0029
+     - no
+   * - 9 each
+     - ``u_classifier``
+     - ``best_distance[k]`` (5) and ``best_entry[k]`` (4), for k from 0 to 3
+     - ``(state == DECIDE_SCAN && scan_index == 4'd0) || (nearest_active && nearest_candidate &&
+       nearest_distance[k] < best_distance[k])`` (classifier.sv 594, 598)
+     - 0.0013 to 0.0017, or no figure
+     - no
+   * - 9
+     - ``u_classifier``
+     - ``cancel`` (1), ``passes_used`` (2), ``reported_peak`` (2), ``resolved`` (1),
+       ``second_peak`` (2), ``second_peak_seen`` (1)
+     - ``state == DECIDE_OWNERS`` (classifier.sv 684)
+     - 0.0008
+     - no
+   * - 9
+     - ``u_ingress``
+     - ``last_index`` (9)
+     - ``sample_take && window_state == WINDOW_START`` (window_ingress.sv 288, 290)
+     - 0.0005
+     - no
+   * - 9
+     - ``u_ingress``
+     - ``sample_index`` (9)
+     - ``sample_take && (window_state == WINDOW_START || window_state == WINDOW_FILL)``
+       (window_ingress.sv 288, 290, 297)
+     - at most 1.0
+     - no
+   * - 9
+     - ``u_sequencer``
+     - ``sweep_read_address`` (9)
+     - ``state == SWEEP_ARM || state == SWEEP || (state == SETUP && setup_done)``
+       (pass_sequencer.sv 199, 211, 212, 220)
+     - at most 1.0
+     - no
+
+The narrow outline (W2) gives the same groups, shares and verdicts, except for the bound
+on ``release_count`` (0.0043). Its ``read_pointer`` flops share a hold net that is high 28% of the
+time, while ``read_enable`` gives 0.1%, and the script reports such a difference whenever a copy
+and a net disagree.
+
+The largest free registers without a load enable are the read data registers beside the macros
+(``p1_read_data``, 32 flops in each of the eight wrappers), the classifier's ``tick_count`` and
+``tick_last`` (24 each) and the eight event counters of the configuration port (``counter``, 16
+each, config_port.sv 297). The counters keep their value in most cycles, but through their adders
+and not through an enable.
+
+Savings
+-------
+
+A gated flop stops its clock pin's internal power and its share of the three tree stages above it
+(leaf inverter, group inverter and head, each cell's power from sign-off divided by its sinks) in
+every cycle in which its gate is closed. Each gate costs its clock pin's internal power and input
+load in every cycle. The gate is ``sdlclkp_2``, the size most used in release 1.2, at 3.31 uW. A
+free flop's clock pin takes 3.48 uW on average and its share of the tree 1.93 uW.
+
+A port gate is open in the access cycle and the cycle after it (design review, row DR-Q1). The
+activity gives each ``csb`` pin's share and toggle rate but not the share of cycles that follow an
+access. A port goes idle once for each falling edge of its enable, so the gate is open in at most
+the selected share plus half the toggles per cycle, and exactly that when the enable changes at
+most once in a cycle. A macro clock pin takes 13.81 pJ per edge on a 512x32 macro and 9.59 pJ on a
+256x32 one, whatever ``csb`` is. The 16 registered enable copies in the wrappers are counted as
+free flops that load in every cycle (0.087 mW).
+
+.. list-table:: SRAM port gates, estimate from the typical Liberty (W1, mW)
+   :header-rows: 1
+
+   * - Ports
+     - Selected
+     - Gate open, at most
+     - Clock pins, ungated
+     - Saved
+   * - ``u_work_bank0`` to ``3``, port 0
+     - 61.4%
+     - 71.6%
+     - 9.392
+     - 2.711
+   * - ``u_work_bank0`` to ``3``, port 1
+     - 51.4%
+     - 51.7%
+     - 9.392
+     - 4.579
+   * - ``u_sample_bank0``, ``1``, both ports
+     - 20.5%
+     - 20.5%
+     - 9.392
+     - 7.572
+   * - ``u_queue_low``, ``u_queue_high``, both ports
+     - 0.1%
+     - 0.2%
+     - 6.520
+     - 6.612
+   * - all 16, less the enable copies
+     -
+     -
+     - 34.696
+     - 21.388
+
+.. list-table:: Estimated saving by change, typical Liberty (W1, mW)
+   :header-rows: 1
+
+   * - Change
+     - Flops
+     - Gate closed
+     - Saved
+   * - 16 SRAM port gates with their enable copies
+     -
+     -
+     - 21.388
+   * - ``segment0_*``, ``segment1_*``, ``segment_count``
+     - 134
+     - 99.9%
+     - 0.714
+   * - ``write_address``, ``write_data``, ``write_pointer``
+     - 81
+     - 99.9%
+     - 0.482
+   * - ``buffer_word[0]``
+     - 64
+     - 100.0%
+     - 0.320
+   * - ``buffer_word[1]``
+     - 64
+     - 100.0%
+     - 0.328
+   * - ``buffer_word[2]``
+     - 64
+     - 100.0%
+     - 0.327
+   * - result queue ``skid_data``
+     - 64
+     - 100.0%
+     - 0.324
+   * - ``arriving_descriptor``
+     - 61
+     - 100.0%
+     - 0.343
+   * - ``bank_descriptor[0]``
+     - 61
+     - 100.0%
+     - 0.302
+   * - ``bank_descriptor[1]``
+     - 61
+     - 100.0%
+     - 0.303
+   * - ``descriptor_entry[0]``
+     - 61
+     - 100.0%
+     - 0.306
+   * - ``descriptor_entry[1]``
+     - 61
+     - at least 98.5%
+     - 0.299
+   * - ``descriptor_entry[2]``
+     - 61
+     - at least 98.6%
+     - 0.303
+   * - ``window_*``
+     - 60
+     - 100.0%
+     - 0.307
+   * - ``staged_fields[1]``, ``staged_fields[2]``, ``staged_tag``, ``staged_sf_error``,
+       ``staged_tag_error``
+     - 58
+     - 75.4%
+     - 0.215
+   * - ``sample_write_bank``, ``sample_write_data``, ``sample_write_address``
+     - 42
+     - 75.4%
+     - 0.166
+   * - ingress ``skid_data``
+     - 41
+     - 100.0%
+     - 0.209
+   * - ``reply_data``, ``reply_type``
+     - 36
+     - 100.0%
+     - 0.175
+   * - ``reply_opcode``, ``reply_sequence``, ``reply_address``, ``request_address``
+     - 36
+     - 100.0%
+     - 0.172
+   * - ``error_entry[0]``
+     - 35
+     - 100.0%
+     - 0.174
+   * - ``error_entry[1]``
+     - 35
+     - 100.0%
+     - 0.180
+   * - ``error_entry[2]``
+     - 35
+     - 100.0%
+     - 0.175
+   * - ``error_entry[3]``
+     - 35
+     - 100.0%
+     - 0.177
+   * - configuration port ``skid_data``
+     - 33
+     - 100.0%
+     - 0.156
+   * - ``table_read_data``
+     - 32
+     - 100.0%
+     - 0.167
+   * - ``owner_*``
+     - 29
+     - 99.9%
+     - 0.140
+   * - ``staged_fields[0]``
+     - 24
+     - 75.4%
+     - 0.089
+   * - ``read_address``, ``read_pointer``
+     - 17
+     - 99.9%
+     - 0.115
+   * - 27 register groups
+     - 1,385
+     -
+     - 6.971
+   * - all changes
+     -
+     -
+     - 28.359
+
+The port gates alone would bring the first outline to 88.14 mW, close to the 88.3 mW that the plan
+expected, and the register groups take about 7 mW more.
+
+.. list-table:: Sign-off's figures of release 1.2 and the estimate for release 2.0, typical Liberty (mW)
+   :header-rows: 1
+
+   * - Figure
+     - First, release 1.2
+     - First, estimate (W1)
+     - Narrow, release 1.2
+     - Narrow, estimate (W2)
+     - Goal
+   * - ``power_mw``
+     - 109.53
+     - 81.18
+     - 108.18
+     - 79.88
+     - at most 90.0
+   * - ``macro_power_mw``
+     - 54.85
+     - 33.67
+     - 54.86
+     - 33.68
+     - at most 35.0
+   * - ``clock_power_mw``
+     - 13.60
+     - 10.97
+     - 13.38
+     - 10.80
+     - no higher than release 1.2's
+   * - ``sequential_power_mw``
+     - 24.39
+     - 19.84
+     - 24.35
+     - 19.80
+     -
+
+What the estimate leaves out
+----------------------------
+
+Nothing was simulated or laid out. The estimate rests on release 1.2's netlist and its workload
+activity, so the following are not in it:
+
+- The macros' clock energy comes from their typical Liberty, which does not depend on ``csb``.
+- The shares are the workload's. Its result stream is always ready and it sends no error record,
+  so the skid, read-ahead and error registers never load here. Under back-pressure or errors they
+  would.
+- The logic that computes an enable which no single net holds today (``buffer_word``,
+  ``descriptor_entry`` and ``error_entry``), and the power of every gate's enable pin.
+- The load multiplexers in front of gated flops, which synthesis may then remove, and any other
+  change of the logic.
+- The tree under each new gate is costed at the per-sink share of release 1.2's tree. A rebuilt
+  tree clusters the sinks differently, and the wire from a tap to each new gate is not counted.
+- Leakage of the new cells.
+
+The read data registers beside the macros load in every cycle, though new data arrives only in
+the cycle after a read. Loaded under the wrapper's registered port 1 enable, they would form
+groups of 32 flops that are idle in about 80% of the cycles in the sample banks, 48% in the work
+banks and nearly always in the queue, worth about 1 mW. That is not a load enable in today's RTL,
+so the rule leaves them out, and whether every reader of ``p1_read_data`` takes it only after a
+read was not checked.
+
+Chip-select paths with a gate at the head (G1)
+----------------------------------------------
+
+A port gate stands where release 1.2 has the macro pin's head, so its latch sees the clock three
+stages (head, group inverter, leaf) before the macro pin does, and its setup at ss is larger than
+the macro's 0.10 ns for ``csb`` (design review, row DR-Q4). ``make gate-budget`` (run G1, on a
+copy of release 1.2's routed first outline and its ss extraction) reads every chip-select path at
+ss and subtracts from its slack the clock's arrival difference between the head's input and the
+macro pin, and the difference between ``sdlclkp_4``'s setup (from the slow Liberty at the path's
+slew at ``csb`` and the head's clock slew) and the macro's setup.
+
+.. list-table:: Chip-select slack at ss_100C_1v60, release 1.2's first outline (G1, ns)
+   :header-rows: 1
+
+   * - Port
+     - Slack at ``csb``
+     - Head to macro pin
+     - Gate setup
+     - Slack at the gate
+   * - ``u_queue_high`` port 1 (worst)
+     - 4.429
+     - 0.915
+     - 0.225
+     - 3.392
+   * - ``u_sample_bank0`` port 0
+     - 5.050
+     - 0.919
+     - 0.221
+     - 4.014
+   * - ``u_sample_bank1`` port 0
+     - 5.875
+     - 0.906
+     - 0.194
+     - 4.879
+   * - the other 13 ports
+     - 7.67 to 10.00
+     - 0.81 to 1.02
+     - 0.21 to 0.30
+     - 6.53 to 8.93
+
+The head reaches the macro pin 0.81 to 1.02 ns ahead of it, and the gate's setup is 0.19 to 0.30 ns
+at these slews, so a path loses 1.0 to 1.3 ns, as the review expected. Every enable keeps more than
+3.3 ns, so none is computed a cycle earlier. The sample banks' port 0 enable, which the top level
+computes combinationally from the ingress write and the reconstructor's write-back, keeps 4.0 ns.
+The OR with the registered enable copy in front of each gate adds one cell, about 0.2 ns at ss,
+which these figures do not hold. The 16 heads of release 1.2 are delay buffers (``clkdlybuf4s15_2``
+on ten ports and ``clkdlybuf4s25_2`` on six) over a ``clkinv_16`` group inverter and a ``clkinv_4``
+leaf; the gate heads can't delay as much, which the tree's balance has to make up in the group
+inverter.
