@@ -325,7 +325,7 @@ UNIT_DIR := $(BUILD)/unit
 UNIT_SEEDS ?= 1 2 3
 UNIT_SECONDS ?= 300
 UNITS := transform_engine dechirper reconstructor peak_search classifier window_ingress result_queue \
-	config_port capture_pipe top_smoke
+	config_port capture_pipe sram_wrapper top_smoke
 MODELS := tb/models
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \
@@ -339,9 +339,10 @@ UNIT_RTL_reconstructor := reconstructor reconstructor_divider reconstructor_mult
 UNIT_RTL_peak_search := peak_search peak_list peak_magnitude peak_divider
 UNIT_RTL_classifier := classifier clock_gate fraction_rom
 UNIT_RTL_window_ingress := window_ingress reset_sync
-UNIT_RTL_result_queue := result_queue sram_256x32 reset_sync
+UNIT_RTL_result_queue := result_queue sram_256x32 clock_gate reset_sync
 UNIT_RTL_config_port := config_port clock_gate reset_sync
 UNIT_RTL_capture_pipe := capture_pipe reset_sync
+UNIT_RTL_sram_wrapper := sram_512x32 sram_256x32 clock_gate
 UNIT_RTL_top_smoke := $(basename $(notdir $(RTL_FILES)))
 unit_sources = tests/unit/$(1)_tb.sv $(patsubst %,rtl/%.sv,$(UNIT_RTL_$(1))) $(wildcard $(MODELS)/*.v)
 
@@ -379,7 +380,7 @@ unit: $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/obj/bench)
 	cp tests/unit/classifier_vectors.py $(CLASSIFIER_TREE)/tests/unit/
 	$(PYTHON) $(CLASSIFIER_TREE)/tests/unit/classifier_vectors.py > $(CLASSIFIER_TREE)/vectors.log
 	$(call run_unit,classifier,vectors,^[1-9][0-9]* passed$(,) 0 failed,1,+vectors=$(CLASSIFIER_TREE)/tests/cases/classifier/vectors.txt)
-	for name in window_ingress result_queue config_port capture_pipe; do \
+	for name in window_ingress result_queue config_port capture_pipe sram_wrapper; do \
 	  for seed in $(UNIT_SEEDS); do \
 	    $(call run_unit,$$name,seed_$$seed,^$${name}_tb: PASS,$$seed,+seed=$$seed +verilator+rand+reset+2) || exit 1; \
 	  done; \
@@ -388,6 +389,47 @@ unit: $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/obj/bench)
 	  $(call run_unit,top_smoke,$$run,^smoke PASS,1,+$$run) || exit 1; \
 	done
 	touch $(UNIT_PASS)
+
+# A copy of both wrappers whose port gates open in the access cycle alone must fail the wrapper
+# bench. The macro then keeps its last write selected behind the stopped clock, and the models
+# flag the next read of that address, so the lone-write and idle scenarios must both fail. The
+# models' errors would stop the run before its verdict, so their limit is lifted. A second copy
+# with only the port 1 gates cut to the access cycle keeps its read data, and must fail on the
+# bench's check of the macros' registered selects.
+SRAM_FAULTY := $(UNIT_DIR)/sram_wrapper_faulty
+SRAM_GATE_FAULT := s/^\( *\.enable *(\)\(p[01]_enable\) *|\{1,2\} *[a-z0-9_]*)/\1\2)/
+SRAM_PORT1_FAULT := s/^\( *\.enable *(\)\(p1_enable\) *|\{1,2\} *[a-z0-9_]*)/\1\2)/
+.PHONY: sram-wrapper-fails
+sram-wrapper-fails:
+	rm -rf $(SRAM_FAULTY)
+	mkdir -p $(SRAM_FAULTY)/rtl
+	for name in sram_512x32 sram_256x32; do \
+	  sed '$(SRAM_GATE_FAULT)' rtl/$$name.sv > $(SRAM_FAULTY)/rtl/$$name.sv; \
+	  changed=$$(diff rtl/$$name.sv $(SRAM_FAULTY)/rtl/$$name.sv | grep -c '^>'); \
+	  test "$$changed" -eq 2 || { echo "sram-wrapper-fails: $$changed gate enables changed in $$name, expected 2"; exit 1; }; \
+	done
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sram_wrapper_tb -o bench -Mdir $(SRAM_FAULTY)/obj \
+		tests/unit/sram_wrapper_tb.sv $(SRAM_FAULTY)/rtl/sram_512x32.sv $(SRAM_FAULTY)/rtl/sram_256x32.sv \
+		rtl/clock_gate.sv $(wildcard $(MODELS)/*.v) > $(SRAM_FAULTY)/build.log 2>&1 || \
+		{ tail -n 20 $(SRAM_FAULTY)/build.log; exit 1; }
+	! scripts/run_bench.sh $(SRAM_FAULTY)/bench.log "^sram_wrapper_tb: PASS" $(UNIT_SECONDS) $(SRAM_FAULTY)/obj/bench \
+		+verilator+seed+1 +seed=1 +verilator+rand+reset+2 +verilator+error+limit+1000000 > $(SRAM_FAULTY)/verdict.log
+	test $$(grep -cE "^read after (a lone write|idle): .* [1-9][0-9]* errors$$" $(SRAM_FAULTY)/bench.log) -eq 2
+	grep "^sram_wrapper_tb: FAIL" $(SRAM_FAULTY)/bench.log
+	mkdir -p $(SRAM_FAULTY)/port1/rtl
+	for name in sram_512x32 sram_256x32; do \
+	  sed '$(SRAM_PORT1_FAULT)' rtl/$$name.sv > $(SRAM_FAULTY)/port1/rtl/$$name.sv; \
+	  changed=$$(diff rtl/$$name.sv $(SRAM_FAULTY)/port1/rtl/$$name.sv | grep -c '^>'); \
+	  test "$$changed" -eq 1 || { echo "sram-wrapper-fails: $$changed port 1 gate enables changed in $$name, expected 1"; exit 1; }; \
+	done
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sram_wrapper_tb -o bench -Mdir $(SRAM_FAULTY)/port1/obj \
+		tests/unit/sram_wrapper_tb.sv $(SRAM_FAULTY)/port1/rtl/sram_512x32.sv $(SRAM_FAULTY)/port1/rtl/sram_256x32.sv \
+		rtl/clock_gate.sv $(wildcard $(MODELS)/*.v) > $(SRAM_FAULTY)/port1/build.log 2>&1 || \
+		{ tail -n 20 $(SRAM_FAULTY)/port1/build.log; exit 1; }
+	! scripts/run_bench.sh $(SRAM_FAULTY)/port1/bench.log "^sram_wrapper_tb: PASS" $(UNIT_SECONDS) $(SRAM_FAULTY)/port1/obj/bench \
+		+verilator+seed+1 +seed=1 +verilator+rand+reset+2 +verilator+error+limit+1000000 > $(SRAM_FAULTY)/port1/verdict.log
+	grep -E "^idle selects: [0-9]+ checks, [1-9][0-9]* errors$$" $(SRAM_FAULTY)/port1/bench.log
+	grep "^sram_wrapper_tb: FAIL" $(SRAM_FAULTY)/port1/bench.log
 
 # Equivalence of a scan-stitched netlist with the RTL
 # The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST. The

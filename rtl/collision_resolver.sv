@@ -301,6 +301,8 @@ module collision_resolver #(
 
   sram_512x32 u_sample_bank0 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(sample_p0_enable[0]),
       .p0_write(1'b1),
       .p0_address(sample_p0_address[0]),
@@ -312,6 +314,8 @@ module collision_resolver #(
 
   sram_512x32 u_sample_bank1 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(sample_p0_enable[1]),
       .p0_write(1'b1),
       .p0_address(sample_p0_address[1]),
@@ -414,6 +418,8 @@ module collision_resolver #(
 
   sram_512x32 u_work_bank0 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(work_p0_enable[0]),
       .p0_write(work_p0_write[0]),
       .p0_address(work_p0_address[8:0]),
@@ -425,6 +431,8 @@ module collision_resolver #(
 
   sram_512x32 u_work_bank1 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(work_p0_enable[1]),
       .p0_write(work_p0_write[1]),
       .p0_address(work_p0_address[17:9]),
@@ -436,6 +444,8 @@ module collision_resolver #(
 
   sram_512x32 u_work_bank2 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(work_p0_enable[2]),
       .p0_write(work_p0_write[2]),
       .p0_address(work_p0_address[26:18]),
@@ -447,6 +457,8 @@ module collision_resolver #(
 
   sram_512x32 u_work_bank3 (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(work_p0_enable[3]),
       .p0_write(work_p0_write[3]),
       .p0_address(work_p0_address[35:27]),
@@ -538,6 +550,8 @@ module collision_resolver #(
 
   sram_256x32 u_queue_low (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(queue_low_p0_enable),
       .p0_write(queue_low_p0_write),
       .p0_address(queue_low_p0_address),
@@ -549,6 +563,8 @@ module collision_resolver #(
 
   sram_256x32 u_queue_high (
       .clk(core_clk),
+      .test_enable(scan_en),
+      .rst_n(rst_n),
       .p0_enable(queue_high_p0_enable),
       .p0_write(queue_high_p0_write),
       .p0_address(queue_high_p0_address),

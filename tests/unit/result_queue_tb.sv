@@ -83,6 +83,8 @@ module result_queue_tb;
 
   sram_256x32 u_queue_low (
       .clk          (clk),
+      .test_enable  (1'b0),
+      .rst_n        (rst_n),
       .p0_enable    (low_p0_enable),
       .p0_write     (low_p0_write),
       .p0_address   (low_p0_address),
@@ -94,6 +96,8 @@ module result_queue_tb;
 
   sram_256x32 u_queue_high (
       .clk          (clk),
+      .test_enable  (1'b0),
+      .rst_n        (rst_n),
       .p0_enable    (high_p0_enable),
       .p0_write     (high_p0_write),
       .p0_address   (high_p0_address),
