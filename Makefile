@@ -338,7 +338,7 @@ UNIT_RTL_reconstructor := reconstructor reconstructor_divider reconstructor_mult
 	complex_multiplier gain_rom sine_rom
 UNIT_RTL_peak_search := peak_search peak_list peak_magnitude peak_divider
 UNIT_RTL_classifier := classifier clock_gate fraction_rom
-UNIT_RTL_window_ingress := window_ingress reset_sync
+UNIT_RTL_window_ingress := window_ingress clock_gate reset_sync
 UNIT_RTL_result_queue := result_queue sram_256x32 clock_gate reset_sync
 UNIT_RTL_config_port := config_port clock_gate reset_sync
 UNIT_RTL_capture_pipe := capture_pipe reset_sync
@@ -1238,3 +1238,37 @@ mutant-proofs-fails:
 	$(call prove_mutant,110_visible,peak_pair,$(PEAK_UNIT),110_visible,peak_search,-DBIN_DATA_RULE $(RETURN_VALID),transform_ended return_valid); test $$? -eq 1
 	$(call prove_mutant,09_visible,peak_pair,$(PEAK_UNIT),09_visible,peak_search,,transform_ended); test $$? -eq 1
 	$(INDUCTION) PROOF_DEPTH=30 $(call prove_mutant,109_visible,peak_environment,$(ENVIRONMENT_UNIT),109_visible,pass_sequencer,$(SEQUENCER_MUTANT),$(ENVIRONMENT_SIGNALS)); test $$? -eq 1
+
+# Release 2.0's RTL against release 1.1's
+# Every clock gate of both releases passes its clock, so the registers and macro pins behind a gate
+# take their load enables from the RTL, and the two releases must agree at every port and macro
+# pin. Each gate that release 1.1 lacks must also be open whenever anything behind it can take a
+# new value, which its module's rule proves. Release 1.1's RTL is read from the history at commit
+# 5ce4cdd, and the proof fails where the checkout lacks it.
+RELEASE_EQUIV := $(BUILD)/release_equiv
+.PHONY: release-equiv release-equiv-fails
+release-equiv:
+	PROOF_JOBS=$(TOOL_THREADS) tests/equiv/prove_release.sh $(RELEASE_EQUIV)/release_2.0
+
+# A copy of release 2.0 with port 0's chip select inverted in the 512-word wrapper, the port 1 gate
+# of the 256-word wrapper open only in the cycle after each access, and the peak gate closed in
+# reset must fail both proofs. The port gate fault leaves every port and macro pin as it is, so
+# only the rule of its module sees it. The peak gate is in both releases, so its enable is compared.
+RELEASE_FAULTY := $(RELEASE_EQUIV)/faulty
+release-equiv-fails:
+	rm -rf $(RELEASE_FAULTY)
+	mkdir -p $(RELEASE_FAULTY)/rtl
+	cp rtl/*.sv $(RELEASE_FAULTY)/rtl/
+	sed -i 's/\(\.csb0 *(\)~p0_enable)/\1p0_enable)/' $(RELEASE_FAULTY)/rtl/sram_512x32.sv
+	sed -i 's/\(\.enable *(\)p1_enable *|| *\(p1_enable_last)\)/\1\2/' $(RELEASE_FAULTY)/rtl/sram_256x32.sv
+	sed -i 's/\(\.enable(peak_clock_enable\) *|| *!rst_n)/\1)/' $(RELEASE_FAULTY)/rtl/collision_resolver.sv
+	for name in sram_512x32 sram_256x32 collision_resolver; do \
+	  changed=$$(diff rtl/$$name.sv $(RELEASE_FAULTY)/rtl/$$name.sv | grep -c '^>'); \
+	  test "$$changed" -eq 1 || { echo "release-equiv-fails: $$changed lines changed in $$name, expected 1"; exit 1; }; \
+	done
+	PROOF_JOBS=$(TOOL_THREADS) tests/equiv/prove_release.sh $(RELEASE_FAULTY)/proof $(RELEASE_FAULTY)/rtl \
+		> $(RELEASE_FAULTY)/verdict.log; status=$$?; cat $(RELEASE_FAULTY)/verdict.log; test $$status -eq 1
+	grep -E "^COUNTEREXAMPLE release equivalence: partitions .*u_macro\.csb0" $(RELEASE_FAULTY)/verdict.log
+	grep -E "^COUNTEREXAMPLE release equivalence: partitions .*u_peak_gate\.enable" $(RELEASE_FAULTY)/verdict.log
+	! grep -E "^COUNTEREXAMPLE release equivalence: .*u_queue_" $(RELEASE_FAULTY)/verdict.log
+	grep -E "^COUNTEREXAMPLE gate rules of sram_256x32: .*u_port1_rule" $(RELEASE_FAULTY)/verdict.log

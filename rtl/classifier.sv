@@ -79,8 +79,17 @@ module classifier (
   logic        window_last;
   logic [19:0] window_time;
   logic        window_fractional;
+  logic        window_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_window_gate (
+      .clk(clk),
+      .enable(update_start),
+      .test_enable(scan_en),
+      .gated_clk(window_clk)
+  );
+
+  // descriptor fields, gated
+  always_ff @(posedge window_clk) begin
     if (update_start) begin
       window_channel <= descriptor[3:0];
       window_sf <= descriptor[7:4];
@@ -362,8 +371,20 @@ module classifier (
   end
 
   // configuration reply
-  always_ff @(posedge clk) begin
-    if (state == ACCESS) begin
+  logic table_read_load;
+  logic table_read_clk;
+
+  assign table_read_load = state == ACCESS;
+
+  clock_gate u_table_read_gate (
+      .clk(clk),
+      .enable(table_read_load),
+      .test_enable(scan_en),
+      .gated_clk(table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk) begin
+    if (table_read_load) begin
       if (!table_request_clear && read_valid) begin
         table_read_data <= {1'b1, read_ended, read_channel, read_sf, read_packet, read_tone, read_age};
       end else begin
@@ -588,6 +609,8 @@ module classifier (
   logic [4:0] owner_full;
   logic [4:0] owner_head;
   logic [4:0] owner_tail;
+  logic       owner_load;
+  logic       owner_clk;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -601,8 +624,20 @@ module classifier (
         best_entry[k] <= nearest_index;
       end
     end
+  end
 
-    if (nearest_active && nearest_candidate && nearest_distance[0] < best_distance[0]) begin
+  assign owner_load = nearest_active && nearest_candidate && nearest_distance[0] < best_distance[0];
+
+  clock_gate u_owner_gate (
+      .clk(clk),
+      .enable(owner_load),
+      .test_enable(scan_en),
+      .gated_clk(owner_clk)
+  );
+
+  // owner registers, gated
+  always_ff @(posedge owner_clk) begin
+    if (owner_load) begin
       owner_delta <= nearest_delta;
       owner_boundary <= nearest_boundary;
       owner_full <= nearest_full;
@@ -749,8 +784,21 @@ module classifier (
   assign longer_expected = head_longer ? owner_head : owner_tail;
   assign whole_window = distance(peak_phase[0], owner_full) <= distance(peak_phase[0], longer_expected);
 
-  always_ff @(posedge clk) begin
-    if (state == PLAN_SEGMENTS) begin
+  logic segment_load;
+  logic segment_clk;
+
+  assign segment_load = state == PLAN_SEGMENTS;
+
+  clock_gate u_segment_gate (
+      .clk(clk),
+      .enable(segment_load),
+      .test_enable(scan_en),
+      .gated_clk(segment_clk)
+  );
+
+  // segment registers, gated
+  always_ff @(posedge segment_clk) begin
+    if (segment_load) begin
       segment0_fraction <= {owner_delta[4], owner_delta};
       segment1_fraction <= {owner_delta[4], owner_delta};
       segment1_start <= owner_boundary;

@@ -102,6 +102,7 @@ module collision_resolver #(
   window_ingress u_ingress (
       .clk(core_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .demod_desc_tdata(demod_desc_tdata),
       .demod_desc_tvalid(demod_desc_tvalid),
       .demod_desc_tready(demod_desc_tready),
@@ -517,6 +518,7 @@ module collision_resolver #(
   result_queue u_result_queue (
       .clk(core_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .symbol_record_valid(symbol_record_valid),
       .symbol_record(symbol_record),
       .symbol_record_ready(symbol_record_ready),

@@ -89,6 +89,19 @@ module config_port (
     if (buffer_load) begin
       buffer_data <= skid_valid ? skid_data : word_in;
     end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (skid_load),
+      .test_enable(test_enable),
+      .gated_clk  (skid_clk)
+  );
+
+  // skid word, gated
+  always_ff @(posedge skid_clk) begin
     if (skid_load) begin
       skid_data <= word_in;
     end
@@ -209,7 +222,17 @@ module config_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  clock_gate u_header_gate (
+      .clk        (clk),
+      .enable     (header_take),
+      .test_enable(test_enable),
+      .gated_clk  (header_clk)
+  );
+
+  // header fields, gated
+  always_ff @(posedge header_clk) begin
     if (header_take) begin
       request_address <= header_address;
     end
@@ -335,12 +358,25 @@ module config_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_clk) begin
     if (header_take) begin
       reply_opcode <= header_opcode;
       reply_address <= header_address;
       reply_sequence <= word[15:0];
     end
+  end
+
+  logic reply_clk;
+
+  clock_gate u_reply_gate (
+      .clk        (clk),
+      .enable     (reply_load),
+      .test_enable(test_enable),
+      .gated_clk  (reply_clk)
+  );
+
+  // reply word, gated
+  always_ff @(posedge reply_clk) begin
     if (reply_load) begin
       reply_type <= do_malformed ? 4'd4 : 4'd2;
       reply_data <= do_malformed ? 32'd0

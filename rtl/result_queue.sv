@@ -6,6 +6,7 @@
 module result_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        symbol_record_valid,
     input  logic [63:0] symbol_record,
@@ -97,22 +98,37 @@ module result_queue (
   logic        write_enable;
   logic [7:0]  write_address;
   logic [63:0] write_data;
+  logic        write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 9'd0;
       write_enable <= 1'b0;
-      write_address <= 8'd0;
     end else begin
       write_enable <= write_any;
-      if (write_any) begin
-        write_pointer <= write_pointer + 9'd1;
-        write_address <= write_pointer[7:0];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pointer gates stay open in reset, so the pointers also clear in a simulation whose reset
+  // is already low at its start.
+  clock_gate u_write_gate (
+      .clk(clk),
+      .enable(write_any || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(write_clk)
+  );
+
+  // write pointer and word, gated
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      write_address <= 8'd0;
+    end else if (write_any) begin
+      write_pointer <= write_pointer + 9'd1;
+      write_address <= write_pointer[7:0];
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (write_any) begin
       write_data <= write_word;
     end
@@ -139,7 +155,7 @@ module result_queue (
   logic        out_valid;
   logic [63:0] out_data;
   logic [1:0]  buffer_count;
-  logic [63:0] buffer_word [3];
+  logic [2:0][63:0] buffer_word;
   logic [2:0]  credit_used;
   logic        read_request;
   logic [8:0]  unread_count;
@@ -153,19 +169,33 @@ module result_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 9'd0;
       read_enable <= 1'b0;
-      read_address <= 8'd0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
     end else begin
       read_enable <= read_request;
       read_stage1 <= read_enable;
       read_stage2 <= read_stage1;
-      if (read_request) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_address <= read_pointer[7:0];
-      end
+    end
+  end
+
+  logic read_clk;
+
+  clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_request || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(read_clk)
+  );
+
+  // read pointer, gated
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 9'd0;
+      read_address <= 8'd0;
+    end else if (read_request) begin
+      read_pointer <= read_pointer + 9'd1;
+      read_address <= read_pointer[7:0];
     end
   end
 
@@ -202,12 +232,57 @@ module result_queue (
     if (out_load) begin
       out_data <= from_buffer ? buffer_word[0] : arriving_word;
     end
-    if (from_buffer) begin
-      buffer_word[0] <= buffer_word[1];
-      buffer_word[1] <= buffer_word[2];
+  end
+
+  // A word that arrives goes to the first free slot, after this cycle's shift towards slot 0.
+  logic       buffer_arrival;
+  logic [2:0] buffer_load;
+  logic       buffer_word0_clk;
+  logic       buffer_word1_clk;
+  logic       buffer_word2_clk;
+
+  assign buffer_arrival = read_stage2 && !(out_load && buffer_count == 2'd0);
+  assign buffer_load[0] = from_buffer || (buffer_arrival && arriving_slot == 2'd0);
+  assign buffer_load[1] = from_buffer || (buffer_arrival && arriving_slot == 2'd1);
+  assign buffer_load[2] = buffer_arrival && arriving_slot == 2'd2;
+
+  clock_gate u_buffer_word0_gate (
+      .clk(clk),
+      .enable(buffer_load[0]),
+      .test_enable(test_enable),
+      .gated_clk(buffer_word0_clk)
+  );
+
+  clock_gate u_buffer_word1_gate (
+      .clk(clk),
+      .enable(buffer_load[1]),
+      .test_enable(test_enable),
+      .gated_clk(buffer_word1_clk)
+  );
+
+  clock_gate u_buffer_word2_gate (
+      .clk(clk),
+      .enable(buffer_load[2]),
+      .test_enable(test_enable),
+      .gated_clk(buffer_word2_clk)
+  );
+
+  // buffer words, gated
+  always_ff @(posedge buffer_word0_clk) begin
+    if (buffer_load[0]) begin
+      buffer_word[0] <= buffer_arrival && arriving_slot == 2'd0 ? arriving_word : buffer_word[1];
     end
-    if (read_stage2 && !(out_load && buffer_count == 2'd0)) begin
-      buffer_word[arriving_slot] <= arriving_word;
+  end
+
+  always_ff @(posedge buffer_word1_clk) begin
+    if (buffer_load[1]) begin
+      buffer_word[1] <= buffer_arrival && arriving_slot == 2'd1 ? arriving_word : buffer_word[2];
+    end
+  end
+
+  always_ff @(posedge buffer_word2_clk) begin
+    if (buffer_load[2]) begin
+      buffer_word[2] <= arriving_word;
     end
   end
 
@@ -245,6 +320,19 @@ module result_queue (
     if (port_load) begin
       port_data <= skid_valid ? skid_data : out_data;
     end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_load),
+      .test_enable(test_enable),
+      .gated_clk(skid_clk)
+  );
+
+  // skid word, gated
+  always_ff @(posedge skid_clk) begin
     if (skid_load) begin
       skid_data <= out_data;
     end

@@ -7,6 +7,7 @@
 module window_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic [63:0] demod_desc_tdata,
     input  logic        demod_desc_tvalid,
@@ -55,7 +56,7 @@ module window_ingress (
   endfunction
 
   // descriptor FIFO, entry 0 is the head
-  logic [60:0] descriptor_entry [3];
+  logic [2:0][60:0] descriptor_entry;
   logic [1:0]  descriptor_count;
   logic [1:0]  descriptor_count_next;
   logic [1:0]  descriptor_remaining;
@@ -76,7 +77,17 @@ module window_ingress (
   assign descriptor_count_next = descriptor_remaining + {1'b0, descriptor_push};
   assign descriptor_total_next = {1'b0, descriptor_count_next} + {2'b00, descriptor_accept};
 
-  always_ff @(posedge clk) begin
+  logic arriving_descriptor_clk;
+
+  clock_gate u_arriving_descriptor_gate (
+      .clk(clk),
+      .enable(descriptor_accept),
+      .test_enable(test_enable),
+      .gated_clk(arriving_descriptor_clk)
+  );
+
+  // port register, gated
+  always_ff @(posedge arriving_descriptor_clk) begin
     if (descriptor_accept) begin
       arriving_descriptor <= pack_descriptor(demod_desc_tdata);
     end
@@ -100,16 +111,65 @@ module window_ingress (
 
   // A push lands behind what is left after this cycle's pop. It never finds the FIFO full,
   // because ready is low whenever three are held.
-  always_ff @(posedge clk) begin
-    if (descriptor_pop == 2'd1) begin
-      descriptor_entry[0] <= descriptor_entry[1];
-      descriptor_entry[1] <= descriptor_entry[2];
+  logic [2:0]  entry_push;
+  logic [2:0]  entry_load;
+  logic [60:0] entry_next [3];
+  logic        descriptor_entry0_clk;
+  logic        descriptor_entry1_clk;
+  logic        descriptor_entry2_clk;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      entry_push[i] = descriptor_push && descriptor_remaining == 2'(i);
     end
-    if (descriptor_pop == 2'd2) begin
-      descriptor_entry[0] <= descriptor_entry[2];
+  end
+
+  assign entry_load[0] = descriptor_pop == 2'd1 || descriptor_pop == 2'd2 || entry_push[0];
+  assign entry_load[1] = descriptor_pop == 2'd1 || entry_push[1];
+  assign entry_load[2] = entry_push[2];
+
+  assign entry_next[0] = entry_push[0] ? arriving_descriptor
+                       : descriptor_pop == 2'd1 ? descriptor_entry[1] : descriptor_entry[2];
+  assign entry_next[1] = entry_push[1] ? arriving_descriptor : descriptor_entry[2];
+  assign entry_next[2] = arriving_descriptor;
+
+  clock_gate u_descriptor_entry0_gate (
+      .clk(clk),
+      .enable(entry_load[0]),
+      .test_enable(test_enable),
+      .gated_clk(descriptor_entry0_clk)
+  );
+
+  clock_gate u_descriptor_entry1_gate (
+      .clk(clk),
+      .enable(entry_load[1]),
+      .test_enable(test_enable),
+      .gated_clk(descriptor_entry1_clk)
+  );
+
+  clock_gate u_descriptor_entry2_gate (
+      .clk(clk),
+      .enable(entry_load[2]),
+      .test_enable(test_enable),
+      .gated_clk(descriptor_entry2_clk)
+  );
+
+  // descriptor entries, gated
+  always_ff @(posedge descriptor_entry0_clk) begin
+    if (entry_load[0]) begin
+      descriptor_entry[0] <= entry_next[0];
     end
-    if (descriptor_push) begin
-      descriptor_entry[descriptor_remaining] <= arriving_descriptor;
+  end
+
+  always_ff @(posedge descriptor_entry1_clk) begin
+    if (entry_load[1]) begin
+      descriptor_entry[1] <= entry_next[1];
+    end
+  end
+
+  always_ff @(posedge descriptor_entry2_clk) begin
+    if (entry_load[2]) begin
+      descriptor_entry[2] <= entry_next[2];
     end
   end
 
@@ -162,6 +222,19 @@ module window_ingress (
     if (buffer_load) begin
       buffer_data <= skid_valid ? skid_data : sample_in;
     end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_load),
+      .test_enable(test_enable),
+      .gated_clk(skid_clk)
+  );
+
+  // skid sample, gated
+  always_ff @(posedge skid_clk) begin
     if (skid_load) begin
       skid_data <= sample_in;
     end
@@ -206,7 +279,7 @@ module window_ingress (
   logic [1:0]  bank_taken;
   logic        fill_bank;
   logic        offer_bank;
-  logic [60:0] bank_descriptor [2];
+  logic [1:0][60:0] bank_descriptor;
   logic        fill_bank_free;
   logic        window_take;
 
@@ -313,32 +386,75 @@ module window_ingress (
 
   // The matched descriptor is written straight into the free bank's slot. The
   // sequencer reads it from there, and so does a later length error record.
-  always_ff @(posedge clk) begin
-    if (sample_take && window_start && descriptor_matched) begin
-      bank_descriptor[fill_bank] <= matched_descriptor;
+  logic [1:0] bank_descriptor_load;
+  logic       bank_descriptor0_clk;
+  logic       bank_descriptor1_clk;
+
+  assign bank_descriptor_load[0] = sample_take && window_start && descriptor_matched && fill_bank == 1'b0;
+  assign bank_descriptor_load[1] = sample_take && window_start && descriptor_matched && fill_bank == 1'b1;
+
+  clock_gate u_bank_descriptor0_gate (
+      .clk(clk),
+      .enable(bank_descriptor_load[0]),
+      .test_enable(test_enable),
+      .gated_clk(bank_descriptor0_clk)
+  );
+
+  clock_gate u_bank_descriptor1_gate (
+      .clk(clk),
+      .enable(bank_descriptor_load[1]),
+      .test_enable(test_enable),
+      .gated_clk(bank_descriptor1_clk)
+  );
+
+  // bank descriptors, gated
+  always_ff @(posedge bank_descriptor0_clk) begin
+    if (bank_descriptor_load[0]) begin
+      bank_descriptor[0] <= matched_descriptor;
+    end
+  end
+
+  always_ff @(posedge bank_descriptor1_clk) begin
+    if (bank_descriptor_load[1]) begin
+      bank_descriptor[1] <= matched_descriptor;
     end
   end
 
   // bank write port
   logic window_done;
+  logic sample_write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_write_enable <= 1'b0;
-      sample_write_bank <= 1'b0;
-      sample_write_address <= 9'd0;
       window_done <= 1'b0;
     end else begin
       sample_write_enable <= write_sample;
       window_done <= window_good;
-      if (write_sample) begin
-        sample_write_bank <= fill_bank;
-        sample_write_address <= window_start ? 9'd0 : sample_index;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open in reset, so the address also clears in a simulation whose reset is already low at its
+  // start.
+  clock_gate u_sample_write_gate (
+      .clk(clk),
+      .enable(write_sample || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(sample_write_clk)
+  );
+
+  // write address and data, gated
+  always_ff @(posedge sample_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_write_bank <= 1'b0;
+      sample_write_address <= 9'd0;
+    end else if (write_sample) begin
+      sample_write_bank <= fill_bank;
+      sample_write_address <= window_start ? 9'd0 : sample_index;
+    end
+  end
+
+  always_ff @(posedge sample_write_clk) begin
     if (write_sample) begin
       sample_write_data <= sample_data;
     end
@@ -386,7 +502,7 @@ module window_ingress (
   logic        staged_tag_error;
   logic        staged_sf_error;
   logic [7:0]  staged_tag;
-  logic [23:0] staged_fields [3];
+  logic [2:0][23:0] staged_fields;
 
   // {channel, packet, symbol} of a descriptor
   function automatic logic [23:0] record_fields(input logic [60:0] descriptor);
@@ -410,10 +526,35 @@ module window_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_take || release_due) begin
+  logic staged_head_load;
+  logic staged_head_clk;
+  logic staged_clk;
+
+  assign staged_head_load = sample_take || release_due;
+
+  clock_gate u_staged_head_gate (
+      .clk(clk),
+      .enable(staged_head_load),
+      .test_enable(test_enable),
+      .gated_clk(staged_head_clk)
+  );
+
+  clock_gate u_staged_gate (
+      .clk(clk),
+      .enable(sample_take),
+      .test_enable(test_enable),
+      .gated_clk(staged_clk)
+  );
+
+  // head fields, gated
+  always_ff @(posedge staged_head_clk) begin
+    if (staged_head_load) begin
       staged_fields[0] <= record_fields(descriptor_entry[0]);
     end
+  end
+
+  // sample fields, gated
+  always_ff @(posedge staged_clk) begin
     if (sample_take) begin
       staged_tag_error <= error_tag;
       staged_sf_error <= error_sf;
@@ -439,7 +580,7 @@ module window_ingress (
                        : {staged_fields[2], window_code, fields_tag(staged_fields[2])};
 
   // error FIFO with three write ports
-  logic [34:0] error_entry [4];
+  logic [3:0][34:0] error_entry;
   logic [1:0]  error_write_pointer;
   logic [1:0]  error_read_pointer;
   logic [2:0]  error_count;
@@ -471,15 +612,79 @@ module window_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (orphan_stored[0]) begin
-      error_entry[error_write_pointer] <= orphan_record[0];
+  // The window's record is written last, so it wins an entry that an orphan also addresses.
+  logic [3:0]  first_orphan_slot;
+  logic [3:0]  second_orphan_slot;
+  logic [3:0]  window_slot;
+  logic [3:0]  error_entry_load;
+  logic [3:0][34:0] error_entry_next;
+  logic        error_entry0_clk;
+  logic        error_entry1_clk;
+  logic        error_entry2_clk;
+  logic        error_entry3_clk;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      first_orphan_slot[i] = orphan_stored[0] && error_write_pointer == 2'(i);
+      second_orphan_slot[i] = orphan_stored[1] && error_write_pointer + 2'd1 == 2'(i);
+      window_slot[i] = window_stored && error_write_pointer + staged_orphans == 2'(i);
+      error_entry_next[i] = window_slot[i] ? window_record
+                          : second_orphan_slot[i] ? orphan_record[1] : orphan_record[0];
     end
-    if (orphan_stored[1]) begin
-      error_entry[error_write_pointer + 2'd1] <= orphan_record[1];
+  end
+
+  assign error_entry_load = first_orphan_slot | second_orphan_slot | window_slot;
+
+  clock_gate u_error_entry0_gate (
+      .clk(clk),
+      .enable(error_entry_load[0]),
+      .test_enable(test_enable),
+      .gated_clk(error_entry0_clk)
+  );
+
+  clock_gate u_error_entry1_gate (
+      .clk(clk),
+      .enable(error_entry_load[1]),
+      .test_enable(test_enable),
+      .gated_clk(error_entry1_clk)
+  );
+
+  clock_gate u_error_entry2_gate (
+      .clk(clk),
+      .enable(error_entry_load[2]),
+      .test_enable(test_enable),
+      .gated_clk(error_entry2_clk)
+  );
+
+  clock_gate u_error_entry3_gate (
+      .clk(clk),
+      .enable(error_entry_load[3]),
+      .test_enable(test_enable),
+      .gated_clk(error_entry3_clk)
+  );
+
+  // error entries, gated
+  always_ff @(posedge error_entry0_clk) begin
+    if (error_entry_load[0]) begin
+      error_entry[0] <= error_entry_next[0];
     end
-    if (window_stored) begin
-      error_entry[error_write_pointer + staged_orphans] <= window_record;
+  end
+
+  always_ff @(posedge error_entry1_clk) begin
+    if (error_entry_load[1]) begin
+      error_entry[1] <= error_entry_next[1];
+    end
+  end
+
+  always_ff @(posedge error_entry2_clk) begin
+    if (error_entry_load[2]) begin
+      error_entry[2] <= error_entry_next[2];
+    end
+  end
+
+  always_ff @(posedge error_entry3_clk) begin
+    if (error_entry_load[3]) begin
+      error_entry[3] <= error_entry_next[3];
     end
   end
 

@@ -50,6 +50,7 @@ module result_queue_tb;
   result_queue dut (
       .clk                     (clk),
       .rst_n                   (rst_n),
+      .test_enable             (1'b0),
       .symbol_record_valid     (symbol_valid),
       .symbol_record           (symbol_word),
       .symbol_record_ready     (symbol_ready),

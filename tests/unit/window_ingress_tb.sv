@@ -45,6 +45,7 @@ module window_ingress_tb;
   window_ingress dut (
       .clk                (clk),
       .rst_n              (rst_n),
+      .test_enable        (1'b0),
       .demod_desc_tdata   (desc_tdata),
       .demod_desc_tvalid  (desc_tvalid),
       .demod_desc_tready  (desc_tready),
