@@ -126,8 +126,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]
 
-# Utilization at freeze, from the floorplan's cell area: 43% for the first outline, whose die
-# stays as frozen while the netlist may change a little, and 48.0% for the narrow one
+# Utilization at freeze, from the floorplan's cell area: 43% for the first outline and 48.0% for
+# the narrow one. The chip's floorplan fixes both dies, so a new netlist keeps them and its
+# utilization is what its cells give. Release 2.0's netlist gives 43.18% and 48.02%, inside the
+# windows that release 1.0's netlist set (43.16% and 48.00%), so the windows stay.
 set layout_dir [file dirname $::env(CHECK_DEF)]
 set area_report [open $layout_dir/2_floorplan_area.rpt]
 set freeze_area ""
