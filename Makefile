@@ -431,6 +431,31 @@ sram-wrapper-fails:
 	grep -E "^idle selects: [0-9]+ checks, [1-9][0-9]* errors$$" $(SRAM_FAULTY)/port1/bench.log
 	grep "^sram_wrapper_tb: FAIL" $(SRAM_FAULTY)/port1/bench.log
 
+# The unit bench of ingress must catch sign-off's mutant 3 of the error FIFO. Each patch is applied
+# to its own copy of the RTL, and the bench built on that copy must fail on an error record. The
+# error limit is lifted so that the bench reaches its verdict. Mutant 18 (ingress_18.patch) is not
+# listed, since no record that the port offers shows it.
+INGRESS_MUTANTS := $(UNIT_DIR)/ingress_mutants
+INGRESS_MUTANT_PATCHES := ingress_03
+.PHONY: ingress-mutants-fails
+ingress-mutants-fails:
+	for name in $(INGRESS_MUTANT_PATCHES); do \
+	  copy=$(INGRESS_MUTANTS)/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r rtl $$copy/rtl; \
+	  patch -s -N -p1 --fuzz=0 -d $$copy -i $(CURDIR)/tests/mutants/$$name.patch || \
+	    { echo "ingress-mutants-fails: tests/mutants/$$name.patch does not apply"; exit 1; }; \
+	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module window_ingress_tb -o bench -Mdir $$copy/obj \
+	    tests/unit/window_ingress_tb.sv $(patsubst %,$$copy/rtl/%.sv,$(UNIT_RTL_window_ingress)) \
+	    $(wildcard $(MODELS)/*.v) > $$copy/build.log 2>&1 || { tail -n 20 $$copy/build.log; exit 1; }; \
+	  ! scripts/run_bench.sh $$copy/bench.log "^window_ingress_tb: PASS" $(UNIT_SECONDS) $$copy/obj/bench \
+	    +verilator+seed+1 +seed=1 +verilator+rand+reset+2 +verilator+error+limit+1000000 > $$copy/verdict.log || \
+	    { echo "ingress-mutants-fails: the bench passes with $$name"; exit 1; }; \
+	  grep "^window_ingress_tb: FAIL" $$copy/bench.log || exit 1; \
+	  grep -m 1 -E "error record [0-9]+ is [0-9a-f]+, expected" $$copy/bench.log || exit 1; \
+	done
+
 # Equivalence of a scan-stitched netlist with the RTL
 # The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST. The
 # check goes in two steps. The synthesized netlist that the layout was built from (EQUIV_GOLDEN) is

@@ -116,6 +116,15 @@ module window_ingress_tb;
   bit  sink_always_ready;
   int  symbol_counter;
 
+  // The simulator stops at the first failed check unless its error limit is raised. The count
+  // then gives the verdict at the end.
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%s", message);
+  endfunction
+
   logic [31:0] bank_memory [2][512];
   bit          bank_held [2];
   int          bank_hold_timer [2];
@@ -339,7 +348,7 @@ module window_ingress_tb;
   // sample banks and the sequencer side
   always @(posedge clk) if (powered) begin
     if (write_enable) begin
-      if (bank_held[write_bank]) $error("write to bank %0d while the sequencer holds it", write_bank);
+      if (bank_held[write_bank]) fail($sformatf("write to bank %0d while the sequencer holds it", write_bank));
       bank_memory[write_bank][write_address] <= write_data;
       writes_seen <= writes_seen + 1;
     end
@@ -351,17 +360,18 @@ module window_ingress_tb;
     if (window_valid && window_ready) begin
       good_window_t expected;
       int size;
-      if (windows_seen >= expect_windows.size()) $error("unexpected window handed over");
+      if (windows_seen >= expect_windows.size()) fail("unexpected window handed over");
       expected = expect_windows[windows_seen];
       if (window_descriptor !== expected.descriptor)
-        $error("window %0d descriptor %h, expected %h", windows_seen, window_descriptor, expected.descriptor);
+        fail($sformatf("window %0d descriptor %h, expected %h", windows_seen, window_descriptor,
+                       expected.descriptor));
       size = 1 << expected.descriptor[7:4];
       for (int i = 0; i < size; i++) begin
         if (bank_memory[window_bank][i] !== sample_list[expected.first_sample + i][31:0])
-          $error("window %0d sample %0d is %h, expected %h", windows_seen, i,
-                 bank_memory[window_bank][i], sample_list[expected.first_sample + i][31:0]);
+          fail($sformatf("window %0d sample %0d is %h, expected %h", windows_seen, i,
+                         bank_memory[window_bank][i], sample_list[expected.first_sample + i][31:0]));
       end
-      if (bank_held[window_bank]) $error("bank %0d handed over twice", window_bank);
+      if (bank_held[window_bank]) fail($sformatf("bank %0d handed over twice", window_bank));
       bank_held[window_bank] <= 1'b1;
       bank_hold_timer[window_bank] <= $urandom_range(0, hold_max);
       windows_seen <= windows_seen + 1;
@@ -386,13 +396,19 @@ module window_ingress_tb;
 
   // error records and counter events
   int sink_low_run;
+  int records_since_reset;
 
   always @(posedge clk) if (powered) begin
     if (error_valid && error_ready) begin
-      if (errors_seen >= expect_errors.size()) $error("unexpected error record %h", error_record);
+      if (errors_seen >= expect_errors.size()) fail($sformatf("unexpected error record %h", error_record));
       else if (error_record !== expect_errors[errors_seen])
-        $error("error record %0d is %h, expected %h", errors_seen, error_record, expect_errors[errors_seen]);
+        fail($sformatf("error record %0d is %h, expected %h", errors_seen, error_record, expect_errors[errors_seen]));
       errors_seen <= errors_seen + 1;
+    end
+    if (!rst_n) begin
+      records_since_reset <= 0;
+    end else if (error_valid && error_ready) begin
+      records_since_reset <= records_since_reset + 1;
     end
     if (sink_always_ready) begin
       error_ready <= 1'b1;
@@ -420,7 +436,7 @@ module window_ingress_tb;
     if (!rst_n) begin
       inside_window <= 1'b0;
     end else begin
-      if (inside_window && !sample_tready) $error("sample tready low inside a window");
+      if (inside_window && !sample_tready) fail("sample tready low inside a window");
       if (sample_tvalid && sample_tready) inside_window <= !sample_tlast;
     end
   end
@@ -453,12 +469,12 @@ module window_ingress_tb;
       first_transfer = sample_tvalid && sample_tready && port_between;
       desc_transfer = desc_tvalid && desc_tready;
       if (release_phase == 1 && desc_tready)
-        $error("descriptor port open in the cycle after the 4,096th counted cycle");
+        fail("descriptor port open in the cycle after the 4,096th counted cycle");
       if (release_phase == 2 && !desc_tready)
-        $error("descriptor port still closed two cycles after the 4,096th counted cycle");
+        fail("descriptor port still closed two cycles after the 4,096th counted cycle");
       if (desc_tready && last_waiting && release_phase != 2 && !emptied_since_descriptor)
-        $error("descriptor port opened after %0d counted cycles, with no window since the last descriptor",
-               release_count);
+        fail($sformatf("descriptor port opened after %0d counted cycles, with no window since the last descriptor",
+                       release_count));
       if (release_phase == 2) releases_seen++;
       if (desc_transfer || first_transfer || release_phase == 1) release_count = 0;
       else if (counted) release_count++;
@@ -490,9 +506,9 @@ module window_ingress_tb;
   // no transfer while the core is in reset
   always @(posedge clk) if (powered) begin
     if (!rst_n && (desc_tready || sample_tready))
-      $error("tready high while the core is in reset");
+      fail("tready high while the core is in reset");
     if (!rst_n && (window_valid || error_valid || write_enable))
-      $error("valid high while the core is in reset");
+      fail("valid high while the core is in reset");
   end
 
   task automatic reset_core(int cycles);
@@ -519,15 +535,18 @@ module window_ingress_tb;
 
   task automatic check_totals(string name);
     if (windows_seen != expect_windows.size())
-      $error("%s: %0d windows, expected %0d", name, windows_seen, expect_windows.size());
+      fail($sformatf("%s: %0d windows, expected %0d", name, windows_seen, expect_windows.size()));
     if (errors_seen != expect_errors.size())
-      $error("%s: %0d error records, expected %0d", name, errors_seen, expect_errors.size());
-    if (dropped_seen != expect_dropped) $error("%s: DROPPED %0d, expected %0d", name, dropped_seen, expect_dropped);
+      fail($sformatf("%s: %0d error records, expected %0d", name, errors_seen, expect_errors.size()));
+    if (dropped_seen != expect_dropped)
+      fail($sformatf("%s: DROPPED %0d, expected %0d", name, dropped_seen, expect_dropped));
     if (tag_errors_seen != expect_tag_errors)
-      $error("%s: TAG_ERRORS %0d, expected %0d", name, tag_errors_seen, expect_tag_errors);
-    if (orphans_seen != expect_orphans) $error("%s: ORPHANS %0d, expected %0d", name, orphans_seen, expect_orphans);
-    if (lost_seen != expect_lost) $error("%s: LOST_RECORDS %0d, expected %0d", name, lost_seen, expect_lost);
-    if (writes_seen != expect_writes) $error("%s: %0d bank writes, expected %0d", name, writes_seen, expect_writes);
+      fail($sformatf("%s: TAG_ERRORS %0d, expected %0d", name, tag_errors_seen, expect_tag_errors));
+    if (orphans_seen != expect_orphans)
+      fail($sformatf("%s: ORPHANS %0d, expected %0d", name, orphans_seen, expect_orphans));
+    if (lost_seen != expect_lost) fail($sformatf("%s: LOST_RECORDS %0d, expected %0d", name, lost_seen, expect_lost));
+    if (writes_seen != expect_writes)
+      fail($sformatf("%s: %0d bank writes, expected %0d", name, writes_seen, expect_writes));
     $display("%s: %0d windows, %0d error records, dropped %0d, tag errors %0d, orphans %0d, lost %0d, writes %0d",
              name, windows_seen, errors_seen, dropped_seen, tag_errors_seen, orphans_seen, lost_seen, writes_seen);
   endtask
@@ -535,11 +554,11 @@ module window_ingress_tb;
   // every descriptor in, the port open again, and the releases that it took
   task automatic check_port_open(string name, int releases);
     if (desc_sent != desc_list.size())
-      $error("%s: %0d of %0d descriptors accepted", name, desc_sent, desc_list.size());
+      fail($sformatf("%s: %0d of %0d descriptors accepted", name, desc_sent, desc_list.size()));
     if (held_descs.size() < 3 && !desc_tready)
-      $error("%s: demod_desc_tready low with %0d descriptors held", name, held_descs.size());
+      fail($sformatf("%s: demod_desc_tready low with %0d descriptors held", name, held_descs.size()));
     if (releases_seen != releases)
-      $error("%s: %0d releases, expected %0d", name, releases_seen, releases);
+      fail($sformatf("%s: %0d releases, expected %0d", name, releases_seen, releases));
     $display("%s: %0d releases, longest descriptor wait at the port %0d cycles",
              name, releases_seen, desc_stall_longest);
   endtask
@@ -604,6 +623,65 @@ module window_ingress_tb;
     while (held_descs.size() != 0) add_window(tag_of(held_descs[0]), 1 << held_descs[0][7:4]);
   endfunction
 
+  // error groups of one first sample
+  typedef enum {
+    OUTCOME_GOOD,
+    OUTCOME_TAG,
+    OUTCOME_SF,
+    OUTCOME_LENGTH
+  } outcome_t;
+
+  function automatic string group_name(int orphans, outcome_t outcome);
+    string name;
+    name = orphans == 0 ? "" : orphans == 1 ? "one orphan" : "two orphans";
+    if (orphans != 0 && outcome != OUTCOME_GOOD) name = {name, " and "};
+    case (outcome)
+      OUTCOME_TAG: name = {name, "a tag error"};
+      OUTCOME_SF: name = {name, "an SF error"};
+      OUTCOME_LENGTH: name = {name, "a length error"};
+      default: ;
+    endcase
+    return name;
+  endfunction
+
+  // tag errors behind one held descriptor, which its own window then takes
+  function automatic void add_tag_errors(int count);
+    logic [63:0] descriptor;
+    descriptor = distinct_descriptor(7);
+    push_descriptor(descriptor);
+    repeat (count) add_window(unused_tag(), $urandom_range(1, 12));
+    add_window(tag_of(descriptor), 128);
+  endfunction
+
+  // Held tag errors ahead of the group, and then the first sample that finds the orphans and the
+  // window's own outcome. Every descriptor is pushed before the tag errors, which are let in only
+  // while a descriptor is held. A tag error group keeps its descriptor for a good window after it.
+  int bad_sfs [5] = '{5, 6, 10, 11, 12};
+
+  function automatic void add_error_group(int orphans, outcome_t outcome, int held);
+    logic [63:0] descriptor;
+    int          length;
+
+    for (int i = 0; i < orphans; i++) push_descriptor(distinct_descriptor(7));
+    if (outcome == OUTCOME_SF) descriptor = distinct_descriptor(bad_sfs[$urandom_range(0, 4)]);
+    else descriptor = distinct_descriptor(7);
+    push_descriptor(descriptor);
+    repeat (held) add_window(unused_tag(), $urandom_range(1, 12));
+
+    case (outcome)
+      OUTCOME_TAG: begin
+        add_window(unused_tag(), $urandom_range(1, 40));
+        add_window(tag_of(descriptor), 128);
+      end
+      OUTCOME_SF: add_window(tag_of(descriptor), $urandom_range(1, 40));
+      OUTCOME_LENGTH: begin
+        length = $urandom_range(0, 1) == 1 ? $urandom_range(1, 127) : $urandom_range(129, 160);
+        add_window(tag_of(descriptor), length);
+      end
+      default: add_window(tag_of(descriptor), 128);
+    endcase
+  endfunction
+
   // The simulator starts every flop at a random value. Releasing the reset
   // first gives the synchronized reset a falling edge to act on.
   task automatic power_on_reset();
@@ -617,7 +695,7 @@ module window_ingress_tb;
     @(negedge clk);
     if ($isunknown({desc_tready, sample_tready, write_enable, window_valid, error_valid, event_dropped,
                     event_tag_error, event_orphan, event_lost_records}))
-      $error("control output unknown in reset");
+      fail("control output unknown in reset");
     raw_rst_n = 1'b1;
     wait (rst_n);
   endtask
@@ -706,9 +784,12 @@ module window_ingress_tb;
         if (!sample_tready && !inside_window) boundary_cycles++;
         if (sample_tvalid && sample_tready) inside_window = !sample_tlast;
       end
-      if (low_cycles > 0) $error("long error windows: tready low for %0d cycles inside a window", low_cycles);
-      if (boundary_cycles > 4) $error("long error windows: tready low for %0d cycles at the boundary", boundary_cycles);
-      if (start_cycle > 5120 + 8) $error("long error windows took %0d cycles for 5,119 samples", start_cycle);
+      if (low_cycles > 0)
+        fail($sformatf("long error windows: tready low for %0d cycles inside a window", low_cycles));
+      if (boundary_cycles > 4)
+        fail($sformatf("long error windows: tready low for %0d cycles at the boundary", boundary_cycles));
+      if (start_cycle > 5120 + 8)
+        fail($sformatf("long error windows took %0d cycles for 5,119 samples", start_cycle));
       wait_done("long windows", 100000);
       check_totals("long windows");
     end
@@ -737,7 +818,7 @@ module window_ingress_tb;
       start_phase();
       wait (sample_sent == sample_list.size());
       repeat (20) @(posedge clk);
-      if (lost_seen != 2) $error("overflow: %0d records lost before the sink opened, expected 2", lost_seen);
+      if (lost_seen != 2) fail($sformatf("overflow: %0d records lost before the sink opened, expected 2", lost_seen));
       sink_blocked = 1'b0;
       wait_done("overflow", 100000);
       check_totals("overflow");
@@ -755,7 +836,7 @@ module window_ingress_tb;
       start_phase();
       wait (sample_sent == sample_list.size());
       repeat (20) @(posedge clk);
-      if (lost_seen != 1) $error("overflow at three: %0d records lost, expected 1", lost_seen);
+      if (lost_seen != 1) fail($sformatf("overflow at three: %0d records lost, expected 1", lost_seen));
       sink_blocked = 1'b0;
       wait_done("overflow at three", 100000);
       check_totals("overflow at three");
@@ -779,10 +860,71 @@ module window_ingress_tb;
       wait (sample_sent == sample_list.size());
       repeat (20) @(posedge clk);
       if (lost_seen != strays - 1)
-        $error("overflow with two orphans: %0d records lost behind %0d, expected %0d", lost_seen, strays, strays - 1);
+        fail($sformatf("overflow with two orphans: %0d records lost behind %0d, expected %0d", lost_seen, strays,
+                       strays - 1));
       sink_blocked = 1'b0;
       wait_done("overflow with two orphans", 100000);
       check_totals("overflow with two orphans");
+    end
+
+    // Every error group at every write position of the error FIFO, behind zero to three records
+    // held by the blocked sink. The write position is the number of records that the FIFO has
+    // taken since reset, modulo four, and tag errors with the sink open first move it to the
+    // position that the held records leave. A group's records beyond the fourth held are lost.
+    valid_gap_percent = 10;
+    ready_gap_percent = 30;
+    hold_max = 20;
+    begin
+      int groups;
+      int records;
+      groups = 0;
+      records = 0;
+      for (int orphans = 0; orphans <= 2; orphans++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          outcome_t outcome;
+          outcome = outcome_t'(kind);
+          if (orphans == 0 && outcome == OUTCOME_GOOD || orphans != 0 && outcome == OUTCOME_TAG) continue;
+          for (int position = 0; position < 4; position++) begin
+            for (int held = 0; held < 4; held++) begin
+              string name;
+              int    advance;
+              int    total;
+              name = $sformatf("%s at write position %0d behind %0d", group_name(orphans, outcome), position, held);
+              advance = ((position - held - records_since_reset) % 4 + 4) % 4;
+              if (advance != 0) begin
+                drivers_on = 1'b0;
+                clear_scenario();
+                add_tag_errors(advance);
+                start_phase();
+                wait_done({name, ", tag errors ahead"}, 100000);
+                check_totals({name, ", tag errors ahead"});
+              end
+
+              drivers_on = 1'b0;
+              clear_scenario();
+              sink_blocked = 1'b1;
+              add_error_group(orphans, outcome, held);
+              total = held + orphans + (outcome == OUTCOME_GOOD ? 0 : 1);
+              if (expect_errors.size() != (total < 4 ? total : 4) || expect_lost != total - expect_errors.size())
+                $fatal(1, "%s: scenario gives %0d records and loses %0d", name, expect_errors.size(), expect_lost);
+              if (records_since_reset % 4 != (position - held + 4) % 4)
+                $fatal(1, "%s: the FIFO is at write position %0d, expected %0d", name, records_since_reset % 4,
+                       (position - held + 4) % 4);
+              start_phase();
+              wait (sample_sent == sample_list.size());
+              repeat (20) @(posedge clk);
+              if (lost_seen != expect_lost)
+                fail($sformatf("%s: %0d records lost, expected %0d", name, lost_seen, expect_lost));
+              sink_blocked = 1'b0;
+              wait_done(name, 100000);
+              check_totals(name);
+              groups++;
+              records += expect_errors.size();
+            end
+          end
+        end
+      end
+      $display("error groups: %0d played, %0d records checked", groups, records);
     end
 
     // Two descriptors without samples, then normal traffic with each window
@@ -929,12 +1071,12 @@ module window_ingress_tb;
       start_phase();
       repeat (2000) @(posedge clk);
       if (desc_sent != 3 || desc_tready || sample_sent != 0)
-        $error("%s: %0d descriptors accepted and tready %b after 2,000 cycles, expected 3 and the port closed",
-               name, desc_sent, desc_tready);
+        fail($sformatf("%s: %0d accepted and tready %b after 2,000 cycles, expected 3 and the port closed",
+                       name, desc_sent, desc_tready));
       wait (sample_sent == sample_list.size());
       if (sink_blocked) begin
         repeat (50) @(posedge clk);
-        if (lost_seen != count - 4) $error("%s: %0d records lost, expected %0d", name, lost_seen, count - 4);
+        if (lost_seen != count - 4) fail($sformatf("%s: %0d records lost, expected %0d", name, lost_seen, count - 4));
         sink_blocked = 1'b0;
       end
       wait_done(name, 100000);
@@ -988,7 +1130,8 @@ module window_ingress_tb;
       check_totals("stray window in mid-count");
       check_port_open("stray window in mid-count", 1);
       if (desc_stall_longest < 2000 + 4096)
-        $error("stray window in mid-count: the packet's descriptor waited only %0d cycles", desc_stall_longest);
+        fail($sformatf("stray window in mid-count: the packet's descriptor waited only %0d cycles",
+                       desc_stall_longest));
     end
 
     // A stray window while three good descriptors wait is dropped alone, and each of
@@ -1036,8 +1179,8 @@ module window_ingress_tb;
       wait (sample_sent == 256);
       repeat (6000) @(posedge clk);
       if (sample_tready || desc_sent != 5 || desc_tready || releases_seen != 0)
-        $error("stale descriptors with both banks full: %0d accepted, tready %b, %0d releases, expected 5, 0 and none",
-               desc_sent, desc_tready, releases_seen);
+        fail($sformatf("%s: %0d accepted, tready %b, %0d releases, expected 5, 0 and none",
+                       "stale descriptors with both banks full", desc_sent, desc_tready, releases_seen));
       ready_gap_percent = 0;
       wait_done("stale descriptors with both banks full", 100000);
       check_totals("stale descriptors with both banks full");
@@ -1060,8 +1203,8 @@ module window_ingress_tb;
       start_phase();
       repeat (2000) @(posedge clk);
       if (desc_sent != 3 || desc_tready || !desc_tvalid)
-        $error("stale descriptors before a reset: %0d accepted and tready %b, expected 3 and the port closed",
-               desc_sent, desc_tready);
+        fail($sformatf("stale descriptors before a reset: %0d accepted and tready %b, expected 3 and the port closed",
+                       desc_sent, desc_tready));
 
       drivers_on = 1'b0;
       streams_abandon = 1'b1;
@@ -1099,7 +1242,7 @@ module window_ingress_tb;
       @(negedge clk);
       raw_rst_n = 1'b0;
       #1;
-      if (desc_tready || sample_tready) $error("tready still high after the reset was asserted");
+      if (desc_tready || sample_tready) fail("tready still high after the reset was asserted");
       repeat (4) @(posedge clk);
       for (int i = sample_sent; i < 512; i++) rest.push_back(sample_list[i]);
       clear_scenario();
@@ -1128,10 +1271,10 @@ module window_ingress_tb;
       @(negedge clk);
       // The descriptor port takes a transfer in the first cycle; the sample port opens once a
       // descriptor is held, because a window never starts without one.
-      if (!desc_tready) $error("descriptor tready not high in the first cycle after reset");
-      if (!sample_tvalid) $error("the held sample was not offered across the reset");
+      if (!desc_tready) fail("descriptor tready not high in the first cycle after reset");
+      if (!sample_tvalid) fail("the held sample was not offered across the reset");
       repeat (3) @(negedge clk);
-      if (!sample_tready) $error("sample tready not high three cycles after the first descriptor");
+      if (!sample_tready) fail("sample tready not high three cycles after the first descriptor");
       wait_done("reset in a window", 100000);
       check_totals("reset in a window");
     end
@@ -1151,9 +1294,9 @@ module window_ingress_tb;
       start_phase();
       wait (sample_sent == 256);
       repeat (5) @(posedge clk);
-      if (!window_valid) $error("no window offered while the sequencer stalls");
-      if (sample_tready) $error("samples still accepted with both banks full");
-      if (sample_sent != 256) $error("%0d samples accepted with both banks full, expected 256", sample_sent);
+      if (!window_valid) fail("no window offered while the sequencer stalls");
+      if (sample_tready) fail("samples still accepted with both banks full");
+      if (sample_sent != 256) fail($sformatf("%0d samples accepted with both banks full, expected 256", sample_sent));
       drivers_on = 1'b0;
       streams_abandon = 1'b1;
       reset_core(4);
@@ -1169,7 +1312,8 @@ module window_ingress_tb;
       check_totals("reset with banks full");
     end
 
-    $display("window_ingress_tb: PASS");
+    if (errors == 0) $display("window_ingress_tb: PASS");
+    else $display("window_ingress_tb: FAIL, %0d errors", errors);
     $finish;
   end
 
