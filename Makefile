@@ -553,7 +553,7 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	$(call ci_step,model,model-test generated)
-	$(call ci_step,unit,-j 3 unit)
+	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails)
 	$(call ci_step,xcheck,xcheck xcheck-fails)
 	$(call ci_step,function,signoff-function)
 	$(call ci_step,flow,ci-flow)
@@ -562,6 +562,7 @@ ci:
 	$(call ci_step,early,ci-early)
 	$(call ci_step,floorplan,ci-floorplan)
 	$(call ci_step,mutants,mutant-proofs mutant-proofs-fails)
+	$(call ci_step,release,release-equiv release-equiv-fails)
 	@echo "CI passed"; cat $(CI_LOG)/summary.txt
 
 # Four-state reset check
@@ -919,7 +920,9 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
+	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
+	$(call signoff_step,release,release-equiv release-equiv-fails)
 	$(call signoff_step,handoff,handoff,stop)
 	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
 	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
