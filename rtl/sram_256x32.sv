@@ -19,11 +19,18 @@ module sram_256x32 (
   logic [31:0] macro_read_data;
 
   // The macro registers its chip select at the rising edge, so a port's clock also runs in the
-  // cycle after each access to register the select high again. The copies are held high in reset
-  // so that every macro leaves reset deselected, whatever its registers held before.
-  always_ff @(posedge clk) begin
-    p0_enable_last <= p0_enable || !rst_n;
-    p1_enable_last <= p1_enable || !rst_n;
+  // cycle after each access to register the select high again. The copies are set while the core
+  // reset is asserted, so that the gates run in reset and every macro leaves reset deselected,
+  // whatever its registers held before. The set is asynchronous, because the synchronized reset
+  // reaches the far macros too late to meet a data input's setup.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_enable_last <= 1'b1;
+      p1_enable_last <= 1'b1;
+    end else begin
+      p0_enable_last <= p0_enable;
+      p1_enable_last <= p1_enable;
+    end
   end
 
   // port clock gates
