@@ -932,9 +932,9 @@ signoff:
 
 # Clock tree report
 # Insertion delay and skew at every sink of both trees, the macro clock pins included, on the
-# routed layout at each corner in both modes. Each corner is timed in a session of its own, and a
-# last session checks the tables and gives the verdict. A corner that fails leaves no whole table,
-# which fails the verdict.
+# routed layout at each corner in both modes, and the slew of every stage of core_clk's trunk at
+# the slow corner. Each corner is timed in a session of its own, and a last session checks the
+# tables and gives the verdict. A corner that fails leaves no whole table, which fails the verdict.
 CLOCK_DB ?= $(LAYOUT_DIR)/6_eco.odb
 CLOCK_DEF ?= $(CLOCK_DB:.odb=.def)
 CLOCK_DIR := $(BUILD)/clock/$(VARIANT)
@@ -961,7 +961,7 @@ clock-report: $(CLOCK_DB) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	$(call clock_verdict,$(CLOCK_DB),$(CLOCK_REPORT)) || \
 		{ grep -E "^(FAIL|OPEN)" $(CLOCK_REPORT)/verdict.log || tail -n 5 $(CLOCK_REPORT)/verdict.log; exit 1; }
 	@cat $(CLOCK_REPORT)/clock_tree.rpt
-	@grep -E "^(PASS|OPEN|clock_tree)" $(CLOCK_REPORT)/verdict.log
+	@grep -E "^(PASS|OPEN|FIGURE|clock_tree)" $(CLOCK_REPORT)/verdict.log
 
 # Arrivals at the heads of core_clk, on the placement estimates with which the tree's stage sizes
 # the heads and on the routed layout's slow-corner extraction from the clock report, and the
@@ -993,12 +993,13 @@ gate-budget: $(SRAM_LIBS)
 		$(call run_router,scripts/gate_budget.tcl,$(GATE_BUDGET:.txt=.log)) || { tail -n 20 $(GATE_BUDGET:.txt=.log); exit 1; }
 	@cat $(GATE_BUDGET)
 
-# A copy of the routed layout with one macro clock pin open, one on the core_clk port and one
-# capture flop's clock open must fail on exactly the items that these faults break. The macro pin
-# on the port's net also loads the root, which delays every sink by about 0.06 ns, so whether the
-# insertion verdict (latest sink at most 3.0 ns) fails on the copy depends on the layout's margin:
-# it did on the first outline of run M5 (3.046 ns) and not on the narrow one. That verdict is left
-# out of the comparison; run C24 saw it fail on release 1.1's tree.
+# A copy of the routed layout with one macro clock pin open, one on the core_clk port, one capture
+# flop's clock open and a detour of 1.2 mm on a hub's net must fail on exactly the items that these
+# faults break. The macro pin on the port's net also loads the root, which delays every sink by
+# about 0.06 ns, and the detour delays the sinks below its hub, so whether the insertion verdict
+# (latest sink at most 3.0 ns) fails on the copy depends on the layout's margin: it did on the
+# first outline of run M5 (3.046 ns) and not on the narrow one. That verdict is left out of the
+# comparison; run C24 saw it fail on release 1.1's tree.
 CLOCK_FAULTS := tests/cases/clock_faults
 clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@mkdir -p $(CLOCK_DIR)

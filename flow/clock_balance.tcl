@@ -3,8 +3,8 @@
 # head, which is a clock gate or a buffer. Each head and its group inverter can take one of a few
 # cells of their kind. The latest arrival under each head is timed with every choice, and each head
 # then takes the slowest choice that is not later than the latest head's fastest one and keeps the
-# group inverter's input within the given slew. The caller gives the command that brings the
-# parasitics up to date.
+# group inverter's input, and for a macro pin the leaf's input too, within the given slew. The
+# caller gives the command that brings the parasitics up to date.
 
 set head_families {
   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_2
@@ -14,6 +14,14 @@ set head_families {
 }
 set group_choices {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
 set macro_group_choices {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+
+# A port gate heads one macro clock pin and has three sizes where a buffer has seven. Most of a gate
+# head's delay is the gate's own edge into the group inverter's input, so the gate's size gives the
+# coarse step and the group inverter the fine one: six inverters whose inputs load the gate in steps
+# of 3 to 8 fF. The group inverter also drives the wire from the register span to the leaf at the
+# macro pin, so a choice must keep the leaf's input within the head slew as well.
+set port_gate_group_choices {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_4}
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -62,6 +70,7 @@ proc find_heads {} {
     dict lappend pins $name $pin
     if {[[$inst getMaster] isBlock]} {
       dict set heads $name macro 1
+      dict set heads $name leaf [$leaf getName]
     }
   }
   dict for {name list} $pins {
@@ -77,8 +86,11 @@ proc head_timing {heads} {
     foreach pin [dict get $entry pins] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    set group_input [get_pins -of_objects [get_cells [dict get $entry group]] -filter "direction == input"]
-    set slew [expr {max([get_property $group_input slew_max_rise], [get_property $group_input slew_max_fall])}]
+    set slew 0.0
+    foreach cell [concat [dict get $entry group] [expr {[dict exists $entry leaf] ? [dict get $entry leaf] : {}}]] {
+      set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+      set slew [expr {max($slew, [get_property $input slew_max_rise], [get_property $input slew_max_fall])}]
+    }
     dict set timing $head [list $latest $slew]
   }
   return $timing
@@ -102,7 +114,10 @@ proc balance_clock_heads {update_parasitics head_slew} {
     if {![llength $family]} {
       error "clock balance: head $head is a $master, which has no choices"
     }
-    set groups [expr {[dict exists $entry macro] ? $::macro_group_choices : $::group_choices}]
+    set groups $::group_choices
+    if {[dict exists $entry macro]} {
+      set groups [expr {$family eq [lindex $::head_families 1] ? $::port_gate_group_choices : $::macro_group_choices}]
+    }
     set list {}
     foreach head_cell $family {
       foreach group_cell $groups {
@@ -149,6 +164,18 @@ proc balance_clock_heads {update_parasitics head_slew} {
   }
   eval $update_parasitics
   set latencies [lmap result [dict values [head_timing $heads]] { lindex $result 0 }]
+
+  # Heads by cell, and each macro pin's head
+  set cells [dict create]
+  dict for {head result} [head_timing $heads] {
+    set head_cell [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $head] getMaster] getName]]
+    dict incr cells $head_cell
+    if {[dict exists $heads $head macro]} {
+      set group_cell [string map {sky130_fd_sc_hd__ {}} [[[$block findInst [dict get $heads $head group]] getMaster] getName]]
+      puts [format "clock balance: macro head %s %s, group %s, latest %.3f ns" $head $head_cell $group_cell [lindex $result 0]]
+    }
+  }
+  puts "clock balance: heads by cell: [join [lmap {name count} [lsort -stride 2 -index 0 $cells] { string cat $name " " $count }] {, }]"
   puts [format "clock balance: %d heads on %.3f ns, heads' latest %.3f to %.3f ns" [dict size $heads] $target \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }

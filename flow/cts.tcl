@@ -12,13 +12,13 @@ pad_cells
 
 # core_clk plan
 # The tree follows the plan of the specification (section Clocking). The root inverter at the west
-# pin drives four hubs in the middle of the registers' span, one for each half of it and each row
-# of taps. A hub drives a branch for each pair of columns in its quarter, and a branch the taps of
-# its two columns. A tap drives the heads of its area: a copy of a clock gate for each group of that
-# gate's registers, or a buffer for free registers and macro clock pins. Each head drives one group
-# inverter, and each group inverter a few leaf inverters, each over a small cluster of registers or
-# one macro clock pin. Every path from the pin thus passes root, hub, branch, tap, head, group and
-# leaf, six of them inverters, so every sink gets a rising edge.
+# pin drives four hubs, one for each half of the registers' span and each row of taps. A hub drives
+# a branch for each pair of columns in its half, and a branch the taps of its two columns. A tap
+# drives the heads of its area: a copy of a clock gate for each group of that gate's registers, a
+# buffer for free registers, and for a macro clock pin its SRAM wrapper's port gate. Each head
+# drives one group inverter, and each group inverter a few leaf inverters, each over a small
+# cluster of registers or one macro clock pin. Every path from the pin thus passes root, hub,
+# branch, tap, head, group and leaf, six of them inverters, so every sink gets a rising edge.
 set trunk_slew 0.35
 set head_slew 0.65
 set leaf_slew 0.15
@@ -30,6 +30,11 @@ set columns 8
 set rows 2
 set inverter sky130_fd_sc_hd__clkinv_16
 set branch_cell sky130_fd_sc_hd__clkinv_16
+# The two east columns hold few registers beside the queue and sample banks, so their taps are
+# smaller and stand nearer the pin (offsets in column widths), which shortens the longest branch.
+set tap_cells [concat [lrepeat 6 sky130_fd_sc_hd__clkinv_16] [lrepeat 2 sky130_fd_sc_hd__clkinv_8]]
+set tap_offsets {0 0 0 0 0 0 0.5 0.8}
+set branch_reach 800.0
 set head_buffer sky130_fd_sc_hd__clkbuf_4
 set group_cell sky130_fd_sc_hd__clkinv_16
 set leaf_cell sky130_fd_sc_hd__clkinv_8
@@ -84,14 +89,23 @@ foreach iterm [$clock_net getITerms] {
     error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] on core_clk is neither a register, a macro nor a clock gate"
   }
 }
+
+# Port gates
+# A gate whose gated net drives only macro clock pins is a port gate of an SRAM wrapper. It heads
+# its macro pin where a buffer would, so the pin keeps the stages of every other sink.
+set port_gates [dict create]
 foreach gate $gates {
   set gated_net [[output_of $gate] getNet]
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+  set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set macro_loads [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+  if {[llength $loads] && [llength $macro_loads] == [llength $loads]} {
+    dict set port_gates $gate 1
+  }
+  foreach iterm $loads {
     lappend sinks [list {*}[pin_xy $iterm] $iterm $gate]
   }
 }
-puts "clock tree: core_clk has [llength $sinks] sinks and [llength $gates] clock gates"
+puts "clock tree: core_clk has [llength $sinks] sinks, [llength $gates] clock gates, [dict size $port_gates] of them port gates"
 
 # Columns and rows
 # The columns and rows divide the registers' span evenly into the taps' areas. Macro clock pins
@@ -100,7 +114,7 @@ set xs {}
 set ys {}
 foreach sink $sinks {
   lassign $sink x y iterm kind
-  if {$kind eq "macro"} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
   lappend xs $x
   lappend ys $y
 }
@@ -185,27 +199,75 @@ proc move_sink {iterm net} {
 }
 
 # Root, hubs and branches
-# The root stands at the pin and drives four hubs in the middle of the registers' span, one for
-# each half of the span and each half of the band's height. A hub drives a branch for each pair of
-# columns in its quarter, and each branch the taps of its two columns. One hub for each row of
-# taps keeps the long wires of the middle of the tree on lightly loaded inverters.
+# The root stands at the pin. The four hubs stand together just east of the first macro that the
+# row of taps nearest the pin meets, so that the root drives about 0.5 mm of trunk and stays within
+# the trunk's slew (in the middle of the span they left it 1.5 mm and 0.54 ns at ss). A hub drives
+# a branch for each pair of columns in its half, and each branch the taps of its two columns. A
+# branch stands between its two columns, unless its hub's wire to that point, with the rise to the
+# branch's row, would be longer than branch_reach. It then stands where that wire and its own wire
+# to its farther tap are equally long, so that the hub and branch stages share the way east.
+set tap_ys {}
+for {set row 0} {$row < $rows} {incr row} {
+  lappend tap_ys [expr {$reg_south + ($row + 0.5) * $row_height}]
+}
+set hub_y [lindex $tap_ys 0]
+foreach tap_y $tap_ys {
+  if {abs($tap_y - $pin_y) < abs($hub_y - $pin_y)} {
+    set hub_y $tap_y
+  }
+}
+
+set hub_x $pin_x
+set nearest_west ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }] west south east north
+  if {$west >= $pin_x && $south <= $hub_y && $hub_y <= $north && ($nearest_west eq "" || $west < $nearest_west)} {
+    set nearest_west $west
+    set hub_x $east
+  }
+}
+
+proc branch_x {pair_taps rise} {
+  set middle [expr {([tcl::mathfunc::min {*}[dict values $pair_taps]] + [tcl::mathfunc::max {*}[dict values $pair_taps]]) / 2}]
+  if {abs($middle - $::hub_x) + $rise <= $::branch_reach} {
+    return $middle
+  }
+  set far_x $::hub_x
+  dict for {column tap_x} $pair_taps {
+    if {abs($tap_x - $::hub_x) > abs($far_x - $::hub_x)} {
+      set far_x $tap_x
+    }
+  }
+  if {$far_x >= $::hub_x} {
+    return [expr {max($::hub_x, ($::hub_x + $far_x - $rise) / 2)}]
+  }
+  expr {min($::hub_x, ($::hub_x + $far_x + $rise) / 2)}
+}
+
 set root [add_cell $inverter core_clk_root $pin_x $pin_y $clock_net]
 set root_net [drive_net $root core_clk_root]
-set hub_x [expr {($reg_west + $reg_east) / 2}]
+puts [format "clock tree: root at the pin (%.1f, %.1f), hubs at (%.1f, %.1f)" $pin_x $pin_y $hub_x $hub_y]
 set tap_nets [dict create]
-for {set half 0} {$half < 2} {incr half} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set tap_y [expr {$reg_south + ($row + 0.5) * $row_height}]
-    set hub [add_cell $inverter core_clk_hub_${half}_$row $hub_x $tap_y $root_net]
+set tap_places [dict create]
+for {set row 0} {$row < $rows} {incr row} {
+  set tap_y [lindex $tap_ys $row]
+  set rise [expr {abs($tap_y - $hub_y)}]
+  for {set half 0} {$half < 2} {incr half} {
+    set hub [add_cell $inverter core_clk_hub_${half}_$row $hub_x $hub_y $root_net]
     set hub_net [drive_net $hub core_clk_hub_${half}_$row]
     for {set pair [expr {$half * $columns / 4}]} {$pair < ($half + 1) * $columns / 4} {incr pair} {
-      set branch_x [expr {$reg_west + (2 * $pair + 1) * $column_width}]
-      set branch [add_cell $branch_cell core_clk_branch_${pair}_$row $branch_x $tap_y $hub_net]
-      set branch_net [drive_net $branch core_clk_branch_${pair}_$row]
+      set pair_taps {}
       foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-        set tap_x [expr {$reg_west + ($column + 0.5) * $column_width}]
-        set tap [add_cell $inverter core_clk_tap_${column}_$row $tap_x $tap_y $branch_net]
+        lappend pair_taps $column [expr {$reg_west + ($column + 0.5 - [lindex $tap_offsets $column]) * $column_width}]
+      }
+      set branch [add_cell $branch_cell core_clk_branch_${pair}_$row [branch_x $pair_taps $rise] $tap_y $hub_net]
+      set branch_net [drive_net $branch core_clk_branch_${pair}_$row]
+      dict for {column tap_x} $pair_taps {
+        set tap [add_cell [lindex $tap_cells $column] core_clk_tap_${column}_$row $tap_x $tap_y $branch_net]
         dict set tap_nets [list $column $row] [drive_net $tap core_clk_tap_${column}_$row]
+        dict set tap_places [list $column $row] [list [lindex $tap_cells $column] $tap_x $tap_y $branch_net]
       }
     }
   }
@@ -217,7 +279,7 @@ for {set half 0} {$half < 2} {incr half} {
 # it part of the delay of the four most loaded stages.
 create_ndr -name clock_trunk -spacing *2 -width *1
 foreach net [$block getNets] {
-  if {[regexp {^core_clk_(root|hub|branch|tap)_.*_out$|^core_clk_root_out$} [$net getName]]} {
+  if {[regexp {^core_clk_(root|hub|branch|tap)(_.*)?_out$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -225,29 +287,50 @@ foreach net [$block getNets] {
 # Heads, groups and leaves
 # Each group of a tap's area (free registers, macro clock pins, or the registers of one clock
 # gate) is cut into leaf clusters, the leaves into sets of leaves_per_group under one group
-# inverter, and the groups into sets of groups_per_head under one head. The first copy of each gate keeps the
-# gate's own instance and output net. A macro pin's head and group stand at the nearest point of
-# the register span, and its leaf at the pin.
+# inverter, and the groups into sets of groups_per_head under one head. The first copy of each gate
+# keeps the gate's own instance and output net. A macro pin's head, a buffer or its port gate, and
+# its group stand at the nearest point of the register span, and its leaf at the pin.
 set gate_copies [dict create]
 set head_count 0
+
+# A tap drives at most heads_per_tap heads. The areas with many gate copies get a second tap beside
+# the first on the same branch, since one inverter over all of them passed the trunk's slew.
+set heads_per_tap 12
+set tap_heads [dict create]
+proc tap_for_head {column row} {
+  set key [list $column $row]
+  set count [expr {[dict exists $::tap_heads $key] ? [dict get $::tap_heads $key] : 0}]
+  if {$count > 0 && $count % $::heads_per_tap == 0} {
+    lassign [dict get $::tap_places $key] cell x y branch_net
+    set name core_clk_tap_${column}_${row}_[expr {$count / $::heads_per_tap}]
+    set tap [add_cell $cell $name $x $y $branch_net]
+    set tap_net [drive_net $tap $name]
+    assign_ndr -ndr clock_trunk -net [$tap_net getName]
+    dict set ::tap_nets $key $tap_net
+  }
+  dict set ::tap_heads $key [incr count]
+  dict get $::tap_nets $key
+}
+
 set group_count 0
 set leaf_count 0
 dict for {key members} $groups {
   lassign $key column row kind
-  set tap_net [dict get $tap_nets [list $column $row]]
-  set span [expr {$kind eq "macro" ? 1.0 : $leaf_span}]
+  set macro_pins [expr {$kind eq "macro" || [dict exists $port_gates $kind]}]
+  set span [expr {$macro_pins ? 1.0 : $leaf_span}]
   set clusters [bisect $members $leaf_sinks $span]
   set leaves [lmap cluster $clusters { list {*}[centroid $cluster] $cluster }]
-  set per_group [expr {$kind eq "macro" ? 1 : $leaves_per_group}]
+  set per_group [expr {$macro_pins ? 1 : $leaves_per_group}]
   set group_sets [lmap set [bisect $leaves $per_group 1e9] { list {*}[centroid $set] $set }]
-  set per_head [expr {$kind eq "macro" ? 1 : $groups_per_head}]
+  set per_head [expr {$macro_pins ? 1 : $groups_per_head}]
   foreach head_set [bisect $group_sets $per_head 1e9] {
     lassign [centroid $head_set] x y
-    if {$kind eq "macro"} {
+    if {$macro_pins} {
       set x [clamp $x $reg_west $reg_east]
       set y [clamp $y $reg_south $reg_north]
     }
     set name core_clk_head_$head_count
+    set tap_net [tap_for_head $column $row]
     if {$kind in {free macro}} {
       set head [add_cell $head_buffer $name $x $y $tap_net]
       set head_net [drive_net $head $name]
@@ -281,7 +364,7 @@ dict for {key members} $groups {
     incr head_count
     foreach group_set $head_set {
       lassign $group_set x y leaves
-      if {$kind eq "macro"} {
+      if {$macro_pins} {
         set x [clamp $x $reg_west $reg_east]
         set y [clamp $y $reg_south $reg_north]
       }
@@ -302,7 +385,9 @@ dict for {key members} $groups {
   }
 }
 dict for {gate copies} $gate_copies {
-  puts "clock tree: [$gate getName] in $copies copies"
+  if {![dict exists $port_gates $gate]} {
+    puts "clock tree: [$gate getName] in $copies copies"
+  }
 }
 puts "clock tree: core_clk has [llength $made_cells] new cells, $head_count heads, $group_count groups, $leaf_count leaves"
 

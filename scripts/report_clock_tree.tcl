@@ -1,5 +1,5 @@
 # Insertion delay, skew and slew at every clock sink of the routed layout, at each corner and mode,
-# and the structure of the core_clk tree
+# and the structure and trunk slews of the core_clk tree
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scenes.tcl
@@ -285,6 +285,63 @@ proc write_structure {clock scene file} {
   puts "clock tree structure: [dict size $cells] tree cells, levels [lindex $sink_list 0] to [lindex $sink_list end]"
 }
 
+# Trunk slews
+# The trunk is the first four levels of tree cells below the clock's port: the root, hubs,
+# branches and taps. A stage's slew is the greatest at its output and at every input on its net,
+# because the edge is slowest at the far end of a long wire.
+set trunk_levels 4
+
+proc write_trunk {clock scene file} {
+  set block [ord::get_db_block]
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set lines [list "Trunk of $clock, $scene" [format "%5s %-28s %-28s %6s %9s %9s  %s" level instance cell loads out_ps \
+    worst_ps "worst pin"]]
+  set count 0
+  set seen [dict create]
+  for {set level 1} {$level <= $::trunk_levels} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach output [clock_outputs $inst] {
+          set out_net [$output getNet]
+          set out_pin [get_pins [string map {\\ {}} [$output getName]]]
+          set out_slew [get_property $out_pin slew_max]
+          if {$out_slew eq ""} {
+            error "clock tree: no slew at [get_full_name $out_pin]"
+          }
+          set worst $out_slew
+          set worst_pin [get_full_name $out_pin]
+          set loads 0
+          foreach load [$out_net getITerms] {
+            if {[$load isOutputSignal]} continue
+            incr loads
+            set slew [get_property [get_pins [string map {\\ {}} [$load getName]]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+              set worst $slew
+              set worst_pin [string map {\\ {}} [$load getName]]
+            }
+          }
+          lappend lines [format "%5d %-28s %-28s %6d %9.1f %9.1f  %s" $level [$inst getName] [[$inst getMaster] getName] \
+            $loads [expr {$out_slew * 1000}] [expr {$worst * 1000}] $worst_pin]
+          lappend next $out_net
+          incr count
+        }
+      }
+    }
+    set nets $next
+  }
+  lappend lines "end trunk $count stages"
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "clock tree trunk: $count stages in $::trunk_levels levels"
+}
+
 # Timing of one corner
 # A session with CLOCK_CORNER set times that corner in both modes and writes a table of every sink.
 # Each corner gets a session of its own because, with several corners loaded, the timer mixes
@@ -369,6 +426,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
   if {$corner eq $structure_corner} {
     write_structure core_clk func_$corner $clock_out/structure.txt
+    write_trunk core_clk func_$corner $clock_out/trunk.txt
     write_tree_cells $clock_out/tree_cells.txt
   }
   exit 0
@@ -504,8 +562,31 @@ if {![file exists $clock_out/structure.txt]} {
     lappend report_faults "tree structure cut short"
   }
 }
+
+# The trunk's table is whole when its closing line counts its stages.
+set trunk_rows {}
+set trunk_lines {}
+if {![file exists $clock_out/trunk.txt]} {
+  lappend report_faults "no trunk table"
+} else {
+  set channel [open $clock_out/trunk.txt]
+  set trunk_lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set count ""
+  foreach line [lrange $trunk_lines 2 end] {
+    if {[regexp {^end trunk (\d+) stages$} $line -> count]} break
+    if {![regexp {^\s*(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+(\S+)$} $line -> level inst cell loads out worst pin]} {
+      lappend report_faults "trunk table line '$line' unparsed"
+      continue
+    }
+    lappend trunk_rows [list $inst $worst $pin]
+  }
+  if {$count eq "" || $count != [llength $trunk_rows]} {
+    lappend report_faults "trunk table cut short"
+  }
+}
 verdict report [expr {![llength $report_faults]}] \
-  "$table_count tables of [llength $netlist_sinks] sinks and the tree structure, whole and parsed[sample $report_faults]"
+  "$table_count tables of [llength $netlist_sinks] sinks, the tree structure and the trunk table, whole and parsed[sample $report_faults]"
 
 # Summary
 proc summary_row {clock corner mode kind rows} {
@@ -575,6 +656,49 @@ verdict insertion [expr {$latest_core > 0 && $latest_core <= $insertion_limit}] 
 verdict insertion_bound [expr {$latest_core > 0 && $latest_core <= 1.15 * $shortest_insertion}] \
   [format "core_clk's latest sink at ss_100C_1v60 %.3f ns (at most 15%% over the shortest, %.2f ns: %.3f ns)" \
     $latest_core $shortest_insertion [expr {1.15 * $shortest_insertion}]]
+
+# Trunk slew
+# Every stage from the root to the taps must keep its net within 0.35 ns at the slow corner (the
+# specification, section Clocking). The leaves keep the slew that they are built to and have no
+# limit here, so their worst figure is only reported.
+set trunk_limit_ps 350.0
+set over {}
+set worst_trunk {0.0 - -}
+foreach row $trunk_rows {
+  lassign $row inst worst pin
+  if {$worst > [lindex $worst_trunk 0]} {
+    set worst_trunk [list $worst $inst $pin]
+  }
+  if {$worst > $trunk_limit_ps} {
+    lappend over "$inst [format %.1f $worst] ps at $pin"
+  }
+}
+if {![llength $trunk_rows]} {
+  set text "no stage of core_clk's trunk read"
+} elseif {[llength $over]} {
+  set shown [lrange $over 0 5]
+  set more [expr {[llength $over] > 6 ? ", and [expr {[llength $over] - 6}] more" : ""}]
+  set text [format "%d of %d stages of core_clk's trunk over %.2f ns at ss_100C_1v60: %s%s" [llength $over] \
+    [llength $trunk_rows] [expr {$trunk_limit_ps / 1000}] [join $shown {, }] $more]
+} else {
+  lassign $worst_trunk worst inst pin
+  set text [format "%d stages of core_clk's trunk, root to taps, within %.2f ns at ss_100C_1v60 (worst %.1f ps at %s, %s)" \
+    [llength $trunk_rows] [expr {$trunk_limit_ps / 1000}] $worst $inst $pin]
+}
+verdict trunk_slew [expr {[llength $trunk_rows] && ![llength $over]}] $text
+
+set leaf_slew {0.0 -}
+foreach mode [dict keys $mode_constraints] {
+  if {![dict exists $tables ss_100C_1v60 $mode]} continue
+  foreach row [dict get $tables ss_100C_1v60 $mode] {
+    lassign $row clock kind latency pin slew
+    if {$clock eq "core_clk" && $slew ne "-" && $slew > [lindex $leaf_slew 0]} {
+      set leaf_slew [list $slew $pin]
+    }
+  }
+}
+set leaf_text [format "core_clk's worst sink clock-pin slew at ss_100C_1v60: %.1f ps at %s" {*}$leaf_slew]
+puts "FIGURE $leaf_text"
 
 # Every sink reached by a clock, with a propagated rising arrival from it
 set unclocked [dict create]
@@ -766,6 +890,9 @@ puts $channel ""
 puts $channel [join $tree_lines \n]
 puts $channel ""
 puts $channel [join [lrange $structure 0 end-1] \n]
+puts $channel ""
+puts $channel [join [lrange $trunk_lines 0 end-1] \n]
+puts $channel $leaf_text
 close $channel
 puts [join $summary \n]
 
