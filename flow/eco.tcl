@@ -67,7 +67,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_mode func
 
 # Setup on the extracted wires, where the route's repair saw only global routes
-repair_timing -setup -setup_margin 0.05
+# The margin is the specification's +0.15 ns after power recovery. With 0.05 ns the last round
+# left a cap_clk output path of the first outline at +0.113 ns, which power recovery had sized
+# down and the reroute lengthened (run T8).
+repair_timing -setup -setup_margin 0.15
 
 # Legalization and wires of the new and resized cells
 legalize_changed $routed
