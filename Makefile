@@ -473,11 +473,12 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
 	$(call run_paired_equivalence,$(EQUIV_GOLDEN),$(EQUIV_NETLIST),$(EQUIV_DIR)/netlist)
 	test "$$(cat $(EQUIV_DIR)/netlist/exit_code)" = 0
 
-# Two faulty copies of the netlist must fail the second step, each naming a register that the fault
-# reaches: one copy of the table's clock gate reading the peak gate's enable (the table's clock
-# differs), and one input of a result-queue gate tied to another net (its data differs). The
-# checker names the first register that does not pair and ends without a verdict of equal (exit 1
-# or 2); any other end fails the target.
+# Two faulty copies of the netlist must fail the second step: one copy of the table's clock gate
+# reading the peak gate's enable, and one input of a result-queue gate tied to another net. The
+# checker must end without a verdict of equal (exit 1 or 2) and give the reason that registers do
+# not pair; any other end fails the target. On release 1.2's netlist it named the register that
+# the fault reaches (the table's clock or a result-queue register's data). On release 2.0's it
+# stops at the pairing without naming one, for either fault, while the unchanged netlist passes.
 EQUIV_FAULTS := tests/cases/equiv_faults
 equiv-fails: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
 	mkdir -p $(EQUIV_DIR)
