@@ -98,3 +98,11 @@ cd $$(realpath $(1)) && { $(EQCHECK) inputs/release.v inputs/changed.v --top $(T
 	test $$? -le 1 || { tail -n 20 eqcheck.out; exit 1; }; }
 $(PYTHON) tools/comparison_points.py $(1)/report.json > $(1)/points.txt
 endef
+
+# Gate-level simulation of a bench from an all-ones start of the design under test: $(1) file list,
+# $(2) top, $(3) plusargs, $(4) log. The design runs in two states from ones, with the kit's cell
+# models and no cell delays.
+run_gate_level_ones = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify -DUNIT_DELAY= \
+	-DFUNCTIONAL --threads $(TOOL_THREADS) --two-state=1 --two-state-module $(TOP) $(3) > $(4) 2>&1
+# The simulator's own notes and warnings in a run's log, which a bench's verdict line precedes
+GATE_LEVEL_NOTES := ^poppy: 
