@@ -583,6 +583,41 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	@grep -q "XCHECK FAIL" $(XCHECK_DIR)/fail.log
 
 
+# Gate-level runs from an all-ones start
+# Every run of the top-level testbench on a routed netlist, with the design under test starting
+# from all ones in an event-driven simulation. This stands in for sign-off's runs from ones, where
+# each gated clock net shows a falling edge at time zero that no gate makes, since the simulator
+# there fills the net with ones before its first evaluation (specification, section Status).
+GL_NETLIST ?= $(LAYOUT_DIR)/6_eco.v
+GL_DIR := $(BUILD)/gate_ones/$(VARIANT)
+GL_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+GL_FILES = $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v $(wildcard $(MODELS)/sky130_sram_*.v) \
+	$(1) tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv
+CORE_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+.PHONY: gatesim-ones gatesim-ones-fails
+
+gatesim-ones: $(GL_NETLIST)
+	@test -n "$(GL_TESTS)" || { echo "gatesim-ones: no bench runs in design.json"; exit 1; }
+	rm -rf $(GL_DIR)
+	mkdir -p $(GL_DIR)
+	printf '%s\n' $(call GL_FILES,$(GL_NETLIST)) > $(GL_DIR)/files.f
+	for test in $(GL_TESTS); do \
+	  $(call run_gate_level_ones,$(GL_DIR)/files.f,collision_resolver_tb,+test=$$test +period_ns=$(CORE_PERIOD),$(GL_DIR)/$$test.log) || \
+	    { echo "gatesim-ones: $$test ended with an error"; tail -n 5 $(GL_DIR)/$$test.log; exit 1; }; \
+	  grep -v "$(GATE_LEVEL_NOTES)" $(GL_DIR)/$$test.log | tail -n 1 | grep -q "^BENCH PASS$$" && ! grep -q "BENCH FAIL" $(GL_DIR)/$$test.log || \
+	    { echo "gatesim-ones: $$test did not pass"; grep -v "warning" $(GL_DIR)/$$test.log | tail -n 5; exit 1; }; \
+	  echo "PASS $$test from all ones"; \
+	done
+
+# A copy of the netlist whose queue port 0 gate takes port 1's enable must fail the smoke run.
+gatesim-ones-fails: $(GL_NETLIST)
+	mkdir -p $(GL_DIR)
+	$(PYTHON) $(EQUIV_FAULTS)/rewire_gate.py tests/cases/gate_level_faults/queue_gate.txt $(GL_NETLIST) $(GL_DIR)/faulty.v
+	printf '%s\n' $(call GL_FILES,$(GL_DIR)/faulty.v) > $(GL_DIR)/faulty.f
+	$(call run_gate_level_ones,$(GL_DIR)/faulty.f,collision_resolver_tb,+test=smoke +period_ns=$(CORE_PERIOD),$(GL_DIR)/faulty.log) || true
+	! grep -q "^BENCH PASS$$" $(GL_DIR)/faulty.log
+	grep "BENCH FAIL" $(GL_DIR)/faulty.log
+
 # Scan flush
 # Every chain of a stitched netlist shifts a signature at the shift period, and each scan output
 # must show it after exactly its own chain's length in clock edges. The lengths are traced from
@@ -918,6 +953,8 @@ signoff:
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)
 	$(call signoff_step,scan_base,VARIANT=base SCAN_NETLIST=$(FLOW_BUILD)/base/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,scan_narrow,VARIANT=narrow SCAN_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v scan-flush scan-flush-fails)
+	$(call signoff_step,ones_base,VARIANT=base gatesim-ones gatesim-ones-fails)
+	$(call signoff_step,ones_narrow,VARIANT=narrow gatesim-ones)
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
@@ -999,17 +1036,20 @@ gate-budget: $(SRAM_LIBS)
 # faults break. The macro pin on the port's net also loads the root, which delays every sink by
 # about 0.06 ns, and the detour delays the sinks below its hub, so whether the insertion verdict
 # (latest sink at most 3.0 ns) fails on the copy depends on the layout's margin: it did on the
-# first outline of run M5 (3.046 ns) and not on the narrow one. That verdict is left out of the
-# comparison; run C24 saw it fail on release 1.1's tree.
+# first outline of run M5 (3.046 ns) and not on the narrow one. That verdict and the bound on it,
+# which no tree of ours meets, are left out of the comparison; run C24 saw the first fail on release
+# 1.1's tree. The copy is judged without the pending list, so that an item listed as open there
+# still fails, and the trunk's failure must name the hub with the detour.
 CLOCK_FAULTS := tests/cases/clock_faults
 clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	@mkdir -p $(CLOCK_DIR)
 	sh $(CLOCK_FAULTS)/make_faulty_def.sh $(CLOCK_DEF) $(CLOCK_DIR)/faulty.def
 	$(call clock_corners,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
-	! $(call clock_verdict,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
+	! CLOCK_PENDING=/dev/null $(call clock_verdict,$(CLOCK_DIR)/faulty.def,$(CLOCK_DIR)/faulty)
 	sed -n 's/^FAIL .*\[clock_\([a-z_]*\)_$(VARIANT)\]$$/\1/p' $(CLOCK_DIR)/faulty/verdict.log | \
-		sed '/^insertion$$/d' | sort -u > $(CLOCK_DIR)/faulty.keys
+		sed '/^insertion$$/d; /^insertion_bound$$/d' | sort -u > $(CLOCK_DIR)/faulty.keys
 	diff $(CLOCK_FAULTS)/expected_failures.txt $(CLOCK_DIR)/faulty.keys
+	grep -E "^FAIL .* core_clk_hub_1_1 [0-9.]+ ps .*\[clock_trunk_slew_$(VARIANT)\]$$" $(CLOCK_DIR)/faulty/verdict.log
 	@grep -E "^FAIL" $(CLOCK_DIR)/faulty/verdict.log
 
 # Power of a sign-off run by group, from its power per instance and the clock report's tree cells,

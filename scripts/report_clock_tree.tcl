@@ -443,9 +443,11 @@ set open_items 0
 # Pending misses
 # Rows of signoff/pending whose key has no colon are the project's own. A failing item listed
 # there is reported OPEN and does not fail the check. A listed item that passes must be removed.
+# The fault test reads no list (CLOCK_PENDING=/dev/null), so that every item its faults break fails.
+set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
 set pending [dict create]
-if {[file exists signoff/pending]} {
-  set channel [open signoff/pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
   foreach line [split [read $channel] \n] {
     set key [lindex [regexp -inline {^\S+} $line] 0]
     if {$key eq "" || [string match #* $key] || [string match *:* $key]} continue
