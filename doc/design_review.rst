@@ -655,6 +655,50 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        round and the report time on those files, with the setup floor of +0.15 ns that power
        recovery keeps (record ``runs/eco1.rst``, runs E17 to E19).
      - Runs E17 to E19, sign-off runs S29 and S30.
+   * - DR-Q1
+     - A port gate that opens in the access cycle alone leaves the macro with a registered select
+       behind a stopped clock after the port's last access. A queue record written in cycle c and
+       read in c + 1 then meets a stale write of the same address at port 1's falling edge, and the
+       real macro keeps its word line and write drivers on.
+     - serious
+     - Each port gate is also open in the cycle after an access, from a copy of the port's enable
+       registered in the wrapper, so every access ends with an edge at which the macro registers
+       its select high. The copies are set by the core reset, so the gates run in reset and every
+       macro leaves reset deselected.
+     - The locked testbench and its SRAM models; the wrapper unit bench (read after a lone write,
+       after idle, back to back, random gaps, test enable, reset, and a check of the models'
+       registered selects), which ``make sram-wrapper-fails`` sees fail on gates open in the access
+       cycle alone, for both ports and for port 1 alone; sign-off's gate-level simulation of the
+       synthesized and routed netlists.
+   * - DR-Q2
+     - A slew limit on every stage fails the leaves and the clock targets: meeting 0.15 ns at the
+       registers at ss takes about 250 more leaf inverters, about 1.4 mW and the margin under
+       3.0 ns.
+     - serious
+     - The clock report holds the trunk (root to taps) to 0.35 ns at ss and reports the leaves'
+       built slew as a figure. The specification states the leaves' built slew, under sign-off's
+       150 ps at the typical corner.
+     - ``make clock-report`` (item ``trunk_slew``) with ``make clock-report-fails``, which adds a
+       1.2 mm detour to a hub's net and must fail that item; sign-off's ``clocks`` check.
+   * - DR-Q3
+     - The port gates and the ECO's cells move the narrow outline's utilization out of its 48.0%
+       window, and a whole site of strip would move the east pins off their list.
+     - moderate
+     - Both dies are fixed in the floorplan script (the narrow strip at 187 sites), as the chip's
+       floorplan fixes them, and the new netlist's utilization is stated: 43.32% and 48.18% at
+       freeze. The first outline's window (43% within 0.5 points) holds it, and the narrow one's
+       is restated as 48.18% within 0.05 points.
+     - ``make check-floorplan`` on both outlines in CI and the pin lists.
+   * - DR-Q4
+     - A gate at the head sees its clock three stages before the macro pin, so an enable loses the
+       head, group and leaf delays and the gate's larger setup; the combinational sample port
+       enable is the one to watch, and the gate has three sizes where a buffer head has seven.
+     - moderate
+     - Every chip-select path was read on release 1.2's routed first outline with a gate at the
+       head (run G1): the worst keeps 3.39 ns, so no enable moves a cycle earlier. The gate heads
+       are balanced by gate size and a finer choice of group inverter.
+     - ``make gate-budget`` (run G1), sign-off's clock-gating checks in both modes (``slack``),
+       its skew figure and the clock report.
 
 The estimator figures of DR16 come from a floating-point copy of the estimator with 200 random
 phases and segment positions per case, and those of DR24 from 200 random symbol sequences per

@@ -10,11 +10,11 @@ on the same edge. The channelizer's 96-bit capture bus and its valid cross the b
 edge to the north edge through two registers on their own clock, on the way to the capture buffer.
 
 The block is one flat level, ``collision_resolver``, in sky130hd with eight SRAM macros from
-sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. The RTL is frozen at commit 37b31d8, and its
-synthesized netlist has 51,131 standard cells, 8,683 of them flops, besides the eight macros. The
-block comes in two revisions built from that one netlist:
+sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. Release 2.0's RTL is frozen at commit
+8fda7a4, and its synthesized netlist has 51,388 standard cells after the scan swap, 8,700 of them
+flops, besides the eight macros. The block comes in two revisions built from that one netlist:
 
-.. list-table:: Outlines of run L13
+.. list-table:: Outlines of release 2.0 (run T9)
    :header-rows: 1
    :widths: 18 22 16 44
 
@@ -24,19 +24,29 @@ block comes in two revisions built from that one netlist:
      - Difference
    * - first outline
      - 2,310.12 by 1,444.32
-     - 43.16%
+     - 43.32%
      -
    * - narrow outline
      - 2,224.10 by 1,444.32
-     - 48.00%
+     - 48.18%
      - a strip of 86.02 um (187 sites, 3.72% of the width) along the east edge given to the
        demodulator bank. The east pins move west with the edge, and ``u_queue_high`` moves
        104.42 um west. Placement, clock trees, buffering, routing and scan order were redone.
 
-Utilization at freeze is the netlist's 529,729 um2 of cells, with every flop counted as its scan
-flop, over the core area less the macro area. The narrow revision is sized for 48.0% of that
-netlist, and its strip follows from that figure rather than from a share of the width (the
-specification, section Outline).
+Utilization at freeze is the netlist's 531,670 um2 of cells, with every flop counted as its scan
+flop, over the core area less the macro area. The narrow revision was sized for 48.0% of release
+1.0's netlist (529,729 um2), and its strip follows from that figure rather than from a share of
+the width (the specification, section Outline). The chip's floorplan fixes both dies, so release
+2.0 keeps them, and every pin is equal to release 1.1's pin list of its outline.
+
+Release 2.0 gates each SRAM clock pin by its port's access and 27 groups of rarely loaded
+registers by their load enables, which brings the block from 109.53 mW to 81.26 mW at the
+typical corner on the workload (81.88 mW in the narrow outline). Its function at the ports is
+release 1.1's. Its sign-off runs (S31 and S32) end with the items that the README lists as open,
+and no release run has been made yet, so the chip should take release 2.0's views as a
+preliminary revision until it is signed off. Release 1.2's views, built from its release commit
+2158e46, stay the signed-off reference for the pins and the outline, which release 2.0 does not
+change.
 
 Both outlines ended the whole sign-off in SIGNOFF PASS, the first in run S13 and the narrow one
 in run S14, which repeated run S12 once the narrow goal on the die area had been corrected. The
@@ -60,8 +70,8 @@ Delivered views
 ===============
 
 ``make handoff`` writes the views of each revision from its routed database into
-``build/handoff/eco1_base`` and ``build/handoff/eco1_narrow`` (release 1.1, first and narrow
-outline), and ``build/handoff/base`` and ``build/handoff/narrow`` (release 1.0). It builds no
+``build/handoff/base`` and ``build/handoff/narrow`` (release 2.0, first and narrow outline). It
+builds no
 layout itself, so ``make signoff`` or the layout targets must have run first. For another routed
 layout, ``make VARIANT=base HANDOFF_FROM=FOLDER HANDOFF_STAGE=STAGE HANDOFF_OUT=OUT
 handoff-views`` reads ``STAGE.odb``, ``STAGE.def`` and the GDS from ``FOLDER`` and writes the
@@ -102,9 +112,8 @@ of files, and its ``work`` folder holds only intermediate files:
        to figures (section Port budgets). They source nothing.
 
 The runs table and the run records in ``runs/`` go with the views. The sign-off configurations
-that judged the two revisions are ``signoff/collision_resolver_eco1.toml`` and
-``signoff/collision_resolver_narrow_eco1.toml`` for release 1.1, and
-``signoff/collision_resolver.toml`` and ``signoff/collision_resolver_narrow.toml`` for release 1.0.
+that judge the two revisions are ``signoff/collision_resolver.toml`` and
+``signoff/collision_resolver_narrow.toml``.
 
 The SRAM macros have a typical Liberty view only. Every input of the block goes to a register and
 every output comes from one, and the macros' clock pins are sinks of the register tree, so no arc
@@ -115,9 +124,9 @@ pins on met5 and the blockage of met1 to met4), and then runs ``make check-sdc``
 budgets). ``make check-liberty``, which ``make signoff`` runs after the hand-off, reads each timing
 model as the only cell of a shell. The model must give every port the setup and hold slack of the
 flat routed netlist within 20 ps, on the same parasitics and constraints, at every corner. The
-views of the release layouts pass both checks in both revisions. The models' worst difference
-from the flat timing is 10.4 ps in the first outline and 7.4 ps in the narrow one, both at
-ss_100C_1v60.
+views of release 2.0's layouts pass both checks in both revisions (run V2). The models' worst
+difference from the flat timing is 8.1 ps in the first outline and 6.5 ps in the narrow one, both
+at ss_100C_1v60.
 
 The SPEF files are extracted the way sign-off extracts them, so a chip timing run with the views
 sees the block as sign-off did. The table gives the worst slack of the routed netlist on the
@@ -247,6 +256,12 @@ from it. In scan shift the tester drives both clock pins at 25 MHz.
 
 Insertion delay and skew
 ------------------------
+
+Release 2.0's tree (run T9) reaches core_clk's register sinks after 2.282 to 2.858 ns in the first
+outline and 2.256 to 2.841 ns in the narrow one at the slow corner, and sign-off measures a mean of
+2.672 and 2.651 ns, which a chip's tree takes as the pin's insertion delay (runs S31 and S32). The
+skew, 0.578 and 0.586 ns, is larger than release 1.2's and is an open item. The table below is
+release 1.2's.
 
 Release 1.2 builds core_clk's tree from the floorplan (the specification, section Clocking). Its
 insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.640 to 2.984 ns against

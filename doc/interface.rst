@@ -193,6 +193,14 @@ That is 109 pins on the east edge, 121 on the west, 99 on the south and 97 on th
 ``func`` mode ``test_mode`` and ``scan_en`` must be held at 0. In ``shift`` the resets are
 synchronous inputs with the shift budget.
 
+Since release 2.0, four inputs also reach the enable of a clock gate inside the block:
+``demod_sample_tvalid`` and ``demod_desc_tvalid`` (the ingress skid and staging registers),
+``host_config_tvalid`` (the configuration skid register) and ``host_result_tready`` (the result
+skid register). A gate's latch sees its clock about 1.0 to 1.4 ns before the registers behind it
+do, so these inputs have that much less of the cycle inside the block than a register's data
+input. Their budgets do not change, and sign-off's clock-gating checks time them in both modes.
+``scan_en`` opens every gate, the SRAM port gates included.
+
 AXI4-Stream rules
 =================
 

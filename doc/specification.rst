@@ -196,6 +196,23 @@ edge in c + 1, and the wrapper registers the data beside the macro at the end of
 used for writes only. A read and a write of the same address in the same cycle are not defined
 by the macro, and the design must never issue them.
 
+Each macro clock pin runs off a clock gate of its own in the wrapper (``u_port0_gate`` for
+``clk0``, ``u_port1_gate`` for ``clk1``). The macro registers its chip select, write enable,
+address and data at the rising edge, and it keeps its word line and write drivers on from a
+registered select while the clock is low. A gate that opened in the access cycle alone would
+therefore leave the port selected behind a stopped clock after its last access, and the macro
+would keep writing that address. The gate of a port is open in the cycle in which the port is
+enabled and in the cycle after it, from a copy of the enable that the wrapper registers on the
+ungated clock, so every access ends with an edge at which the macro registers its select high
+(design review, row DR-Q1). The copy is held high while the core reset is asserted, so that the
+gates run in reset and every macro leaves reset deselected, whatever its registers held at power
+up. ``scan_en`` opens both gates during scan shift. The read data register beside the macro stays
+on the ungated clock, so the read latency of two cycles does not change.
+
+For example, a queue record written in cycle c and read in c + 1 opens port 0's gate in c and
+c + 1. The edge at the end of c writes the record, the edge at the end of c + 1 registers the
+select high, and port 1's read at the end of c + 1 meets no write in the macro's registers.
+
 Working-bank mapping
 --------------------
 
@@ -970,7 +987,8 @@ is never compared with the target. At RTL freeze we take the cell area of the sy
 with every flop counted as its scan flop and without tap cells, as the floorplan stage reports it
 (``2_floorplan_area.rpt``, after the scan swap). The floorplan check
 (``scripts/check_floorplan.tcl``) holds this figure to 43% within half a point in the first
-outline, whose die is fixed, and to 48.0% within 0.05 points in the narrow one. After placement it
+outline, whose die is fixed, and to 48.18% within 0.05 points in the narrow one, the figure of
+release 2.0's netlist on the fixed narrow die (below). After placement it
 also reports the cell area with taps and repair buffers over the core area less the macro area,
 and fails above 53% in the first outline and 58% in the narrow one.
 
@@ -1012,6 +1030,15 @@ as the whole number of sites that brings the utilization at freeze nearest to 48
 The strip is 3.72% of the die's width, and the narrow die is 2,224.10 by 1,444.32 um. The first
 outline joins the locked limits as its die area, and the narrow one has a goal on its die area in
 its own sign-off configuration.
+
+The chip's floorplan fixes both dies, so release 2.0 keeps them and the floorplan script fixes
+the strip at 187 sites. Release 2.0's netlist has 531,670 um2 of cells at freeze, which gives
+43.32% in the first outline and 48.18% in the narrow one (design review, row DR-Q3):
+
+::
+
+    531,670 / 1,227,387 = 43.32%    first outline
+    531,670 / 1,103,614 = 48.18%    narrow outline
 
 Macro placement
 ---------------
@@ -1369,15 +1396,20 @@ The core_clk tree
 
 The tree is built by ``flow/cts.tcl`` from the floorplan. The registers' span, about 2.06 mm by
 0.57 mm of band, is cut into eight columns and two rows. A root inverter at the pin drives four
-hubs in the middle of the span, one for each half and row. Each hub drives a branch for each pair
-of columns in its quarter, and each branch the taps of its two columns. Every tap drives the heads
-of its area: a copy of a clock gate for each group of that gate's registers, and a buffer for free
-registers and macro clock pins. Each head drives a group inverter, and each group inverter up to
-six leaf inverters, each over a cluster of up to 28 registers within 150 um of half perimeter or
-one macro clock pin. Every sink therefore has the same stages above it: root, hub, branch, tap,
-head, group and leaf, six of them inverters, so that every sink sees the rising edge. The gate copies keep their unit's enable and test
-enable, so each unit's registers are gated exactly as the RTL gates them, and sign-off's equivalence
-check proves the copies.
+hubs, which stand together just east of the first macro that the row of taps nearest the pin
+meets, so that the root drives about 0.5 mm of trunk. Each hub drives a branch for each pair of
+columns in its half of the span and row, and each branch the taps of its two columns. A branch
+stands between its two columns unless its hub's wire to that point would be longer than 800 um,
+and it then stands where that wire and its own wire to its farther tap are equally long. Every tap
+drives the heads of its area: a copy of a clock gate for each group of that gate's registers, a
+buffer for free registers, and for a macro clock pin the port gate of its SRAM wrapper. A tap
+drives at most 12 heads, and an area with more gets a second tap beside the first on the same
+branch. Each head drives a group inverter, and each group inverter up to six leaf inverters, each
+over a cluster of up to 28 registers within 150 um of half perimeter or one macro clock pin. Every
+sink therefore has the same stages above it: root, hub, branch, tap, head, group and leaf, six of
+them inverters, so that every sink sees the rising edge. The gate copies keep their unit's enable
+and test enable, so each group's registers are gated exactly as the RTL gates them, and sign-off's
+equivalence check proves the copies.
 
 The stages are ``clkinv_16`` up to the taps, because an inverter drives a long wire with the least
 intrinsic delay in the library (0.11 ns at no load at the slow corner, against 0.29 ns for
@@ -1385,17 +1417,20 @@ intrinsic delay in the library (0.11 ns at no load at the slow corner, against 0
 takes off part of their coupling. The heads and group inverters are then sized so that every
 register sees about the latest head's insertion delay. The flow times the sinks of each head with
 every choice of head cell and group inverter and keeps the slowest choice that is not later than
-the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``). Sizing them again
+the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``). A port gate
+has three sizes where a buffer head has seven, so its group inverter is chosen from six sizes to
+make up the rest, and must also keep the leaf at the macro pin within the head's slew. Sizing them again
 on the routed wires was tried and dropped, since it cost setup (the runs folder's record of the
 clock tree).
 
-The tree's script states the slew limits at the slow corner: 0.35 ns on the trunk and the middle
-of the tree (root to taps), 0.65 ns on a head's short net to its group inverter, which the balance
-holds to, and 0.15 ns at the registers. The leaves are sized by count and span (28 registers within
-150 um), not by a timed slew. As built, the root's output reaches 0.54 ns, since it drives 1.5 mm
-of trunk and the four hubs, and the registers' clock pins reach 0.23 ns at the slow corner, which
-sign-off reads as at most 128.4 ps at the typical corner against its 150 ps. The constraints hold
-every net to 0.75 ns. Both misses of the stated limits are listed in the design review (DR57).
+The trunk, from the root to the taps, is held to 0.35 ns of slew at the slow corner, and the
+clock report fails on any stage above it (design review, row DR-Q2). A head's short net to its
+group inverter may reach 0.65 ns, which the balance holds to. The leaves are sized by count and
+span (28 registers within 150 um), not by a timed slew, and reach about 0.23 ns at the registers'
+clock pins at the slow corner. That is their built slew, which the clock report gives as a figure,
+and it stays under sign-off's 150 ps at the typical corner. A limit of 0.15 ns at the slow corner
+would take about 250 more leaf inverters, about 1.4 mW and the margin under 3.0 ns. The
+constraints hold every net to 0.75 ns.
 
 Shortest insertion delay
 ------------------------
@@ -1423,16 +1458,20 @@ most 3.0 ns, measured on sign-off's extraction. Release 1.2's tree has one stage
 bound, the taps below the branches, and its balance brings every sink near the latest head's delay,
 so it meets 3.0 ns but not 2.59 ns (design review DR51, an open item).
 
-In the routed first outline of release 1.2 (run S25) core_clk reaches its 8,503 sinks after 2.640
-to 2.984 ns at the slow corner on sign-off's extraction, macro clock pins included, and sign-off
-measures a mean of 2.864 ns, 0.327 ns of skew and a worst clock-pin slew of 128.3 ps at the
-typical corner (release 1.1: 4.024 ns, 0.286 ns and 115.5 ps, run S18).
+In the routed first outline of release 2.0 (run T9, signed off in run S31) core_clk reaches its
+8,504 register sinks after 2.282 to 2.858 ns at the slow corner on sign-off's extraction, and
+sign-off measures a mean of 2.672 ns, 0.578 ns of skew and a worst clock-pin slew of 131.8 ps at
+the typical corner (release 1.2: 2.864 ns, 0.327 ns and 128.3 ps, run S25). The skew is an open
+item: the gated groups near the pin stay early, and the east branches route later than the
+estimates that balance them.
 ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
 modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest
 sink, and fails if a sink has no arrival, a macro clock pin is missing or hangs off the register
 tree, or a register is not a sink.
 
-Clock gating uses one ``clock_gate`` per unit enable: the transform datapath
+Clock gating uses one ``clock_gate`` per unit enable, one per SRAM port (section Memories and bank
+mapping) and one per group of free registers that release 2.0's survey qualified (below). The
+unit gates are those of the transform datapath
 (``u_transform_gate``), the sweep (``u_sweep_gate``), peak search (``u_peak_gate``), the packet
 table (``u_table_gate``) and the configuration registers (``u_settings_gate``). The sequencer
 holds each unit's enable from before the unit starts until two cycles after it is done, so that
@@ -1443,14 +1482,79 @@ span ends with that of peak search. The packet table's gate is not driven by the
 opens only while the classifier changes the table (the window-start update, a tick and a table
 clear), and the settings gate only in the cycle of a register write.
 
+Release 2.0 gates 27 groups of free registers, 1,385 flops in all: groups of at least 16 flops
+that share one load enable which is low in at least half of the workload's cycles (record
+``runs/power-revision.rst``). Each group keeps its load enable in the RTL, and its gate's enable is
+that same signal, with the reset added where the group must clear in reset, and ``scan_en`` on the
+test enable. The groups are the classifier's window, owner, segment and table read registers, the
+result queue's write and read pointers, three buffer words and skid register, the ingress unit's
+descriptor entries, bank descriptors, staging, sample write, skid and error entries, and the
+configuration port's skid, header and reply registers.
+
 Because the macros drive read data after the falling edge, the path from ``dout1`` to the wrapper's
 register has about half a cycle (5.9 ns less the clock-to-out). This is why every read port faces
 the band and the register is placed next to the pins. The SRAMs have a typical Liberty view only,
 so every SRAM timing figure is an estimate, and the constraints derate the macros twice as much as
 the cells.
 
+Power
+=====
+
+Sign-off measures power at the typical corner on the workload run's activity of the final netlist,
+and adds 2.5 mW for each of the eight SRAMs. In release 1.2 the 16 macro clock pins took 34.7 mW on
+the running clock, 13.81 pJ an edge for a 512x32 macro and 9.59 pJ for a 256x32 one whatever the
+chip select is, and most of the 24.4 mW of the flops was their own clock pins' internal power.
+Release 2.0 therefore gates each macro clock pin by its port's access (section Memories and bank
+mapping) and 27 groups of free registers by their load enables (section Clocking). In the
+workload the work banks' ports are selected in 61% and 51% of the cycles, the sample banks' in 20%
+and the queue's in under 1%.
+
+.. list-table:: Power at tt_025C_1v80 on the workload, release 2.0 (runs S31 and S32)
+   :header-rows: 1
+
+   * - Figure
+     - First outline
+     - Narrow outline
+     - Target
+   * - total
+     - 81.26 mW
+     - 81.88 mW
+     - at most 90.0 mW
+   * - macros, with the 20 mW allowance
+     - 33.69 mW
+     - 33.68 mW
+     - at most 35.0 mW
+   * - clock network
+     - 11.82 mW
+     - 11.75 mW
+     - no more than release 1.2's 13.60 and 13.38 mW
+   * - flops
+     - 19.81 mW
+     - 19.89 mW
+     -
+   * - other logic
+     - 15.94 mW
+     - 16.55 mW
+     -
+
+The macros' figures rest on their typical-only Liberty and are estimates.
+
 Status
 ======
+
+Release 2.0's RTL is frozen at commit 8fda7a4. It carries release 1.1's contested-peak rule in its
+sources, with the model, the generated cases and the benches, and adds the SRAM port gates and the
+27 register group gates. The first freeze of release 2.0 (commit 93bdc79) was opened once, because
+the wrappers' enable copies took the synchronized reset through their data input and the far
+sample bank's copy missed setup by 0.004 ns in the narrow outline (run P30); the copies are now set
+by the reset asynchronously. One synthesized netlist builds both outlines, which keep release 1.1's
+dies and pins (run T9), and both end sign-off with the open items that the README lists (runs S31
+and S32). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
+simulation: each gated clock net is filled with ones before its first evaluation and falls at time
+zero although its gate's clock is low, so the SRAM model compares its all-ones registers. ``make
+gatesim-ones`` runs every test on both routed netlists from all ones in an event-driven simulation
+instead, and passes. The rest of this section is release 1.0's status, which releases 1.1 and 1.2
+kept.
 
 Release 1.0's RTL is frozen at commit 37b31d8, and the source tree holds it as it is. Release 1.1
 changes it by an ECO: the patches in ``eco/eco1`` add the contested rule of section Decision to the

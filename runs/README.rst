@@ -30,7 +30,13 @@ checkout. Run A1 measures the core_clk heads' arrivals on the estimates and on t
 heads on global routes in a trial of the first outline (record `clock-tree.rst`). Runs E17 to E19
 repair the ECO on sign-off's extraction of its first round, and runs S29 and S30 sign off E19's
 layouts and record their figures (record `eco1.rst`). Run M6 rebuilds and signs off commit b62166a from a clean checkout,
-and run M7 the release commit 2158e46 (record `clock-tree.rst`).
+and run M7 the release commit 2158e46 (record `clock-tree.rst`). Release 2.0's runs are in the
+record `power-revision.rst`: runs W1 to W3 survey the free registers and estimate the gates' saving,
+and run G1 reads the chip-select paths with a gate at the head, on copies of release 1.2's first
+outline; trials X1 to X11 try ways of splitting the root's load; none of these has a row. Runs P29
+to P32 and T7 to T9 build release 2.0's layouts, and their rows give sign-off's slack where a
+sign-off run (``--only clocks,slack,power``) timed them, else the flow's own report; runs S31 and
+S32 sign off T9's layouts with ``--record``, and run V2 runs the project's own checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -1185,3 +1191,93 @@ and run M7 the release commit 2158e46 (record `clock-tree.rst`).
      - 0 (deck)
      - 51.40% / 55.62%
      - `clock-tree.rst`
+   * - P29
+     - first
+     - first RTL freeze of release 2.0, tree with the hubs beside the first macro (flow's report after the repair rounds: +0.347 ns after power recovery)
+     - n/a
+     - n/a
+     - +0.102
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - P30
+     - narrow
+     - as P29; sign-off ``--only clocks,slack,power,electrical``: the reset to ``u_sample_bank0``'s enable copy 0.004 ns late, skew 0.626 ns, power 81.75 mW
+     - -0.004
+     - -0.004
+     - +0.094
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - P31
+     - narrow
+     - second RTL freeze, tree as P29 (clock report: latest sink 3.046 ns, two taps over 0.35 ns)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - P32
+     - first
+     - as P31; sign-off ``--only clocks,slack,power``: skew 0.628 ns, power 81.64 mW; latest sink 2.860 ns, two trunk stages over 0.35 ns
+     - +0.219
+     - 0
+     - +0.099
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T7
+     - first / narrow
+     - release 1.2's trunk with the port gates as heads: skew 0.576 / 0.423 ns, latest sink 3.165 / 2.945 ns, root 0.571 / 0.558 ns
+     - +0.099 / +0.073
+     - 0
+     - +0.074 / +0.100
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T8
+     - first / narrow
+     - as P32 with at most 12 heads a tap: skew 0.578 / 0.586 ns, latest sink 2.858 / 2.841 ns, one branch over 0.35 ns
+     - +0.230 / +0.238
+     - 0
+     - +0.103 / +0.096
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T9
+     - first / narrow
+     - T8 with the last repair round's setup margin at +0.15 ns; the narrow layout is T8's byte for byte
+     - +0.247 / +0.238
+     - 0
+     - +0.103 / +0.096
+     - n/a
+     - 0 (router)
+     - 51.0% / 56.7%
+     - `power-revision.rst`
+   * - S31
+     - first
+     - T9, full sign-off with ``--record``: FAIL on the gate-level runs from all ones (listed, ``tool:``) and two pending rows that its copy of the list still held; skew 0.578 ns (open), power 81.26 mW
+     - +0.247
+     - 0
+     - +0.103
+     - n/a
+     - 0 (deck)
+     - 51.0%
+     - `power-revision.rst`
+   * - S32
+     - narrow
+     - T9, as S31: skew 0.586 ns (open), power 81.88 mW
+     - +0.238
+     - 0
+     - +0.096
+     - n/a
+     - 0 (deck)
+     - 56.7%
+     - `power-revision.rst`

@@ -612,3 +612,265 @@ which these figures do not hold. The 16 heads of release 1.2 are delay buffers (
 on ten ports and ``clkdlybuf4s25_2`` on six) over a ``clkinv_16`` group inverter and a ``clkinv_4``
 leaf; the gate heads can't delay as much, which the tree's balance has to make up in the group
 inverter.
+
+The RTL change
+==============
+
+The RTL was frozen twice. The first freeze (commit 93bdc79) gated the 16 SRAM ports and the 27
+qualifying groups. Each port gate is open in the access cycle and the cycle after it, from a copy
+of the port's enable registered in the wrapper (design review, row DR-Q1). Each group keeps its
+load enable in the RTL, and its gate's enable is that same signal. The arrays whose entries got
+gates of their own are packed, because sign-off's mutant prover took the unpacked ones for memories
+with a write port on each gated clock and could not model them.
+
+The second freeze (commit 8fda7a4) sets the wrappers' enable copies from the core reset
+asynchronously. In the first freeze the copies took the reset through their data input, so that
+the gates run in reset, and the synchronized reset reached ``u_sample_bank0``'s copy in the narrow
+outline 0.002 ns after its setup (run P30, sign-off -0.004 ns). No other path changes.
+
+``make synth`` gives 51,396 cells, 8,700 of them registers, for the second freeze, against
+51,139 cells and 8,683 registers for release 1.0's RTL (51,388 and 51,131 after the scan swap).
+The 16 port gates and 27 group gates add 43 ``sdlclkp_4`` to the five unit gates, and the 16
+enable copies add 16 registers. The first freeze's netlist had only 51,099 cells (530,003 um2 at
+freeze), because synthesis estimated the late reset path of the enable copies 1.6 ns over the
+period and then relaxed the whole clock. The second freeze's netlist meets the clock by
+synthesis's estimate and takes 531,670 um2 at freeze, 0.37% more than release 1.0's 529,729 um2.
+That gives 43.32% and 48.18% in the fixed dies, so the floorplan check's narrow window is
+restated around 48.18% (design review, row DR-Q3).
+
+.. list-table:: Function of the frozen RTL (second freeze)
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - Locked testbench, 12 runs (sign-off ``bench``)
+     - all pass, pass of 1,242 cycles
+   * - Sign-off mutants
+     - 27 of 30 caught (90%, one proved equivalent), 17 of 20 in control (five proved equivalent,
+       one set aside)
+   * - Sign-off coverage
+     - lines 98.402% (2,093 of 2,127), branches 94.908% (1,137 of 1,198)
+   * - ``make release-equiv``
+     - release 2.0 equal to release 1.1 at every port and macro pin with every gate passing its
+       clock (1,226 partitions, 91 s), and 43 gate rules proved
+   * - Unit benches, wrapper bench and its two faults, ingress mutant
+     - all pass, each fault fails as it must
+
+Release 1.1's coverage was 98.4% of lines and 97.2% of branches (run S18). The branches fall by 2.3
+points because each of the 27 gated groups keeps its ``if`` on the load enable, whose implicit
+else arm runs only when the gate is forced open in scan shift, which the testbench does not play.
+The lines stay level with release 1.1's to 0.01 points: the ingress skid register, which the
+workload never loads, now sits in a block of its own on its gated clock, and that block's line is
+counted as not reached. This is listed as a miss of the release's coverage target.
+
+Mutants 3 and 18 of the draw are new survivors in the ingress error entries. The ingress unit bench
+now plays every error group at each of the four write positions and kills mutant 3 (``make
+ingress-mutants-fails``). Mutant 18 inverts the clock of entry 3's gate, so the entry loads the same
+value half a cycle early; that shows on ``error_record`` only while ``error_record_valid`` is low, so
+no bench that reads records at their transfers can catch it, and it stays a listed survivor.
+
+The core_clk tree
+=================
+
+Release 1.2's tree on the new netlist (trial X1, tree stage only) balanced 141 heads on 2.818 ns on
+placement estimates with -0.137 ns of setup at that stage, and its root still drove 1.5 mm of
+trunk to the four hubs at 0.54 to 0.59 ns of slew. Three ways of splitting the root's load were
+tried in trials X2 to X11 on the first outline:
+
+* Two or four root inverters on the pin's net. The pin's specified ``buf_2`` then drives every root
+  input, and the latest head's target rose from 2.716 ns to 3.000 ns with two and 3.520 ns with
+  four, which leaves no room under 3.0 ns. Dropped.
+* The hubs in the pin's channel under ``u_queue_low``: the root's slew fell to 0.346 ns, but the
+  hubs' wires then crossed the channel's congestion and setup fell to +0.043 ns (X2).
+* The hubs beside the first macro east of the pin, the branches placed by the reach rule of the
+  specification's section Clocking: the root drives about 0.5 mm, and the trunk's worst stage came
+  to 0.32 ns (X9, 2.654 ns latest sink, +0.205 ns setup).
+
+The third was kept. On the whole netlist of the second freeze (runs P31 and P32), two taps that
+drive many gate copies passed 0.35 ns (0.36 to 0.38 ns), and the narrow outline's latest sink
+reached 3.046 ns. Release 1.2's topology with the port gates (run T7) was tried again on the same
+netlist for comparison: its root reached 0.57 ns, six trunk stages failed, the first outline's
+latest sink reached 3.165 ns and setup fell to +0.099 and +0.073 ns. Run T8 then limited each tap
+to 12 heads, with a second tap where an area has more: both outlines met 3.0 ns (2.858 and 2.841
+ns), and one branch that drives a second tap stayed over 0.35 ns (0.358 and 0.387 ns). Run T9 is
+T8 with the last repair round's setup margin raised to the specification's +0.15 ns.
+
+.. list-table:: core_clk trees on the frozen netlist, clock report and sign-off (``--only clocks,slack,power``)
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Latest sink at ss (ns)
+     - Trunk stages over 0.35 ns
+     - Skew (ns, sign-off)
+     - Setup (ns, sign-off)
+     - Clock power (mW)
+     - Power (mW)
+   * - P32, first
+     - hubs beside the macro
+     - 2.860
+     - 2 (0.393, 0.361)
+     - 0.628
+     - +0.219
+     - 11.65
+     - 81.64
+   * - P31, narrow
+     - hubs beside the macro
+     - 3.046
+     - 2 (0.376, 0.370)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T7, first / narrow
+     - release 1.2's topology with port gates
+     - 3.165 / 2.945
+     - 6 / 4 (root 0.571 / 0.558)
+     - 0.576 / 0.423
+     - +0.099 / +0.073
+     - 11.82 / 11.50
+     - 82.65 / 81.40
+   * - T8, first / narrow
+     - hubs beside the macro, at most 12 heads a tap
+     - 2.858 / 2.841
+     - 1 / 1 (0.358 / 0.387)
+     - 0.578 / 0.586
+     - +0.230 / +0.238
+     - 11.82 / 11.75
+     - 81.26 / 81.88
+
+Every tree misses release 1.2's skew (0.327 and 0.340 ns). The register sinks' spread is about
+0.25 ns between the 5th and 95th percentiles, as in release 1.2, but both tails grew: the earliest
+registers are those of the gated groups near the pin (the result queue and the transform's
+twiddle registers), whose gate heads can't be slowed further than ``sdlclkp_1`` into the slowest
+group inverter allows, and the latest are the reconstructor's and the sample banks' read registers
+in the east, whose routed branches come out about 0.4 ns later than the placement estimates that
+balanced them.
+
+After the change
+================
+
+Run T9 is the layout of both outlines that ``make`` builds from the committed scripts, and runs
+S31 and S32 sign it off with ``--record``. Sign-off measures power at tt_025C_1v80 on the
+workload's activity of each final netlist, so the gates' savings below are its own figures.
+
+.. list-table:: Sign-off's power by group, release 1.2 (S25, S26) and release 2.0 (S31, S32), mW
+   :header-rows: 1
+
+   * - Figure
+     - First, 1.2
+     - First, 2.0
+     - Narrow, 1.2
+     - Narrow, 2.0
+   * - ``macro_power_mw`` (20 mW fixed allowance included)
+     - 54.85
+     - 33.69
+     - 54.86
+     - 33.68
+   * - ``sequential_power_mw``
+     - 24.39
+     - 19.81
+     - 24.35
+     - 19.89
+   * - ``clock_power_mw``
+     - 13.60
+     - 11.82
+     - 13.38
+     - 11.75
+   * - ``combinational_power_mw``
+     - 16.69
+     - 15.94
+     - 15.60
+     - 16.55
+   * - ``power_mw``
+     - 109.53
+     - 81.26
+     - 108.18
+     - 81.88
+
+The macros gave 21.2 mW, as the estimate's 21.4 mW for the port gates planned. The registers and
+the clock network together gave 6.4 mW (first outline) against the estimate's 7.0 mW for the
+groups, and the total came 0.08 mW over the estimated 81.18 mW. The narrow outline came 2.0 mW
+over its estimate of 79.88 mW, 0.95 mW of it in combinational power above release 1.2's narrow
+layout. Both
+outlines meet every power goal (90.0, 35.0 and no more than release 1.2's clock power), setup at
+ss is +0.247 and +0.238 ns after power recovery, and hold +0.103 and +0.096 ns. Skew is 0.578 and
+0.586 ns against release 1.2's 0.327 and 0.340 ns, and stays open (section The core_clk tree).
+
+.. list-table:: Own checks on T9's layouts (run V2)
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - Floorplan, pin lists and routed keep-outs, both outlines, with their faults
+     - pass; 43.32% and 48.18% at freeze
+   * - Two-step equivalence of both routed netlists
+     - equal; the fault test first failed on its expected reason, since the checker now stops
+       at the register pairing without naming a register, and passes with that reason
+   * - Scan flush, both outlines, with its fault
+     - all eight chains flushed
+   * - Clock report, both outlines, with its faults
+     - first run lost its tables to a full disk; run again: latest sink 2.858 and 2.841 ns,
+       trunk's worst stage 0.358 and 0.387 ns (listed), leaves 232 and 221 ps at ss
+   * - Unit benches, wrapper and ingress fault tests, mutant proofs, release equivalence
+     - pass
+   * - Hand-off views and their checks, both outlines
+     - pass
+   * - ``make gatesim-ones``, both outlines, and its fault
+     - see the runs table (run V2)
+
+Sign-off's gate-level runs fail from the all-ones start in both outlines, at time zero, and pass
+from its three random starts. Each gated clock net is filled with ones before its first
+evaluation, so it falls at time zero although the gate's clock is low, and the SRAM model then
+compares its all-ones registers, a read and a write of address 255. A bench of the gating cell
+alone shows the same falling edge in that simulator, and none on a plain or inverted clock. The
+row stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make
+gatesim-ones`` stands in: every run of the testbench on each routed netlist from an all-ones start
+in an event-driven simulation with the kit's cell models. With unit cell delays that simulation
+failed the core reset run, because the reset then takes tens of nanoseconds through its buffer
+tree and the bench checks the handshake right after the reset falls; without cell delays, as
+sign-off runs, it passes.
+
+Sign-off's summary of run S31 (first outline), each check's first line; run S32 gives the same
+lines for the narrow outline, with its ``frozen`` check passing on the first outline's
+synthesized netlist and its ``gatesim`` check at 0 of 24 items, since there the synthesized
+netlist's runs also fail from ones. Both ran with the pending list of release 1.2, whose two power
+rows the ``goals`` check then refused::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  placement    4 of 4 items passed, 146 s
+    PASS  grid         7 of 7 items passed, 150 s
+    PASS  crossings    7 of 7 items passed, 173 s
+    PASS  antenna      1 of 1 items passed, 224 s
+    PASS  power        4 of 4 items passed, 468 s
+    PASS  coverage     3 of 3 items passed, 491 s
+    PASS  electrical   19 of 19 items passed, 494 s
+    PASS  parasitics   3 of 3 items passed, 494 s
+    PASS  corners      12 of 12 items passed, 495 s
+    PASS  slack        48 of 48 items passed, 496 s
+    PASS  bench        16 of 16 items passed, 505 s
+    PASS  exceptions   3 of 3 items passed, 762 s
+    PASS  constrained  19 of 19 items passed, 763 s
+    PASS  clocks       16 of 16 items passed, 763 s
+    PASS  sdc          21 of 21 items passed, 763 s
+    PASS  lvs          11 of 11 items passed, 846 s
+    PASS  macros       11 of 11 items passed, 920 s
+    PASS  drc          3 of 3 items passed, 1027 s
+    PASS  routing      6 of 6 items passed, 1040 s
+    FAIL  gatesim      0 of 13 items passed, 1073 s
+    PASS  ir           2 of 2 items passed, 1083 s
+    PASS  rtl          7 of 7 items passed, 1103 s
+    PASS  mutants      2 of 2 items passed, 1326 s
+    N/A   levels       no macro is a hardened block with a gds a
+    FAIL  goals        6 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.c
+
+Not run for release 2.0: ``make signoff`` from a clean checkout, so the release bars were not
+tried and no release commit is declared.

@@ -16,25 +16,86 @@ in the first outline, and in a narrower one that gives the east neighbour a stri
 
 ![Routed first outline](doc/images/layout.png)
 
-The picture is the routed first outline of release 1.2, run P27 (`build/flow/base/6_eco.png`, scaled by
+The picture is the routed first outline of release 2.0, run T9 (`build/flow/base/6_eco.png`, scaled by
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is a new netlist that gates the SRAM clock pins and the busiest free registers, with
-release 1.1's change in its sources. The source tree now carries that change: the classifier's
-contested-peak rule, the model, the case generator, the generated cases (`tests/cases/contested`
-among them) and the unit and top-level benches that release 1.1's two patches held. The cases
-generated again from the model equal the committed ones (`make generated`). The patches, their
-copy of the sources and the two ECO sign-off configurations are gone from the tree, while the ECO
-stage's scripts (`flow/eco_change.tcl`, `flow/eco_repair.tcl`, `flow/eco_report.tcl`) stay in the
-flow for the next change to a released layout.
+Release 2.0 is a new netlist that takes the SRAM clock pins and the rarely loaded free registers
+off the running clock, for both outlines, with release 1.1's change in its sources. Each macro
+clock pin runs off a clock gate of its own in its SRAM wrapper, open in the port's access cycle
+and the cycle after it, so that every access ends with an edge at which the macro registers its
+select high (design review DR-Q1). 27 groups of free registers, 1,385 flops that share a load
+enable which is low in at least half of the workload's cycles, got a gate each (record
+`runs/power-revision.rst`). The function at the ports does not change: `make release-equiv` proves
+the RTL equal to release 1.1's at every port and macro pin with every gate passing its clock, and
+proves each new gate open whenever anything behind it loads. The RTL is frozen at commit 8fda7a4,
+and one synthesized netlist of 51,396 cells (51,388 after the scan swap, release 1.0: 51,131)
+serves both outlines, which keep their dies and every pin. The core_clk tree makes each port gate
+the head of its macro pin, moves the hubs next to the pin so that the root drives about 0.5 mm of
+trunk where it drove 1.5 mm, and gives a second tap to an area with more than 12 heads.
+
+The figures come from the layouts of run T9, which `make` builds at this commit from the committed
+scripts at 6 threads, signed off in runs S31 (first outline) and S32 (narrow) with `--record`, and
+from the project's own checks on the same layouts (run V2). A release run, `make signoff` from a
+clean checkout, was not made for release 2.0, so no release commit is declared yet.
+
+| Target (release 2.0, both outlines) | First outline | Narrow outline | Run |
+|---|---|---|---|
+| power at most 90.0 mW | 81.26 mW (release 1.2: 109.53) | 81.88 mW (108.18) | S31, S32 |
+| macro power at most 35.0 mW | 33.69 mW (54.85) | 33.69 mW (54.86) | S31, S32 |
+| clock power no higher than release 1.2's (13.60, 13.38 mW) | 11.82 mW | 11.75 mW | S31, S32 |
+| skew no larger than release 1.2's (0.327, 0.340 ns) | missed: 0.578 ns (open) | missed: 0.586 ns (open) | S31, S32 |
+| setup at ss after power recovery at least +0.15 ns | +0.247 ns | +0.238 ns | S31, S32 |
+| hold 50 ps at the slow and fast corners | +0.103 ns | +0.096 ns | S31, S32 |
+| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.858 ns | 2.841 ns | V2 |
+| trunk slew at ss at most 0.35 ns, root to taps | missed: one branch at 0.358 ns (open) | missed: one branch at 0.387 ns (open) | V2 |
+| pass of at most 1,300 cycles | 1,242 | 1,242 | S31, S32 |
+| every pin as in release 1.1's pin list | equal | equal | V2 |
+| every locked limit, SIGNOFF PASS with the release bars | not met: OPEN on the items below | not met: OPEN on the items below | S31, S32 |
+
+Sign-off passes every other check in both outlines: RTL and netlist equivalence, crossings,
+placement, routing on met1 to met4, antennas, DRC and LVS, the grid and static IR drop, slack in
+both modes at every corner, slew, load and fanout, the clocks' slew (131.8 and 129.1 ps at the
+typical corner against 150 ps), coverage and mutants (27 of 30 and 17 of 20). The project's own
+checks pass on both routed layouts: floorplan and pin lists, the four-state reset check, the
+two-step equivalence of the routed netlists, scan flush of all eight chains, the clock report but
+for its listed items, the pin comparison, the unit benches and their fault tests, the mutant proofs,
+the release equivalence, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF per corner,
+resolved SDC per mode and corner) with their checks.
+
+### Not signed off
+
+These items stand in `signoff/pending` with their best figures and causes:
+
+- `clock_skew_ns`: 0.578 and 0.586 ns against 0.327 and 0.340 ns, after three trees on the new
+  netlist (runs P32, T7, T8). The gated groups near the pin stay early because a gate head can't be
+  slowed past its smallest size into the slowest group inverter, and the east branches route about
+  0.4 ns later than the placement estimates that balance them.
+- The clock report's trunk slew: one branch that drives a second tap reaches 0.358 and 0.387 ns
+  at ss, after three ways of splitting the root's load (record `runs/power-revision.rst`).
+- The latest sink against 15% over the shortest insertion delay (2.587 ns): 2.858 and 2.841 ns, as
+  in release 1.2 (design review DR51).
+- Sign-off's gate-level runs from an all-ones start (`tool:`). Every run passes from the three
+  random starts, and fails from ones at time zero only, where each gated clock net is filled with
+  ones before its first evaluation and so falls although its gate's clock is low; the SRAM model
+  then sees a read and a write of address 255 in its all-ones registers. `make gatesim-ones`
+  stands in, running every test on both routed netlists from all ones in an event-driven
+  simulation.
+
+Other misses and weaknesses of this release: branch coverage is 94.91% against release 1.1's
+97.2%, because the implicit else arm of each gated group's load enable runs only in scan shift;
+line coverage is 98.40% against 98.4%. Sign-off's mutant 18 (entry 3's gate clock inverted) shows
+only while the error record is not valid and stays a survivor. The equivalence fault test no
+longer names the register that a fault reaches, since the checker stops at the register pairing.
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits, 7a22f43, 60b3ade and 2158e46.
 There, the sign-off lock item now fails on the testbench files alone (the top-level bench, its
 package and the generated cases), because the lock holds release 2.0's testbench, which is release
-1.1's.
+1.1's. The source tree carries release 1.1's change (the classifier's contested-peak rule, the
+model, the case generator, the generated cases and the benches); the ECO patches and their sign-off
+configurations are retired, and the ECO stage's scripts stay in the flow for the next change.
 
 ## Release 1.2
 
@@ -254,49 +315,50 @@ make ci
 ```
 
 runs the landing check: the reference model's self-test and the generated files, the unit
-testbenches, a four-state check that no control output is unknown after reset, the function
-sign-off (design, bench, mutants and coverage), synthesis and placement of both outlines, the
-ECO's patches applied to a copy, synthesized and compared with the release netlist, with the
-copy's model test and generated cases, the equivalence check of the placed netlists, a scan flush through every chain of both placed
-netlists with a broken copy that must fail, early sign-off of both placed outlines, the floorplan
-check with its failing input, the supply feed tables with a broken grid that must fail, the pin
-comparison of the two outlines with its failing input, and the mutant proofs with their failing
-inputs. It takes about ten minutes on 15 cores.
+testbenches with the wrapper bench's and the ingress bench's fault tests, a four-state check that
+no control output is unknown after reset, the function sign-off (design, bench, mutants and
+coverage), synthesis and placement of both outlines, the equivalence check of the placed netlists,
+a scan flush through every chain of both placed netlists with a broken copy that must fail, early
+sign-off of both placed outlines, the floorplan check with its failing input, the supply feed
+tables with a broken grid that must fail, the pin comparison of the two outlines with its failing
+input, the mutant proofs with their failing inputs, and the proof of release 2.0's RTL against
+release 1.1's with its failing input. It takes about fifteen minutes on 15 cores.
 
 ```
 make signoff
 ```
 
-rebuilds both outlines of release 1.2 from a clean checkout to GDS (`synth`, then `VARIANT=base
-eco gds` and `VARIANT=narrow eco gds`), then the ECO of release 1.1 on each (`VARIANT=base eco-gds`
-and `narrow`, with `eco-goals`), runs the sign-off command on all four layouts, and runs the project's own scripts
-on them: the floorplan and utilization check with the pin lists and keep-outs of the routed layouts, the supply feed tables, the four-state
-reset check, the equivalence of the routed netlists with the RTL (through the synthesized netlist,
-with faulty copies that must fail), the scan flush of the routed
-netlists, the clock tree report (insertion delay and skew at every sink, macro clock pins included,
-at each corner and mode), the pin comparison and the integration notes' pin tables, the ECO
-layouts' equivalence with the changed RTL, scan flush, clock report, pins against the release layouts and
-keep-outs (`eco-checks`), the ECO verdict (`eco-verdict-fails`), the mutant proofs, the hand-off views of all four layouts, and the
-abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that feeds it
-a broken input and must see it fail. It passes only if all four sign-off runs end in SIGNOFF PASS,
-so with the open items of release 1.2 it ends in FAIL on the four sign-off steps alone, whose
-verdict is SIGNOFF OPEN. Run M7 took 121 minutes in all. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its
-release bars.
+rebuilds both outlines from a clean checkout to GDS (`synth`, then `VARIANT=base eco gds` and
+`VARIANT=narrow eco gds`), runs the sign-off command on both layouts, and runs the project's own
+scripts on them: the floorplan and utilization check with the pin lists and keep-outs of the
+routed layouts, the supply feed tables, the four-state reset check, the equivalence of the routed
+netlists with the RTL (through the synthesized netlist, with faulty copies that must fail), the
+scan flush of the routed netlists, the gate-level runs from an all-ones start, the clock tree
+report (insertion delay, skew and slew at every sink, macro clock pins included, at each corner
+and mode, and the trunk's stage slews), the pin comparison and the integration notes' pin tables,
+the unit benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
+and the abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that
+feeds it a broken input and must see it fail. It passes only if both sign-off runs end in SIGNOFF
+PASS, so with the open items of release 2.0 it ends in FAIL on the two sign-off steps, whose
+verdict is SIGNOFF OPEN. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`, `make equiv-fails`, `make power-groups`, `make compare-pins`, `make supply-feeds`, `make VARIANT=base check-liberty`,
-`make VARIANT=base check-sdc`, `make mutant-proofs`, and for the ECO `make eco-patch`,
-`make VARIANT=base eco-gds` (or `narrow`), `eco-goals`, `eco-checks`, `eco-picture`, `make eco-tests` and
-`make eco-tests-fails`.
+`make gatesim-ones`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
+`make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
+`make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
+supply-feeds`, `make VARIANT=base check-liberty`, `make VARIANT=base check-sdc` and `make
+mutant-proofs`. A functional ECO on a released layout comes as patches in `eco/NAME` and runs with
+`ECO_NAME=NAME` (`eco-patch`, `eco-gds`, `eco-goals`, `eco-checks`, `eco-picture`), with sign-off
+configurations of its own; release 2.0 has none.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. It is configured in `signoff/collision_resolver.toml` (first outline) and
-`signoff/collision_resolver_narrow.toml` (narrow outline), and in their ECO counterparts
-`signoff/collision_resolver_eco1.toml` and `signoff/collision_resolver_narrow_eco1.toml`, which include the locked limits in
+`signoff/collision_resolver_narrow.toml` (narrow outline), which include the locked limits in
 `signoff/collision_resolver.limits.toml` and the supply feed tables that
 `scripts/supply_feeds.tcl` writes from each outline's grid. The design is flat, so sign-off's
-timing is the flat timing of the block.
+timing is the flat timing of the block. Its gate-level runs from an all-ones start are listed as a
+fault of its simulation, and `make gatesim-ones` stands in (section Release 2.0).
 
 The tools that synthesize, place and route, simulate and check equivalence are named only in
 `tools/`, whose README gives their versions and the step that each one runs. The Makefile reads
@@ -311,12 +373,11 @@ runs the mutant proofs, and the PDK is read from `$PDK_ROOT` (sky130A).
 | `rtl/` | SystemVerilog RTL, one module per file; `sine_rom.sv`, `gain_rom.sv` and `fraction_rom.sv` are generated by `scripts/gen_tables.py` |
 | `tb/` | top-level self-checking testbench and the behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | bit-accurate reference model |
-| `tests/` | model self-test, the case generator, the generated cases and the faulty inputs of the checks in `tests/cases/`, unit testbenches in `tests/unit/`, mutant proofs in `tests/mutants/` |
+| `tests/` | model self-test, the case generator, the generated cases and the faulty inputs of the checks in `tests/cases/`, unit testbenches in `tests/unit/`, mutant proofs in `tests/mutants/`, the proof of release 2.0's RTL against release 1.1's in `tests/equiv/`, SRAM stand-ins for the scan flush in `tests/scan/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, repair, route, the extraction of each routed stage at every corner, the last repair and the power recovery on those wires, pictures, GDS and hand-off views |
-| `scripts/` | table generator, floorplan check, supply feed points, clock tree report and head arrivals, scan chain tracer, pin comparison and pin tables, abstract and Liberty checks, bench runner |
+| `scripts/` | table generator, floorplan check, supply feed points, clock tree report and head arrivals, register survey and chip-select budget, scan chain tracer, pin comparison and pin tables, abstract and Liberty checks, bench runner |
 | `signoff/` | sign-off configurations, the locked limits, the generated supply feed tables and the pending list |
 | `doc/` | specification, interface, design review, integration notes (the pin tables generated by `scripts/pin_table.py`) |
 | `runs/` | runs table, run records and the sign-off record `signoff.csv` |
-| `eco/` | the patches of release 1.1's ECO, applied by make to a copy of the sources |
 | `tools/` | tool command lines, synthesis script, tool notes |
