@@ -1271,6 +1271,16 @@ S32 sign off T9's layouts with ``--record``, and run V2 runs the project's own c
      - 0 (deck)
      - 51.0%
      - `power-revision.rst`
+   * - S31g
+     - first
+     - T9, sign-off ``--only gatesim`` again with the new pending list, since S31's build of the synthesized netlist's bench had met a full disk: OPEN, the 72 runs from random starts pass and the 24 from ones stop on the listed fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51.0%
+     - `power-revision.rst`
    * - S32
      - narrow
      - T9, as S31: skew 0.586 ns (open), power 81.88 mW

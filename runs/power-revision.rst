@@ -820,7 +820,9 @@ ss is +0.247 and +0.238 ns after power recovery, and hold +0.103 and +0.096 ns. 
      - see the runs table (run V2)
 
 Sign-off's gate-level runs fail from the all-ones start in both outlines, at time zero, and pass
-from its three random starts. Each gated clock net is filled with ones before its first
+from its three random starts (72 of 72 runs in each outline, S32 and S31g; S31's own gatesim
+check had met a full disk while it built the synthesized netlist's bench, so S31g ran that check
+again). Each gated clock net is filled with ones before its first
 evaluation, so it falls at time zero although the gate's clock is low, and the SRAM model then
 compares its all-ones registers, a read and a write of address 255. A bench of the gating cell
 alone shows the same falling edge in that simulator, and none on a plain or inverted clock. The
