@@ -1291,3 +1291,13 @@ S32 sign off T9's layouts with ``--record``, and run V2 runs the project's own c
      - 0 (deck)
      - 56.7%
      - `power-revision.rst`
+   * - V2
+     - first / narrow
+     - the project's own checks on T9's layouts: floorplan, pin lists, reset check, two-step equivalence, scan flush, gate-level runs from all ones (12 of 12 in each outline), clock report (latest sink 2.858 / 2.841 ns, one trunk branch listed), pins, unit benches, mutant and release proofs, hand-off views and their checks; the equivalence fault test and the clock reports were run again after the changes that their first runs called for
+     - +0.247 / +0.238
+     - 0
+     - +0.103 / +0.096
+     - n/a
+     - 0 (deck)
+     - 51.0% / 56.7%
+     - `power-revision.rst`

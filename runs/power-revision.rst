@@ -817,7 +817,8 @@ ss is +0.247 and +0.238 ns after power recovery, and hold +0.103 and +0.096 ns. 
    * - Hand-off views and their checks, both outlines
      - pass
    * - ``make gatesim-ones``, both outlines, and its fault
-     - see the runs table (run V2)
+     - all 12 runs pass from all ones in each outline (about 19 minutes an outline at 3 threads);
+       the copy with the queue's port 0 gate on port 1's enable fails the smoke run
 
 Sign-off's gate-level runs fail from the all-ones start in both outlines, at time zero, and pass
 from its three random starts (72 of 72 runs in each outline, S32 and S31g; S31's own gatesim
