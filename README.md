@@ -82,7 +82,7 @@ These items stand in `signoff/pending` with their best figures and causes:
   ones before its first evaluation and so falls although its gate's clock is low; the SRAM model
   then sees a read and a write of address 255 in its all-ones registers. `make gatesim-ones`
   stands in, running every test on both routed netlists from all ones in an event-driven
-  simulation.
+  simulation, and all 12 runs pass in each outline (run V2).
 
 Other misses and weaknesses of this release: branch coverage is 94.91% against release 1.1's
 97.2%, because the implicit else arm of each gated group's load enable runs only in scan shift;
