@@ -79,12 +79,31 @@ proc find_heads {} {
   return $heads
 }
 
-proc head_timing {heads} {
+# The arrival at the head's pin on its tap's net: the head's own clock input, or that of the delay
+# cell ahead of it
+proc trunk_arrival {inst} {
+  set input [clock_input $inst]
+  set driver [clock_driver [$input getNet]]
+  if {$driver ne "" && [string match core_clk_delay_* [$driver getName]]} {
+    set inst $driver
+    set input [clock_input $driver]
+  }
+  get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise
+}
+
+# Each head's latest sink and the slew at its group inverter's input (and leaf's, for a macro pin).
+# With a trunk error, the latest sink is judged trunk_error times the trunk's arrival later, which
+# is the routed trunk's excess over the placement estimate (specification, section Clocking).
+proc head_timing {heads {trunk_error 0.0}} {
+  set block [ord::get_db_block]
   set timing [dict create]
   dict for {head entry} $heads {
     set latest 0.0
     foreach pin [dict get $entry pins] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    if {$trunk_error != 0.0} {
+      set latest [expr {$latest + $trunk_error * [trunk_arrival [$block findInst $head]]}]
     }
     set slew 0.0
     foreach cell [concat [dict get $entry group] [expr {[dict exists $entry leaf] ? [dict get $entry leaf] : {}}]] {
@@ -96,7 +115,7 @@ proc head_timing {heads} {
   return $timing
 }
 
-proc balance_clock_heads {update_parasitics head_slew} {
+proc balance_clock_heads {update_parasitics head_slew {trunk_error 0.0}} {
   set block [ord::get_db_block]
   set heads [find_heads]
 
@@ -137,7 +156,7 @@ proc balance_clock_heads {update_parasitics head_slew} {
       replace_cell [get_cells [dict get $heads $head group]] $group_cell
     }
     eval $update_parasitics
-    dict for {head result} [head_timing $heads] {
+    dict for {head result} [head_timing $heads $trunk_error] {
       lassign $result latency slew
       set list [dict get $options $head]
       if {$choice < [llength $list] && ($choice == 0 || $slew <= $head_slew)} {
@@ -163,11 +182,11 @@ proc balance_clock_heads {update_parasitics head_slew} {
     replace_cell [get_cells [dict get $heads $head group]] $group_cell
   }
   eval $update_parasitics
-  set latencies [lmap result [dict values [head_timing $heads]] { lindex $result 0 }]
+  set latencies [lmap result [dict values [head_timing $heads $trunk_error]] { lindex $result 0 }]
 
   # Heads by cell, and each macro pin's head
   set cells [dict create]
-  dict for {head result} [head_timing $heads] {
+  dict for {head result} [head_timing $heads $trunk_error] {
     set head_cell [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $head] getMaster] getName]]
     dict incr cells $head_cell
     if {[dict exists $heads $head macro]} {
@@ -178,4 +197,5 @@ proc balance_clock_heads {update_parasitics head_slew} {
   puts "clock balance: heads by cell: [join [lmap {name count} [lsort -stride 2 -index 0 $cells] { string cat $name " " $count }] {, }]"
   puts [format "clock balance: %d heads on %.3f ns, heads' latest %.3f to %.3f ns" [dict size $heads] $target \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+  return $target
 }

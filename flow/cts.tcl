@@ -18,7 +18,8 @@ pad_cells
 # buffer for free registers, and for a macro clock pin its SRAM wrapper's port gate. Each head
 # drives one group inverter, and each group inverter a few leaf inverters, each over a small
 # cluster of registers or one macro clock pin. Every path from the pin thus passes root, hub,
-# branch, tap, head, group and leaf, six of them inverters, so every sink gets a rising edge.
+# branch, tap, head, group and leaf, six of them inverters, so every sink gets a rising edge. A
+# head that stays early has a delay buffer between its tap and itself.
 set trunk_slew 0.35
 set head_slew 0.65
 set leaf_slew 0.15
@@ -35,6 +36,20 @@ set branch_cell sky130_fd_sc_hd__clkinv_16
 set tap_cells [concat [lrepeat 6 sky130_fd_sc_hd__clkinv_16] [lrepeat 2 sky130_fd_sc_hd__clkinv_8]]
 set tap_offsets {0 0 0 0 0 0 0.5 0.8}
 set branch_reach 800.0
+# A branch drives at most taps_per_branch taps, and the further second taps of its areas hang on a
+# copy of the branch beside it, on the same hub: five taps on one branch passed the trunk's slew
+# (run T9, 0.358 and 0.387 ns). With three taps a branch, three copies loaded two hubs past it
+# (run T10b), and a clkinv_8 copy passed it at its own output (run T10c).
+set taps_per_branch 4
+set branch_copy_cell sky130_fd_sc_hd__clkinv_16
+# The routed trunk comes later than its placement estimate, the more so the longer it is: in run
+# T9 the extraction's excess at a head's input was 0.41 times the estimated arrival there, less a
+# constant (residual 0.02 ns; 0.40 in run T10b). The balance judges each head with that excess.
+set trunk_error 0.41
+# Heads that stay early at their slowest choice get one of these cells ahead of their clock input.
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set delay_gap 0.08
 set head_buffer sky130_fd_sc_hd__clkbuf_4
 set group_cell sky130_fd_sc_hd__clkinv_16
 set leaf_cell sky130_fd_sc_hd__clkinv_8
@@ -251,6 +266,9 @@ set root_net [drive_net $root core_clk_root]
 puts [format "clock tree: root at the pin (%.1f, %.1f), hubs at (%.1f, %.1f)" $pin_x $pin_y $hub_x $hub_y]
 set tap_nets [dict create]
 set tap_places [dict create]
+set branch_places [dict create]
+set branch_taps [dict create]
+set branch_copies [dict create]
 for {set row 0} {$row < $rows} {incr row} {
   set tap_y [lindex $tap_ys $row]
   set rise [expr {abs($tap_y - $hub_y)}]
@@ -262,8 +280,11 @@ for {set row 0} {$row < $rows} {incr row} {
       foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
         lappend pair_taps $column [expr {$reg_west + ($column + 0.5 - [lindex $tap_offsets $column]) * $column_width}]
       }
-      set branch [add_cell $branch_cell core_clk_branch_${pair}_$row [branch_x $pair_taps $rise] $tap_y $hub_net]
-      set branch_net [drive_net $branch core_clk_branch_${pair}_$row]
+      set branch_name core_clk_branch_${pair}_$row
+      set branch [add_cell $branch_cell $branch_name [branch_x $pair_taps $rise] $tap_y $hub_net]
+      set branch_net [drive_net $branch $branch_name]
+      dict set branch_places [$branch_net getName] [list $branch_name [branch_x $pair_taps $rise] $tap_y $hub_net]
+      dict set branch_taps [$branch_net getName] [dict size $pair_taps]
       dict for {column tap_x} $pair_taps {
         set tap [add_cell [lindex $tap_cells $column] core_clk_tap_${column}_$row $tap_x $tap_y $branch_net]
         dict set tap_nets [list $column $row] [drive_net $tap core_clk_tap_${column}_$row]
@@ -302,6 +323,19 @@ proc tap_for_head {column row} {
   set count [expr {[dict exists $::tap_heads $key] ? [dict get $::tap_heads $key] : 0}]
   if {$count > 0 && $count % $::heads_per_tap == 0} {
     lassign [dict get $::tap_places $key] cell x y branch_net
+    set branch_key [$branch_net getName]
+    if {[dict get $::branch_taps $branch_key] >= $::taps_per_branch} {
+      if {![dict exists $::branch_copies $branch_key]} {
+        lassign [dict get $::branch_places $branch_key] branch_name branch_x branch_y hub_net
+        set copy [add_cell $::branch_copy_cell ${branch_name}_1 $branch_x $branch_y $hub_net]
+        set copy_net [drive_net $copy ${branch_name}_1]
+        assign_ndr -ndr clock_trunk -net [$copy_net getName]
+        dict set ::branch_copies $branch_key $copy_net
+      }
+      set branch_net [dict get $::branch_copies $branch_key]
+    } else {
+      dict incr ::branch_taps $branch_key
+    }
     set name core_clk_tap_${column}_${row}_[expr {$count / $::heads_per_tap}]
     set tap [add_cell $cell $name $x $y $branch_net]
     set tap_net [drive_net $tap $name]
@@ -394,9 +428,84 @@ puts "clock tree: core_clk has [llength $made_cells] new cells, $head_count head
 # Balance
 # The heads near the hubs, and the macro clock pins, get their clock earlier than those under the
 # far taps, so each head and its group inverter are sized to bring their sinks near the latest.
+# The tree's cells are legalized before the balance, which then times them where they stay.
+global_connect
+legalize_outside_keepouts
 source $::env(FLOW_DIR)/clock_balance.tcl
 set_propagated_clock [all_clocks]
-balance_clock_heads {estimate_parasitics -placement} $head_slew
+set target [balance_clock_heads {estimate_parasitics -placement} $head_slew $trunk_error]
+
+# Delay cells
+# A head near the hubs can't be slowed past its slowest choice. Each head still earlier than the
+# target by more than delay_gap gets a delay cell beside it, ahead of its clock input, of the size
+# that brings it nearest the target without passing it, or none where every size passes it. The
+# heads are then balanced again with their delay cells in place.
+proc output_net {inst} {
+  [output_of $inst] getNet
+}
+set heads [find_heads]
+set delays [dict create]
+dict for {head result} [head_timing $heads $trunk_error] {
+  if {[lindex $result 0] >= $target - $delay_gap} continue
+  set inst [$block findInst $head]
+  set input [clock_input $inst]
+  set tap_net [$input getNet]
+  lassign [$inst getLocation] x y
+  set name core_clk_delay_[dict size $delays]
+  set delay [add_cell [lindex $delay_cells 0] $name [um $x] [um $y] $tap_net]
+  set delay_net [drive_net $delay $name]
+  $input disconnect
+  $input connect $delay_net
+  dict set delays $head [list $name $input $tap_net]
+}
+# The delays are timed with each head at its first, fastest choice, so that a delay cell fits
+# wherever a head and a delay together can reach the target, and the second balance then sizes
+# the head to bring it nearest.
+dict for {head entry} $delays {
+  set inst [$block findInst $head]
+  foreach family $head_families {
+    if {[[$inst getMaster] getName] in $family} {
+      replace_cell [get_cells $head] [lindex $family 0]
+    }
+  }
+  replace_cell [get_cells [dict get $heads $head group]] [lindex $group_choices 0]
+}
+set delay_timed [dict create]
+foreach cell $delay_cells {
+  dict for {head entry} $delays {
+    replace_cell [get_cells [lindex $entry 0]] $cell
+  }
+  estimate_parasitics -placement
+  set timing [head_timing $heads $trunk_error]
+  dict for {head entry} $delays {
+    dict lappend delay_timed $head [list [lindex [dict get $timing $head] 0] $cell]
+  }
+}
+set delay_counts [dict create]
+dict for {head results} $delay_timed {
+  set best ""
+  foreach result $results {
+    if {[lindex $result 0] <= $target && ($best eq "" || [lindex $result 0] > [lindex $best 0])} {
+      set best $result
+    }
+  }
+  lassign [dict get $delays $head] name input tap_net
+  set delay [$block findInst $name]
+  if {$best eq ""} {
+    set delay_net [output_net $delay]
+    $input disconnect
+    $input connect $tap_net
+    set made_cells [lsearch -all -inline -not -exact $made_cells $delay]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    dict incr delay_counts none
+  } else {
+    replace_cell [get_cells $name] [lindex $best 1]
+    dict incr delay_counts [string map {sky130_fd_sc_hd__ {}} [lindex $best 1]]
+  }
+}
+puts "clock tree: delay cells for [dict size $delays] early heads: [join [lmap {name count} [lsort -stride 2 -index 0 $delay_counts] { string cat $name " " $count }] {, }]"
+balance_clock_heads {estimate_parasitics -placement} $head_slew $trunk_error
 
 # cap_clk
 # cap_clk's registers all stand in the corridor's capture regions, so its tree stays there. The
