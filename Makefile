@@ -118,16 +118,19 @@ $(LAYOUT_DIR)/6_route.stamp: $(LAYOUT_DIR)/5_repair.odb $(SCENE_FLOW) flow/route
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 EXTRACT_ENV = KIT_TECH_LEF=$(TECH_LEF) RCX_RULES_DIR=$(RCX_RULES_DIR) $(FLOW_ENV)
-ROUTED_STAGES := 6_route 6_eco_first 6_power 6_eco
+ROUTED_STAGES := 6_route 6_eco_first 6_power 6_eco_second 6_eco
 ROUTED_SPEFS := $(foreach stage,$(ROUTED_STAGES),$(LAYOUT_DIR)/$(stage)_ss_100C_1v60.spef)
 
 $(ROUTED_SPEFS): $(LAYOUT_DIR)/%_ss_100C_1v60.spef: $(LAYOUT_DIR)/%.odb flow/extract.tcl $(TECH_LEF)
 	STAGE=$* $(EXTRACT_ENV) $(call run_extraction,flow/extract.tcl,$(LAYOUT_DIR)/$*_extract.log) || \
 		{ tail -n 20 $(LAYOUT_DIR)/$*_extract.log; exit 1; }
 
-# Repair on the routed wires in two rounds, with power recovery between them
+# Repair on the routed wires in three rounds, with power recovery after the first
 # Each stage reads the parasitics of the stage before it at both corners. Power recovery sizes
-# down cells wherever setup keeps POWER_SETUP_MARGIN at the slow corner.
+# down cells wherever setup keeps POWER_SETUP_MARGIN at the slow corner. A round's reroute of the
+# nets it changed is judged only by the next round: in run T10 the second round's reroute took a
+# net of the first outline round the pin's channel, about 1.5 mm for 0.15 mm, to 0.85 ns of slew
+# at sign-off (run S33), so a third round follows it.
 POWER_SETUP_MARGIN ?= 0.35
 STAGE_FLOW := $(SCENE_FLOW) flow/changes.tcl
 
@@ -139,7 +142,11 @@ $(LAYOUT_DIR)/6_power.stamp: $(LAYOUT_DIR)/6_eco_first.odb $(LAYOUT_DIR)/6_eco_f
 		flow/power.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT) $(POWER_SETUP_MARGIN))
 
-$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_power.odb $(LAYOUT_DIR)/6_power_ss_100C_1v60.spef $(STAGE_FLOW) \
+$(LAYOUT_DIR)/6_eco_second.stamp: $(LAYOUT_DIR)/6_power.odb $(LAYOUT_DIR)/6_power_ss_100C_1v60.spef $(STAGE_FLOW) \
+		flow/eco.tcl FORCE
+	$(call update_stamp,$^,$(VARIANT))
+
+$(LAYOUT_DIR)/6_eco.stamp: $(LAYOUT_DIR)/6_eco_second.odb $(LAYOUT_DIR)/6_eco_second_ss_100C_1v60.spef $(STAGE_FLOW) \
 		flow/eco.tcl FORCE
 	$(call update_stamp,$^,$(VARIANT))
 
@@ -150,8 +157,11 @@ $(LAYOUT_DIR)/6_power.odb: $(LAYOUT_DIR)/6_power.stamp
 	ECO_FROM=6_eco_first ECO_TO=6_power POWER_SETUP_MARGIN=$(POWER_SETUP_MARGIN) $(FLOW_ENV) \
 		$(call run_router,flow/power.tcl,$(LAYOUT_DIR)/6_power.log)
 
+$(LAYOUT_DIR)/6_eco_second.odb: $(LAYOUT_DIR)/6_eco_second.stamp
+	ECO_FROM=6_power ECO_TO=6_eco_second $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco_second.log)
+
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.stamp
-	ECO_FROM=6_power ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+	ECO_FROM=6_eco_second ECO_TO=6_eco $(FLOW_ENV) $(call run_router,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
 
 # Timing, clock and electrical reports of each stage on its own extracted wires, the typical
 # corner in a session of its own

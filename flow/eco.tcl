@@ -1,6 +1,7 @@
 # Last repair of the routed layout, on the parasitics extracted from its wires
-# It runs twice: the nets that the first round routes again can detour through the crowded capture
-# corridor, and the second round repairs those.
+# It runs three times, the first before power recovery and two after it: the nets that a round
+# routes again can detour through the crowded capture corridor or round the pin's channel, and the
+# next round repairs those.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
