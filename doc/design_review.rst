@@ -677,9 +677,11 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - serious
      - The clock report holds the trunk (root to taps) to 0.35 ns at ss and reports the leaves'
        built slew as a figure. The specification states the leaves' built slew, under sign-off's
-       150 ps at the typical corner.
+       150 ps at the typical corner. A branch drives at most four taps, with a copy beside it
+       for the rest: run T9's five-tap branch reached 0.358 and 0.387 ns, and run T10's worst
+       stage is 329.4 and 331.8 ps.
      - ``make clock-report`` (item ``trunk_slew``) with ``make clock-report-fails``, which adds a
-       1.2 mm detour to a hub's net and must fail that item; sign-off's ``clocks`` check.
+       1.2 mm detour to a hub's net and must fail that item; sign-off's ``clocks`` check; run M9.
    * - DR-Q3
      - The port gates and the ECO's cells move the narrow outline's utilization out of its 48.0%
        window, and a whole site of strip would move the east pins off their list.
@@ -696,7 +698,9 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - moderate
      - Every chip-select path was read on release 1.2's routed first outline with a gate at the
        head (run G1): the worst keeps 3.39 ns, so no enable moves a cycle earlier. The gate heads
-       are balanced by gate size and a finer choice of group inverter.
+       are balanced by gate size and a finer choice of group inverter, and a head that stays
+       early gets a delay buffer ahead of it (run T10), which moves its gate's clock later and
+       gives its enable more time.
      - ``make gate-budget`` (run G1), sign-off's clock-gating checks in both modes (``slack``),
        its skew figure and the clock report.
 

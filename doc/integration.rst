@@ -14,7 +14,7 @@ sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. Release 2.0's RTL is froz
 8fda7a4, and its synthesized netlist has 51,388 standard cells after the scan swap, 8,700 of them
 flops, besides the eight macros. The block comes in two revisions built from that one netlist:
 
-.. list-table:: Outlines of release 2.0 (run T9)
+.. list-table:: Outlines of release 2.0 (run T10)
    :header-rows: 1
    :widths: 18 22 16 44
 
@@ -40,13 +40,13 @@ the width (the specification, section Outline). The chip's floorplan fixes both 
 2.0 keeps them, and every pin is equal to release 1.1's pin list of its outline.
 
 Release 2.0 gates each SRAM clock pin by its port's access and 27 groups of rarely loaded
-registers by their load enables, which brings the block from 109.53 mW to 81.26 mW at the
-typical corner on the workload (81.88 mW in the narrow outline). Its function at the ports is
-release 1.1's. Its sign-off runs (S31 and S32) end with the items that the README lists as open,
-and no release run has been made yet, so the chip should take release 2.0's views as a
-preliminary revision until it is signed off. Release 1.2's views, built from its release commit
-2158e46, stay the signed-off reference for the pins and the outline, which release 2.0 does not
-change.
+registers by their load enables, which brings the block from 109.53 mW to 82.19 mW at the
+typical corner on the workload (81.24 mW in the narrow outline). Its function at the ports is
+release 1.1's. Its release commit is 7471e99, and its sign-off runs (S35 and S36, and the release
+run M9) end with the items that the README lists as open, so that release 2.0 is not signed off:
+the chip should take its views as a preliminary revision until it is. Release 1.2's views, built
+from its release commit 2158e46, stay the signed-off reference for the pins and the outline,
+which release 2.0 does not change.
 
 Both outlines ended the whole sign-off in SIGNOFF PASS, the first in run S13 and the narrow one
 in run S14, which repeated run S12 once the narrow goal on the die area had been corrected. The
@@ -257,18 +257,17 @@ from it. In scan shift the tester drives both clock pins at 25 MHz.
 Insertion delay and skew
 ------------------------
 
-Release 2.0's tree (run T9) reaches core_clk's register sinks after 2.282 to 2.858 ns in the first
-outline and 2.256 to 2.841 ns in the narrow one at the slow corner, and sign-off measures a mean of
-2.672 and 2.651 ns, which a chip's tree takes as the pin's insertion delay (runs S31 and S32). The
-skew, 0.578 and 0.586 ns, is larger than release 1.2's and is an open item. The table below is
-release 1.2's.
+Release 2.0's tree (run T10) reaches core_clk's sinks after 2.588 to 2.904 ns in the first
+outline and 2.554 to 2.894 ns in the narrow one at the slow corner, with a mean of 2.747 and
+2.691 ns on the clock tree report, which a chip's tree takes as the pin's insertion delay. The
+skew is 0.316 and 0.340 ns, against release 1.2's 0.343 and 0.362 ns on the same report
+(sign-off's figures are in the README). Release 2.0's first tree (run T9) had 0.576 and 0.585 ns;
+the tree of run T10 balances its heads on the routed trunk's delay and puts a delay buffer ahead
+of each head that stays early (the specification, section Clocking).
 
 Release 1.2 builds core_clk's tree from the floorplan (the specification, section Clocking). Its
 insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.640 to 2.984 ns against
-3.887 to 4.183 ns in the first outline), and its skew 0.04 ns larger. A chip's tree that balances
-the block's clock pin against the neighbours' registers takes the mean arrival, 2.864 ns in the
-first outline and 2.766 ns in the narrow one at the slow corner (sign-off, runs S25 and S26), as
-the pin's insertion delay.
+3.887 to 4.183 ns in the first outline), and its skew 0.04 ns larger.
 
 The clock tree report (``make clock-report``) gives the arrival and clock-pin slew at every sink
 of the routed layout at each corner, in both modes, and the structure of the core_clk tree. It
@@ -276,7 +275,7 @@ reads each corner's wires as sign-off extracts them, and its mean arrivals lie w
 sign-off's. The shift mode gives the same figures as the functional mode, because the tree is the
 same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks of release 1.2, clock tree report on the layouts of runs S25 (first) and S26 (narrow) (ns)
+.. list-table:: Insertion delay and skew over all sinks of release 2.0, clock tree report on the layouts of run T10 (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -288,40 +287,40 @@ same and only the period differs.
      - Narrow, skew
    * - core_clk
      - ss_100C_1v60
-     - 2.640 to 2.984
-     - 0.343
-     - 2.526 to 2.888
-     - 0.362
+     - 2.588 to 2.904
+     - 0.316
+     - 2.554 to 2.894
+     - 0.340
    * - core_clk
      - tt_025C_1v80
-     - 1.495 to 1.716
-     - 0.221
-     - 1.432 to 1.621
-     - 0.189
+     - 1.452 to 1.655
+     - 0.202
+     - 1.430 to 1.643
+     - 0.212
    * - core_clk
      - ff_n40C_1v95
-     - 1.008 to 1.154
-     - 0.147
-     - 0.970 to 1.098
-     - 0.128
+     - 0.984 to 1.116
+     - 0.132
+     - 0.966 to 1.095
+     - 0.130
    * - cap_clk
      - ss_100C_1v60
-     - 1.847 to 1.865
-     - 0.018
-     - 2.126 to 2.163
-     - 0.037
+     - 2.091 to 2.194
+     - 0.103
+     - 1.855 to 1.892
+     - 0.038
    * - cap_clk
      - tt_025C_1v80
-     - 1.042 to 1.056
-     - 0.014
-     - 1.197 to 1.216
-     - 0.019
+     - 1.163 to 1.222
+     - 0.059
+     - 1.037 to 1.064
+     - 0.027
    * - cap_clk
      - ff_n40C_1v95
-     - 0.684 to 0.696
-     - 0.012
-     - 0.790 to 0.802
-     - 0.011
+     - 0.763 to 0.799
+     - 0.036
+     - 0.678 to 0.697
+     - 0.019
 
 Release 1.0's report (run L13) extracted the wires with the router's single rule set at every
 corner, and put core_clk's sinks at ss_100C_1v60 about 0.25 ns earlier than sign-off does. The

@@ -1403,11 +1403,14 @@ stands between its two columns unless its hub's wire to that point would be long
 and it then stands where that wire and its own wire to its farther tap are equally long. Every tap
 drives the heads of its area: a copy of a clock gate for each group of that gate's registers, a
 buffer for free registers, and for a macro clock pin the port gate of its SRAM wrapper. A tap
-drives at most 12 heads, and an area with more gets a second tap beside the first on the same
-branch. Each head drives a group inverter, and each group inverter up to six leaf inverters, each
-over a cluster of up to 28 registers within 150 um of half perimeter or one macro clock pin. Every
-sink therefore has the same stages above it: root, hub, branch, tap, head, group and leaf, six of
-them inverters, so that every sink sees the rising edge. The gate copies keep their unit's enable
+drives at most 12 heads, and an area with more gets a second tap beside the first. A branch
+drives at most four taps, and its areas' further second taps hang on a copy of the branch beside
+it on the same hub (a branch with five taps reached 0.36 to 0.39 ns of slew, run T9). Each head
+drives a group inverter, and each group inverter up to six leaf inverters, each over a cluster of
+up to 28 registers within 150 um of half perimeter or one macro clock pin. Every sink therefore
+has the same stages above it: root, hub, branch, tap, head, group and leaf, six of them
+inverters, so that every sink sees the rising edge. A head that its own sizes can't slow enough
+has a delay buffer between its tap and itself, which keeps the edge's sense. The gate copies keep their unit's enable
 and test enable, so each group's registers are gated exactly as the RTL gates them, and sign-off's
 equivalence check proves the copies.
 
@@ -1417,11 +1420,24 @@ intrinsic delay in the library (0.11 ns at no load at the slow corner, against 0
 takes off part of their coupling. The heads and group inverters are then sized so that every
 register sees about the latest head's insertion delay. The flow times the sinks of each head with
 every choice of head cell and group inverter and keeps the slowest choice that is not later than
-the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``). A port gate
-has three sizes where a buffer head has seven, so its group inverter is chosen from six sizes to
-make up the rest, and must also keep the leaf at the macro pin within the head's slew. Sizing them again
-on the routed wires was tried and dropped, since it cost setup (the runs folder's record of the
-clock tree).
+the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``), once the
+tree's cells stand where legalization puts them. A port gate has three sizes where a buffer head
+has seven, so its group inverter is chosen from six sizes to make up the rest, and must also keep
+the leaf at the macro pin within the head's slew. Sizing them again on the routed wires was tried
+and dropped, since it cost setup (the runs folder's record of the clock tree).
+
+The routed trunk comes later than its placement estimate, and the more so the farther its tap: in
+the first outline of run T9 the extraction's excess at a head's clock input was 0.41 times the
+estimated arrival there, less a constant, with a residual of 0.02 ns (0.40 times in run T10). The
+balance therefore judges each head by its estimated latest sink plus 0.41 times the estimated
+arrival at its pin on the tap's net. The heads near the hubs then stay early even at their
+slowest choice, since a gate head can't be slower than ``sdlclkp_1`` into the slowest group
+inverter. Each head that is still more than 0.08 ns early gets a delay buffer beside it, ahead of
+its clock input: ``clkbuf_1``, ``clkbuf_2``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or
+``clkdlybuf4s50_1``, whichever brings it nearest the target with the head at its fastest choice
+without passing the target, or none where every one passes it. The heads are then balanced again
+with their delay buffers in place. A clock gate's enable is checked at its own clock pin, which
+a delay buffer makes later, so its setup check gains what the buffer takes.
 
 The trunk, from the root to the taps, is held to 0.35 ns of slew at the slow corner, and the
 clock report fails on any stage above it (design review, row DR-Q2). A head's short net to its
@@ -1458,12 +1474,13 @@ most 3.0 ns, measured on sign-off's extraction. Release 1.2's tree has one stage
 bound, the taps below the branches, and its balance brings every sink near the latest head's delay,
 so it meets 3.0 ns but not 2.59 ns (design review DR51, an open item).
 
-In the routed first outline of release 2.0 (run T9, signed off in run S31) core_clk reaches its
-8,504 register sinks after 2.282 to 2.858 ns at the slow corner on sign-off's extraction, and
-sign-off measures a mean of 2.672 ns, 0.578 ns of skew and a worst clock-pin slew of 131.8 ps at
-the typical corner (release 1.2: 2.864 ns, 0.327 ns and 128.3 ps, run S25). The skew is an open
-item: the gated groups near the pin stay early, and the east branches route later than the
-estimates that balance them.
+In the routed first outline of release 2.0 (run T10, signed off in run S35) core_clk reaches its
+8,520 sinks after 2.588 to 2.904 ns at the slow corner on sign-off's extraction, and sign-off
+measures a mean of 2.748 ns, 0.315 ns of skew and a worst clock-pin slew of 139.7 ps at the
+typical corner (release 1.2: 2.864 ns, 0.327 ns and 128.3 ps, run S25). In the narrow outline
+(run S36) the sinks see 2.554 to 2.894 ns, a mean of 2.692 ns and 0.341 ns of skew against
+release 1.2's 0.340 ns, an open item. Release 2.0's first tree, without the trunk's routed delay
+in its balance and without delay buffers (run T9), had 0.578 and 0.586 ns of skew.
 ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
 modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest
 sink, and fails if a sink has no arrival, a macro clock pin is missing or hangs off the register
@@ -1509,7 +1526,7 @@ mapping) and 27 groups of free registers by their load enables (section Clocking
 workload the work banks' ports are selected in 61% and 51% of the cycles, the sample banks' in 20%
 and the queue's in under 1%.
 
-.. list-table:: Power at tt_025C_1v80 on the workload, release 2.0 (runs S31 and S32)
+.. list-table:: Power at tt_025C_1v80 on the workload, release 2.0 (runs S35 and S36)
    :header-rows: 1
 
    * - Figure
@@ -1517,24 +1534,24 @@ and the queue's in under 1%.
      - Narrow outline
      - Target
    * - total
-     - 81.26 mW
-     - 81.88 mW
+     - 82.19 mW
+     - 81.24 mW
      - at most 90.0 mW
    * - macros, with the 20 mW allowance
      - 33.69 mW
-     - 33.68 mW
+     - 33.69 mW
      - at most 35.0 mW
    * - clock network
-     - 11.82 mW
-     - 11.75 mW
+     - 12.35 mW
+     - 11.76 mW
      - no more than release 1.2's 13.60 and 13.38 mW
    * - flops
-     - 19.81 mW
-     - 19.89 mW
+     - 19.84 mW
+     - 19.92 mW
      -
    * - other logic
-     - 15.94 mW
-     - 16.55 mW
+     - 16.32 mW
+     - 15.87 mW
      -
 
 The macros' figures rest on their typical-only Liberty and are estimates.
@@ -1548,8 +1565,8 @@ sources, with the model, the generated cases and the benches, and adds the SRAM 
 the wrappers' enable copies took the synchronized reset through their data input and the far
 sample bank's copy missed setup by 0.004 ns in the narrow outline (run P30); the copies are now set
 by the reset asynchronously. One synthesized netlist builds both outlines, which keep release 1.1's
-dies and pins (run T9), and both end sign-off with the open items that the README lists (runs S31
-and S32). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
+dies and pins (run T10), and both end sign-off with the open items that the README lists (runs
+S35 and S36, and the release run M9 from a clean checkout of the release commit 7471e99). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
 simulation: each gated clock net is filled with ones before its first evaluation and falls at time
 zero although its gate's clock is low, so the SRAM model compares its all-ones registers. ``make
 gatesim-ones`` runs every test on both routed netlists from all ones in an event-driven simulation
