@@ -37,6 +37,11 @@ outline; trials X1 to X11 try ways of splitting the root's load; none of these h
 to P32 and T7 to T9 build release 2.0's layouts, and their rows give sign-off's slack where a
 sign-off run (``--only clocks,slack,power``) timed them, else the flow's own report; runs S31 and
 S32 sign off T9's layouts with ``--record``, and run V2 runs the project's own checks on them.
+Run M8 runs ``make signoff`` with the release bars from a clean checkout of commit 0763043 (T9's
+layouts). Trials T10a to T10d build the fourth core_clk tree, whose rows give the flow's last
+report (T10a to T10c) or sign-off (T10d); runs S33 and S34 sign off T10d, run T10 adds the third
+repair round, and runs S35 and S36 sign off T10's layouts with ``--record``. Run M9 runs ``make
+signoff`` with the release bars from a clean checkout of the release commit 7471e99.
 
 .. list-table::
    :header-rows: 1
@@ -1300,4 +1305,104 @@ S32 sign off T9's layouts with ``--record``, and run V2 runs the project's own c
      - n/a
      - 0 (deck)
      - 51.0% / 56.7%
+     - `power-revision.rst`
+   * - M8
+     - first / narrow
+     - ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of 0763043: layouts' DEFs byte for byte as T9's; sign-off FAIL with the release bars on the gate-level runs from all ones (listed, ``tool:``) and the skew goal; every own step PASS
+     - +0.247 / +0.238
+     - 0
+     - +0.103 / +0.096
+     - n/a
+     - 0 (deck)
+     - 51.0% / 56.7%
+     - `power-revision.rst`
+   * - T10a
+     - first / narrow
+     - trial: balance on the trunk's routed excess, delay cells timed with each head at its slowest choice, three taps a branch; no clock report
+     - +0.050 / +0.207
+     - n/a
+     - +0.104 / +0.099
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T10b
+     - first / narrow
+     - trial: delay cells timed with each head at its fastest choice: skew 0.492 / 0.348 ns, two narrow hubs over 0.35 ns
+     - +0.290 / +0.209
+     - n/a
+     - +0.102 / +0.106
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T10c
+     - first / narrow
+     - trial: tree legal before the balance, four taps a branch, ``clkinv_8`` branch copies: skew 0.388 / 0.416 ns, the narrow copy at 375 ps
+     - +0.264 / +0.256
+     - n/a
+     - +0.101 / +0.109
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - T10d
+     - first / narrow
+     - T10c with ``clkinv_16`` branch copies: skew 0.316 / 0.340 ns on the clock report, every trunk stage within 0.35 ns
+     - +0.259 / +0.263
+     - n/a
+     - +0.097 / +0.096
+     - n/a
+     - 0 (router)
+     - n/a
+     - `power-revision.rst`
+   * - S33
+     - first
+     - T10d, full sign-off with ``--record``: FAIL on one buffer input at 0.852 ns of slew (a net rerouted round the pin's channel by the last round); skew 0.316 ns
+     - +0.260
+     - 0
+     - +0.097
+     - n/a
+     - 0 (deck)
+     - n/a
+     - `power-revision.rst`
+   * - S34
+     - narrow
+     - T10d, as S33: FAIL on two ``ct.1_b`` contact faults at a flop's ``SET_B`` pin; skew 0.3411 ns (listed)
+     - +0.265
+     - 0
+     - +0.096
+     - n/a
+     - 2 (deck)
+     - n/a
+     - `power-revision.rst`
+   * - T10
+     - first / narrow
+     - T10d with a third repair round on the routed wires; tree as T10d's
+     - +0.260 / +0.265
+     - 0
+     - +0.097 / +0.096
+     - n/a
+     - 0 (router)
+     - 51.4% / 56.3%
+     - `power-revision.rst`
+   * - S35
+     - first
+     - T10, full sign-off with ``--record``: OPEN on the gate-level runs from all ones alone (listed, ``tool:``); skew 0.315 ns, power 82.19 mW, every goal met
+     - +0.260
+     - 0
+     - +0.097
+     - n/a
+     - 0 (deck)
+     - 51.4%
+     - `power-revision.rst`
+   * - S36
+     - narrow
+     - T10, as S35: OPEN on the gate-level runs from all ones and the skew goal, 0.3411 ns against 0.340 ns (listed); power 81.24 mW
+     - +0.265
+     - 0
+     - +0.096
+     - n/a
+     - 0 (deck)
+     - 56.3%
      - `power-revision.rst`

@@ -667,7 +667,8 @@ Mutants 3 and 18 of the draw are new survivors in the ingress error entries. The
 now plays every error group at each of the four write positions and kills mutant 3 (``make
 ingress-mutants-fails``). Mutant 18 inverts the clock of entry 3's gate, so the entry loads the same
 value half a cycle early; that shows on ``error_record`` only while ``error_record_valid`` is low, so
-no bench that reads records at their transfers can catch it, and it stays a listed survivor.
+no bench that reads records at their transfers can catch it, and it stays a listed survivor. The second
+freeze's draw (runs S31 to S36) numbers it 17, and its patch keeps the first freeze's number 18.
 
 The core_clk tree
 =================
@@ -746,6 +747,145 @@ twiddle registers), whose gate heads can't be slowed further than ``sdlclkp_1`` 
 group inverter allows, and the latest are the reconstructor's and the sample banks' read registers
 in the east, whose routed branches come out about 0.4 ns later than the placement estimates that
 balanced them.
+
+A fourth tree (run T10)
+-----------------------
+
+Run A1's analysis (``make clock-heads``) on T9's first outline put the cause in numbers. The
+estimate's error below a head is small (0.04 ns mean, 0.02 ns sd), but the routed trunk comes
+later than its placement estimate the farther its tap is: the error at a head's clock input is
+0.41 times the estimated arrival there, less 0.43 ns, with a residual of 0.02 ns (0.107 ns at the
+taps beside the pin, 0.235 ns at the farthest). The clock wire figures of the estimate do not move
+that error, since the trunk is priced by its routing layers. The balance therefore held the near
+heads to a target that their routes then missed by 0.1 to 0.2 ns, and 80 of 197 heads stood more
+than 0.08 ns early even on the estimate, at their slowest choice.
+
+Run T10 keeps T9's plan and changes three things in the tree's stage: the balance judges each
+head by its estimated latest sink plus 0.41 times the estimated arrival at its tap's net; a head
+that is still more than 0.08 ns early gets a delay buffer between its tap and itself
+(``clkbuf_1``, ``clkbuf_2``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``), and the
+heads are balanced again; and a branch drives at most four taps, with a copy beside it on the same
+hub for the rest. The trials on the way, both outlines each, with the clock report on their
+layouts:
+
+.. list-table:: Trials of run T10 (clock report, ss_100C_1v60; setup is the flow's last round's report)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Skew (ns)
+     - Latest sink (ns)
+     - Worst trunk stage (ps)
+     - Setup (ns)
+   * - T10a
+     - trunk excess and delay cells, each delay timed with its head at the slowest choice; three
+       taps a branch
+     - not reported (layouts replaced before the report)
+     - n/a
+     - n/a
+     - +0.050 / +0.207
+   * - T10b
+     - delays timed with each head at its fastest choice (72 and 29 heads took one, where T10a
+       fitted 26 and 6)
+     - 0.492 / 0.348
+     - 2.855 / 2.736
+     - 335.0 / 364.0 (two hubs over, each with a branch copy)
+     - +0.290 / +0.209
+   * - T10c
+     - tree cells legal before the balance; four taps a branch; ``clkinv_8`` branch copies
+     - 0.388 / 0.416
+     - 2.947 / 2.932
+     - 336.9 / 375.2 (the copy)
+     - +0.264 / +0.256
+   * - T10d
+     - as T10c with ``clkinv_16`` copies
+     - 0.316 / 0.340
+     - 2.904 / 2.894
+     - 329.5 / 331.8
+     - +0.259 / +0.263
+
+Legalizing the tree's cells before the balance mattered: on T10b's first outline the heads beside
+the pin stood 0.08 to 0.1 ns earlier on the tree stage's saved layout than the balance had timed
+them, because legalization moved them afterwards. In T10d, 111 heads of the first outline and 47
+of the narrow one have a delay buffer (of 197 and 181), and the balance's own spread on its
+estimates is 0.119 and 0.111 ns. On T10b's routed first outline the excess at a head's input
+was again 0.40 times its estimated arrival, with a residual of 0.03 ns, so the rule held for a
+tree that it had changed.
+
+Sign-off of T10d (runs S33 and S34, ``--record``) met the skew goal in the first outline (0.316
+ns) and missed the narrow one's by 1.1 ps (0.3411 ns), and found two faults that the flow's
+reports had not: in the first outline the last repair round's reroute took a data net of the
+twiddle registers round the pin's channel, about 1.5 mm for 0.15 mm, to 0.852 ns of slew at a
+buffer's input (limit 0.75 ns), and in the narrow outline the router's access to a flop's
+``SET_B`` pin put its via's contact against the cell's own, a contact longer than 0.17 um (two
+``ct.1_b`` faults). A round's
+reroute is judged only by the next round, so the flow now runs a third round after the second
+(``6_eco_second``, then ``6_eco``). It changed 2 cells and 5 nets in the first outline and 1 cell
+and 3 nets in the narrow one, and the narrow outline's ``SET_B`` net was among them.
+
+Run T10 is T10d with the third round, which ``make`` builds at commit 7471e99 from the
+committed scripts at 6 threads, and runs S35 and S36 sign it off with ``--record``. Every check
+but the gate-level runs from all ones (listed, ``tool:``) passes in the first outline, with all
+its goals; the narrow outline adds its skew goal, 0.3411 ns against 0.340 ns.
+
+.. list-table:: Sign-off of run T10 (S35 first, S36 narrow) against run T9 (S31, S32)
+   :header-rows: 1
+
+   * - Figure
+     - T9 first
+     - T10 first
+     - T9 narrow
+     - T10 narrow
+   * - ``clock_skew_ns`` (goals 0.327 and 0.340)
+     - 0.578
+     - 0.315
+     - 0.586
+     - 0.341
+   * - ``clock_latency_ns`` (mean at ss)
+     - 2.672
+     - 2.748
+     - 2.651
+     - 2.692
+   * - ``port_skew_ns``
+     - 0.391
+     - 0.158
+     - 0.394
+     - 0.205
+   * - ``clock_slew_ps`` (tt, limit 150)
+     - 131.8
+     - 139.7
+     - 129.1
+     - 126.7
+   * - ``clock_power_mw``
+     - 11.82
+     - 12.35
+     - 11.75
+     - 11.76
+   * - ``power_mw`` (goal 90.0)
+     - 81.26
+     - 82.19
+     - 81.88
+     - 81.24
+   * - ``macro_power_mw`` (goal 35.0)
+     - 33.69
+     - 33.69
+     - 33.68
+     - 33.69
+   * - ``setup_slack_ns`` (goal +0.15)
+     - +0.247
+     - +0.260
+     - +0.238
+     - +0.265
+   * - ``hold_slack_ns``
+     - +0.103
+     - +0.097
+     - +0.096
+     - +0.096
+
+The clock report on T10's layouts: latest sink 2.904 and 2.894 ns at ss (at most 3.0 ns), every
+trunk stage within 0.35 ns (worst 329.4 and 331.8 ps, at the root), skew 0.316 and 0.340 ns on
+its own tables. The delay buffers cost 0.53 mW of clock power in the first outline; the narrow
+outline's total fell by 0.64 mW with its shorter wires (3.04 against 3.15 m).
 
 After the change
 ================
