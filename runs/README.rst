@@ -1308,7 +1308,7 @@ signoff`` with the release bars from a clean checkout of the release commit 7471
      - `power-revision.rst`
    * - M8
      - first / narrow
-     - ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of 0763043: layouts' DEFs byte for byte as T9's; sign-off FAIL with the release bars on the gate-level runs from all ones (listed, ``tool:``) and the skew goal; every own step PASS
+     - ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of 0763043, 112 min: layouts' DEFs byte for byte as T9's; sign-off FAIL with the release bars on the gate-level runs from all ones (listed, ``tool:``) and the skew goal; every own step PASS
      - +0.247 / +0.238
      - 0
      - +0.103 / +0.096

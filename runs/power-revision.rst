@@ -887,6 +887,56 @@ trunk stage within 0.35 ns (worst 329.4 and 331.8 ps, at the root), skew 0.316 a
 its own tables. The delay buffers cost 0.53 mW of clock power in the first outline; the narrow
 outline's total fell by 0.64 mW with its shorter wires (3.04 against 3.15 m).
 
+The routed layouts of run T10, first and narrow outline (``build/flow/VARIANT/6_eco.png``, scaled);
+run T9's are ``images/t9_base_route.png`` and ``images/t9_narrow_route.png``:
+
+.. image:: images/t10_base_route.png
+
+.. image:: images/t10_narrow_route.png
+
+Runs S33 to S36 ran in a second checkout outside the project's folder, where sign-off finds no
+lock to compare, so their ``lock`` check is not applicable; ``signoff lock`` in the project's
+folder passes at the release commit (54 locked files, none changed). Sign-off's summary of run S35
+(first outline), each check's first line; S36 gives the same lines for the narrow outline but for
+``frozen``, which passes on the first outline's synthesized netlist, and ``goals``, OPEN at 7 of 8
+on its skew::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  equiv        6 of 6 items passed, 133 s
+    PASS  placement    4 of 4 items passed, 161 s
+    PASS  antenna      1 of 1 items passed, 161 s
+    PASS  crossings    7 of 7 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 247 s
+    PASS  bench        16 of 16 items passed, 376 s
+    PASS  parasitics   3 of 3 items passed, 382 s
+    PASS  electrical   19 of 19 items passed, 383 s
+    PASS  corners      12 of 12 items passed, 388 s
+    PASS  slack        48 of 48 items passed, 390 s
+    PASS  coverage     3 of 3 items passed, 405 s
+    PASS  macros       11 of 11 items passed, 440 s
+    PASS  exceptions   3 of 3 items passed, 518 s
+    PASS  clocks       16 of 16 items passed, 518 s
+    PASS  constrained  19 of 19 items passed, 518 s
+    PASS  sdc          21 of 21 items passed, 518 s
+    PASS  power        4 of 4 items passed, 537 s
+    PASS  routing      6 of 6 items passed, 561 s
+    OPEN  gatesim      0 of 24 items passed, 639 s
+    PASS  ir           2 of 2 items passed, 658 s
+    PASS  rtl          7 of 7 items passed, 790 s
+    PASS  lvs          11 of 11 items passed, 799 s
+    PASS  mutants      2 of 2 items passed, 961 s
+    PASS  drc          3 of 3 items passed, 1181 s
+    N/A   levels       no macro is a hardened block with a gds and no netl...
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not co...
+    SIGNOFF OPEN collision_resolver (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 After the change
 ================
 
