@@ -42,8 +42,8 @@ the width (the specification, section Outline). The chip's floorplan fixes both 
 Release 2.0 gates each SRAM clock pin by its port's access and 27 groups of rarely loaded
 registers by their load enables, which brings the block from 109.53 mW to 82.19 mW at the
 typical corner on the workload (81.24 mW in the narrow outline). Its function at the ports is
-release 1.1's. Its release commit is 7471e99, and its sign-off runs (S35 and S36, and the release
-run M9) end with the items that the README lists as open, so that release 2.0 is not signed off:
+release 1.1's. Its release commit is c5872cb, and its sign-off runs (S35 and S36, and the release
+run M10) end with the items that the README lists as open, so that release 2.0 is not signed off:
 the chip should take its views as a preliminary revision until it is. Release 1.2's views, built
 from its release commit 2158e46, stay the signed-off reference for the pins and the outline,
 which release 2.0 does not change.
@@ -124,9 +124,9 @@ pins on met5 and the blockage of met1 to met4), and then runs ``make check-sdc``
 budgets). ``make check-liberty``, which ``make signoff`` runs after the hand-off, reads each timing
 model as the only cell of a shell. The model must give every port the setup and hold slack of the
 flat routed netlist within 20 ps, on the same parasitics and constraints, at every corner. The
-views of release 2.0's layouts pass both checks in both revisions (run V2). The models' worst
-difference from the flat timing is 8.1 ps in the first outline and 6.5 ps in the narrow one, both
-at ss_100C_1v60.
+views of release 2.0's layouts pass both checks in both revisions (runs M9 and M10). The models'
+worst difference from the flat timing is 6.6 ps in the first outline and 7.0 ps in the narrow one,
+both at ss_100C_1v60 (run M9).
 
 The SPEF files are extracted the way sign-off extracts them, so a chip timing run with the views
 sees the block as sign-off did. The table gives the worst slack of the routed netlist on the
@@ -186,7 +186,15 @@ delivered SPEF with the delivered constraints, in the functional mode, against s
      - +0.0858
      - 0.1 ps
 
-Sign-off's figures are those of runs S13 (first) and S14 (narrow). Release 1.0 delivered SPEF
+Sign-off's figures are those of runs S13 (first) and S14 (narrow), for release 1.0. For release
+2.0 (run M9, ``make check-sdc`` against the release run's own sign-off), the delivered SPEF and
+resolved constraints give the routed netlist's worst setup slack within 1.3 ps of sign-off's at
+every corner in both outlines (first: +0.2586, +2.8040 and +3.7561 ns against +0.2598, +2.8043
+and +3.7559 ns; narrow: +0.2635, +2.8907 and +3.8724 ns against +0.2648, +2.8919 and +3.8728 ns)
+and the worst hold slack within 0.2 ps, except the narrow outline's slow corner, where the views
+give +0.4436 ns and sign-off +0.4381 ns (5.5 ps apart), over 2 ps; the cause was not looked into.
+The binding hold corner, ff_n40C_1v95, agrees to 0.1 ps in both outlines (first +0.0967 against
++0.0967 ns, narrow +0.0964 against +0.0964 ns). Release 1.0 delivered SPEF
 files from the router's own extraction, on which the first outline's slow-corner setup slack was
 +0.053 ns and the narrow one's +0.062 ns. The record ``runs/handoff-views.rst`` gives the cause
 and the figures before and after.
@@ -720,8 +728,13 @@ made yet, and the flush shows only that every chain shifts.
 Open items and limitations
 ==========================
 
-No miss is listed in ``signoff/pending``. The limitations below remain in both revisions, and none
-of them changes a pin, a budget or a feed point.
+Release 2.0 lists three items in ``signoff/pending``, which the README gives with their figures:
+sign-off's gate-level runs from an all-ones start (a fault of the sign-off simulation, with ``make
+gatesim-ones`` in its place), the narrow outline's skew (0.3411 ns against 0.340 ns), and the
+latest sink against 15% over the shortest insertion delay (design review DR51). The limitations
+below remain in both revisions, and none of them changes a pin, a budget or a feed point. Rows
+whose source is a release 1.0 run keep release 1.0's figures; release 2.0's sign-off catches 27 of
+30 mutants in all and 17 of 20 control mutants (runs S35 and S36).
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +756,11 @@ of them changes a pin, a budget or a feed point.
        stops at about -8 dB (row DR27). The specification, sections Ownership and decision and
        Reconstruction, describes both cases.
      - design review
+   * - hand-off timing
+     - The delivered SPEF and resolved constraints give sign-off's worst hold slack to 0.2 ps at
+       every corner but the narrow outline's slow one, where they give 5.5 ps more (+0.4436
+       against +0.4381 ns); the cause was not looked into.
+     - run M9
    * - SRAM views
      - The macros have typical Liberty views only, so SRAM timing, the power and the IR drop are
        estimates. Their LEFs give the inputs no gate area, so the layout and sign-off's antenna

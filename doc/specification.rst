@@ -1566,7 +1566,7 @@ the wrappers' enable copies took the synchronized reset through their data input
 sample bank's copy missed setup by 0.004 ns in the narrow outline (run P30); the copies are now set
 by the reset asynchronously. One synthesized netlist builds both outlines, which keep release 1.1's
 dies and pins (run T10), and both end sign-off with the open items that the README lists (runs
-S35 and S36, and the release run M9 from a clean checkout of the release commit 7471e99). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
+S35 and S36, and the release run M10 from a clean checkout of the release commit c5872cb). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
 simulation: each gated clock net is filled with ones before its first evaluation and falls at time
 zero although its gate's clock is low, so the SRAM model compares its all-ones registers. ``make
 gatesim-ones`` runs every test on both routed netlists from all ones in an event-driven simulation

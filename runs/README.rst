@@ -41,7 +41,8 @@ Run M8 runs ``make signoff`` with the release bars from a clean checkout of comm
 layouts). Trials T10a to T10d build the fourth core_clk tree, whose rows give the flow's last
 report (T10a to T10c) or sign-off (T10d); runs S33 and S34 sign off T10d, run T10 adds the third
 repair round, and runs S35 and S36 sign off T10's layouts with ``--record``. Run M9 runs ``make
-signoff`` with the release bars from a clean checkout of the release commit 7471e99.
+signoff`` with the release bars from a clean checkout of commit 7471e99, and run M10 from one of
+the release commit c5872cb.
 
 .. list-table::
    :header-rows: 1
@@ -1405,4 +1406,24 @@ signoff`` with the release bars from a clean checkout of the release commit 7471
      - n/a
      - 0 (deck)
      - 56.3%
+     - `power-revision.rst`
+   * - M9
+     - first / narrow
+     - ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of 7471e99, 114 min: DEFs byte for byte as T10's; sign-off FAIL with the release bars on the gate-level runs from all ones (both) and the narrow skew; own steps PASS but the equivalence fault test, whose input named a gate that T10's repair removed (mended in c5872cb, then PASS in M9's checkout)
+     - +0.260 / +0.265
+     - 0
+     - +0.097 / +0.096
+     - n/a
+     - 0 (deck)
+     - 51.4% / 56.3%
+     - `power-revision.rst`
+   * - M10
+     - first / narrow
+     - as M9 from a clean checkout of the release commit c5872cb, 104 min: DEFs byte for byte as T10's; sign-off FAIL with the release bars on the gate-level runs from all ones (both) and the narrow skew; every own step PASS
+     - +0.260 / +0.265
+     - 0
+     - +0.097 / +0.096
+     - n/a
+     - 0 (deck)
+     - 51.4% / 56.3%
      - `power-revision.rst`

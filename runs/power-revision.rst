@@ -884,7 +884,9 @@ its goals; the narrow outline adds its skew goal, 0.3411 ns against 0.340 ns.
 
 The clock report on T10's layouts: latest sink 2.904 and 2.894 ns at ss (at most 3.0 ns), every
 trunk stage within 0.35 ns (worst 329.4 and 331.8 ps, at the root), skew 0.316 and 0.340 ns on
-its own tables. The delay buffers cost 0.53 mW of clock power in the first outline; the narrow
+its own tables. In the narrow outline the skew is set by one head: the sample banks' port 1 read
+data registers in the north-east reach 2.894 ns, where 99.9% of the sinks are within 2.554 to
+2.837 ns, and the earliest are peak search's registers. The delay buffers cost 0.53 mW of clock power in the first outline; the narrow
 outline's total fell by 0.64 mW with its shorter wires (3.04 against 3.15 m).
 
 The routed layouts of run T10, first and narrow outline (``build/flow/VARIANT/6_eco.png``, scaled);
@@ -1065,5 +1067,49 @@ rows the ``goals`` check then refused::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.c
 
-Not run for release 2.0: ``make signoff`` from a clean checkout, so the release bars were not
-tried and no release commit is declared.
+Release runs
+============
+
+Each release run is ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean clone of the
+commit, in a folder of its own, with the layouts built at 6 threads. With the release bars nothing
+may stay open, so each sign-off step ends in FAIL where a run without them ends in OPEN, and ``make
+signoff`` then ends in FAIL. The clones stand outside the project's folder, so sign-off's ``lock``
+check is not applicable there.
+
+.. list-table:: Release runs of release 2.0
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Time
+     - Layouts
+     - Sign-off, first / narrow
+     - Own steps
+   * - M8
+     - 0763043 (T9's tree)
+     - 112 min
+     - DEFs byte for byte as T9's
+     - FAIL: ``gatesim``, ``goals`` (skew) / the same
+     - all PASS
+   * - M9
+     - 7471e99
+     - 114 min
+     - DEFs byte for byte as T10's
+     - FAIL: ``gatesim`` / ``gatesim``, ``goals`` (skew 0.3411 ns); ``record`` passes (16 of 16)
+     - all PASS but ``equiv_base``: the equivalence passed, and its fault test stopped because
+       the logic fault's victim, gate ``_2300_``, no longer exists after T10's repair. Mended in
+       c5872cb (a gate in front of a result-queue output register); ``equiv`` and ``equiv-fails``
+       then passed in M9's checkout in 68 s.
+   * - M10
+     - c5872cb (release commit)
+     - 104 min
+     - DEFs byte for byte as T10's
+     - FAIL: ``gatesim`` / ``gatesim``, ``goals`` (skew 0.3411 ns); ``record`` passes (16 of 16)
+     - all PASS
+
+Runs M9 and M10 give the same figures of the own checks: floorplan and pin lists in both outlines; scan flush of all eight
+chains; ``make gatesim-ones`` 12 of 12 runs in each outline (943 and 848 s in M9, 816 and 885 s in M10); the clock report's
+latest sink 2.904 and 2.894 ns and worst trunk stage 329.4 and 331.8 ps; the Liberty models within
+6.6 and 7.0 ps of flat timing; and ``make check-sdc`` with the delivered SPEF and resolved
+constraints at sign-off's worst setup slack within 1.3 ps at every corner (integration notes,
+section Delivered views).
