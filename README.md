@@ -16,7 +16,7 @@ in the first outline, and in a narrower one that gives the east neighbour a stri
 
 ![Routed first outline](doc/images/layout.png)
 
-The picture is the routed first outline of release 2.0, run T9 (`build/flow/base/6_eco.png`, scaled by
+The picture is the routed first outline of release 2.0, run T10 (`build/flow/base/6_eco.png`, scaled by
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
@@ -34,61 +34,75 @@ proves each new gate open whenever anything behind it loads. The RTL is frozen a
 and one synthesized netlist of 51,396 cells (51,388 after the scan swap, release 1.0: 51,131)
 serves both outlines, which keep their dies and every pin. The core_clk tree makes each port gate
 the head of its macro pin, moves the hubs next to the pin so that the root drives about 0.5 mm of
-trunk where it drove 1.5 mm, and gives a second tap to an area with more than 12 heads.
+trunk where it drove 1.5 mm, gives a second tap to an area with more than 12 heads and a copy of
+its branch past four taps, and balances the heads on the routed trunk's delay, with a delay buffer
+ahead of each head that its own sizes can't slow enough (specification, section Clocking).
 
-The figures come from the layouts of run T9, which `make` builds at this commit from the committed
-scripts at 6 threads, signed off in runs S31 (first outline) and S32 (narrow) with `--record`, and
-from the project's own checks on the same layouts (run V2). A release run, `make signoff` from a
-clean checkout, was not made for release 2.0, so no release commit is declared yet.
+**Release commit c5872cb.** Its figures come from the layouts of run T10, which `make` builds from
+the committed scripts at 6 threads, signed off in runs S35 (first outline) and S36 (narrow) with
+`--record`, and from the release runs: `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean
+checkout, run M9 at commit 7471e99 (114 min) and run M10 at the release commit (104 min). Both
+rebuilt the two layouts byte for byte as T10's (DEF) and ran every sign-off and own step. Sign-off
+ends in FAIL with the release bars in both outlines, on the items below; every own step passes in
+M10, and in M9 every one but the equivalence fault test, whose faulty input named a gate that
+T10's repair had rebuilt away (mended in c5872cb; the step then passed in M9's checkout).
 
 | Target (release 2.0, both outlines) | First outline | Narrow outline | Run |
 |---|---|---|---|
-| power at most 90.0 mW | 81.26 mW (release 1.2: 109.53) | 81.88 mW (108.18) | S31, S32 |
-| macro power at most 35.0 mW | 33.69 mW (54.85) | 33.69 mW (54.86) | S31, S32 |
-| clock power no higher than release 1.2's (13.60, 13.38 mW) | 11.82 mW | 11.75 mW | S31, S32 |
-| skew no larger than release 1.2's (0.327, 0.340 ns) | missed: 0.578 ns (open) | missed: 0.586 ns (open) | S31, S32 |
-| setup at ss after power recovery at least +0.15 ns | +0.247 ns | +0.238 ns | S31, S32 |
-| hold 50 ps at the slow and fast corners | +0.103 ns | +0.096 ns | S31, S32 |
-| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.858 ns | 2.841 ns | V2 |
-| trunk slew at ss at most 0.35 ns, root to taps | missed: one branch at 0.358 ns (open) | missed: one branch at 0.387 ns (open) | V2 |
-| pass of at most 1,300 cycles | 1,242 | 1,242 | S31, S32 |
-| every pin as in release 1.1's pin list | equal | equal | V2 |
-| every locked limit, SIGNOFF PASS with the release bars | not met: OPEN on the items below | not met: OPEN on the items below | S31, S32 |
+| power at most 90.0 mW | 82.19 mW (release 1.2: 109.53) | 81.24 mW (108.18) | S35, S36 |
+| macro power at most 35.0 mW | 33.69 mW (54.85) | 33.69 mW (54.86) | S35, S36 |
+| clock power no higher than release 1.2's (13.60, 13.38 mW) | 12.35 mW | 11.76 mW | S35, S36 |
+| skew no larger than release 1.2's (0.327, 0.340 ns) | 0.315 ns | missed: 0.3411 ns, 1.1 ps over (open) | S35, S36 |
+| setup at ss after power recovery at least +0.15 ns | +0.260 ns | +0.265 ns | S35, S36 |
+| hold 50 ps at the slow and fast corners | +0.097 ns | +0.096 ns | S35, S36 |
+| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.904 ns | 2.894 ns | M9, M10 |
+| trunk slew at ss at most 0.35 ns, root to taps | 329.4 ps | 331.8 ps | M9, M10 |
+| pass of at most 1,300 cycles | 1,242 | 1,242 | S35, S36 |
+| every pin as in release 1.1's pin list | equal | equal | M9, M10 |
+| every locked limit, SIGNOFF PASS with the release bars | not met: FAIL with the release bars on the gate-level runs from all ones (`tool:`) alone | not met: as the first, and the skew goal | M9, M10 |
 
-Sign-off passes every other check in both outlines: RTL and netlist equivalence, crossings,
-placement, routing on met1 to met4, antennas, DRC and LVS, the grid and static IR drop, slack in
-both modes at every corner, slew, load and fanout, the clocks' slew (131.8 and 129.1 ps at the
-typical corner against 150 ps), coverage and mutants (27 of 30 and 17 of 20). The project's own
-checks pass on both routed layouts: floorplan and pin lists, the four-state reset check, the
-two-step equivalence of the routed netlists, scan flush of all eight chains, the clock report but
-for its listed items, the pin comparison, the unit benches and their fault tests, the mutant proofs,
-the release equivalence, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF per corner,
-resolved SDC per mode and corner) with their checks.
+Without the release bars, sign-off ends OPEN in both outlines, on listed items only (S35, S36).
+It passes every other check: RTL and netlist equivalence, crossings, placement, routing on met1 to
+met4, antennas, DRC and LVS, the grid and static IR drop, slack in both modes at every corner,
+slew, load and fanout, the clocks' slew (139.7 and 126.7 ps at the typical corner against 150 ps),
+coverage and mutants (27 of 30 and 17 of 20). The project's own checks pass on both routed layouts
+(run M10): floorplan and pin lists, the four-state reset check, the two-step equivalence of the
+routed netlists, scan flush of all eight chains, the gate-level runs from all ones, the clock
+report but for its listed item, the pin comparison, the unit benches and their fault tests, the
+mutant proofs, the release equivalence, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF
+per corner, resolved SDC per mode and corner) with their checks.
 
 ### Not signed off
 
-These items stand in `signoff/pending` with their best figures and causes:
+Release 2.0 is not signed off: no run ends in SIGNOFF PASS. These items stand in
+`signoff/pending` with their best figures and causes:
 
-- `clock_skew_ns`: 0.578 and 0.586 ns against 0.327 and 0.340 ns, after three trees on the new
-  netlist (runs P32, T7, T8). The gated groups near the pin stay early because a gate head can't be
-  slowed past its smallest size into the slowest group inverter, and the east branches route about
-  0.4 ns later than the placement estimates that balance them.
-- The clock report's trunk slew: one branch that drives a second tap reaches 0.358 and 0.387 ns
-  at ss, after three ways of splitting the root's load (record `runs/power-revision.rst`).
-- The latest sink against 15% over the shortest insertion delay (2.587 ns): 2.858 and 2.841 ns, as
+- Sign-off's gate-level runs from an all-ones start (`tool:`), in both outlines. Every run passes
+  from the three random starts, and fails from ones at time zero only, where each gated clock net
+  is filled with ones before its first evaluation and so falls although its gate's clock is low;
+  the SRAM model then sees a read and a write of address 255 in its all-ones registers. The row was
+  tried again with this release's layouts and sign-off (S35, S36, M9, M10) and fails the same way. `make
+  gatesim-ones` stands in, running every test on both routed netlists from all ones in an
+  event-driven simulation, and all 12 runs pass in each outline (runs M9 and M10).
+- `clock_skew_ns` of the narrow outline: 0.3411 ns against 0.340 ns, after four trees on the new
+  netlist (runs P32, T7, T9, T10). The fourth tree met the first outline's goal (0.315 ns) and took
+  the narrow outline from 0.586 ns to 0.341 ns; the heads' estimates still miss their routes by
+  about 0.03 ns (sd).
+- The latest sink against 15% over the shortest insertion delay (2.587 ns): 2.904 and 2.894 ns, as
   in release 1.2 (design review DR51).
-- Sign-off's gate-level runs from an all-ones start (`tool:`). Every run passes from the three
-  random starts, and fails from ones at time zero only, where each gated clock net is filled with
-  ones before its first evaluation and so falls although its gate's clock is low; the SRAM model
-  then sees a read and a write of address 255 in its all-ones registers. `make gatesim-ones`
-  stands in, running every test on both routed netlists from all ones in an event-driven
-  simulation, and all 12 runs pass in each outline (run V2).
 
 Other misses and weaknesses of this release: branch coverage is 94.91% against release 1.1's
 97.2%, because the implicit else arm of each gated group's load enable runs only in scan shift;
-line coverage is 98.40% against 98.4%. Sign-off's mutant 18 (entry 3's gate clock inverted) shows
-only while the error record is not valid and stays a survivor. The equivalence fault test no
-longer names the register that a fault reaches, since the checker stops at the register pairing.
+line coverage is 98.40% against 98.4%. Sign-off's survivor 17 (entry 3's gate clock inverted;
+mutant 18 of the first freeze's draw, `tests/mutants/ingress_18.patch`) shows only while the error
+record is not valid and stays a survivor. The equivalence fault test no longer names the register
+that a fault reaches, since the checker stops at the register pairing.
+The hand-off views give sign-off's worst setup slack within 1.3 ps at every corner, and its worst
+hold slack within 0.2 ps except at the narrow outline's slow corner (+0.4436 against +0.4381 ns,
+5.5 ps), whose cause was not looked into (integration notes, section Delivered views). The
+tree's rule for the trunk's routed delay (0.41 times the estimated arrival) is fitted on run
+T9's first outline and held on T10b's; a new floorplan would need it measured again (`make
+clock-heads`).
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits, 7a22f43, 60b3ade and 2158e46.
 There, the sign-off lock item now fails on the testbench files alone (the top-level bench, its
