@@ -431,6 +431,43 @@ puts "clock tree: core_clk has [llength $made_cells] new cells, $head_count head
 # The tree's cells are legalized before the balance, which then times them where they stay.
 global_connect
 legalize_outside_keepouts
+
+# Heads beside their groups
+# A head and its group inverter are put at one point, the centre of the group's leaves. Where that
+# point falls in a macro, legalization can take the two to different sides of it: in run T10's
+# narrow outline one head stood 141 um from its group (the next 26 um), and its sinks, the latest
+# of the clock, came 0.19 ns after the balance's estimate, against 0.03 to 0.05 ns for the other
+# heads. A head further than head_reach from its group inverter is put beside it, and the cells
+# are legalized again.
+set head_reach 50.0
+set moved_heads {}
+foreach group [$block getInsts] {
+  if {![regexp {^core_clk_group_[0-9]+$} [$group getName]]} continue
+  set head ""
+  foreach iterm [$group getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set head [$driver getInst]
+        }
+      }
+    }
+  }
+  if {$head eq ""} {
+    error "clock tree: no head drives [$group getName]"
+  }
+  lassign [$head getLocation] head_x head_y
+  lassign [$group getLocation] group_x group_y
+  set distance [um [expr {abs($head_x - $group_x) + abs($head_y - $group_y)}]]
+  if {$distance > $head_reach} {
+    $head setLocation $group_x $group_y
+    lappend moved_heads [format "%s (%.1f um)" [$head getName] $distance]
+  }
+}
+if {[llength $moved_heads]} {
+  puts "clock tree: heads put beside their groups: [join $moved_heads {, }]"
+  legalize_outside_keepouts
+}
 source $::env(FLOW_DIR)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 set target [balance_clock_heads {estimate_parasitics -placement} $head_slew $trunk_error]
