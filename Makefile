@@ -443,8 +443,9 @@ sram-wrapper-fails:
 
 # The unit bench of ingress must catch sign-off's mutant 3 of the error FIFO. Each patch is applied
 # to its own copy of the RTL, and the bench built on that copy must fail on an error record. The
-# error limit is lifted so that the bench reaches its verdict. Mutant 18 (ingress_18.patch) is not
-# listed, since no record that the port offers shows it.
+# error limit is lifted so that the bench reaches its verdict. Sign-off's survivor 17 (entry 3's gate
+# clock inverted; ingress_18.patch, numbered 18 in the first freeze's draw) is not listed, since no
+# record that the port offers shows it.
 INGRESS_MUTANTS := $(UNIT_DIR)/ingress_mutants
 INGRESS_MUTANT_PATCHES := ingress_03
 .PHONY: ingress-mutants-fails
