@@ -21,6 +21,11 @@ run_router = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&
 # resistance and put the slow-corner setup slack 0.21 ns under sign-off's.
 run_extraction = $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
+# The delivered views are timed in OpenROAD's timer, which sign-off runs: on the same netlist, SPEF
+# and constraints laypnr's timer gave the narrow outline's slow-corner setup slack 2.3 ps under
+# sign-off's, and OpenROAD's gave it to 0.1 ps.
+run_timer = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1
+
 # Pictures come from OpenROAD's viewer, since the router draws none.
 run_viewer = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1
 
