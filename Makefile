@@ -973,8 +973,8 @@ signoff:
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,release,release-equiv release-equiv-fails)
 	$(call signoff_step,handoff,handoff,stop)
-	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
-	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails)
+	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing views-timing-fails)
+	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing)
 	@echo; cat $(SIGNOFF_LOG)/summary.txt
 	@if grep -q "^[^ ]* *FAIL " $(SIGNOFF_LOG)/summary.txt; then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"
@@ -1188,6 +1188,39 @@ check-sdc:
 	$(call sdc_verdict,$(SDC_CHECK),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) || \
 		{ grep -E "^(FAIL|check_sdc)" $(SDC_CHECK)/verdict.log | head -n 40; exit 1; }
 	@cat $(SDC_CHECK)/sdc.rpt $(SDC_CHECK)/verdict.log
+
+# The delivered views timed in sign-off's timer, against the figures of the sign-off run of the same
+# layout (VIEWS_SIGNOFF, its report.json): every worst setup and hold slack of both modes at every
+# corner within 2 ps. The router's timer gave 2.3 ps less setup slack than sign-off on the narrow
+# outline's slow corner with the same files (record runs/handoff-views.rst, run H2).
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/full_$(VARIANT)/report.json
+VIEWS_TIMING := $(HANDOFF_CHECK)/views_timing
+VIEWS_ENV = TOP=$(TOP) HANDOFF_OUT=$(HANDOFF_OUT) VIEWS_OUT=$(VIEWS_TIMING) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) \
+	SRAM_LEFS="$(SRAM_LAYOUT_LEFS)" CELL_LIB_DIR=$(STD_CELLS)/lib SRAM_LIBS="$(SRAM_LIBS)"
+.PHONY: views-timing views-timing-fails
+views-timing: $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
+	@test -f $(VIEWS_SIGNOFF) || { echo "views-timing: $(VIEWS_SIGNOFF) is missing (VIEWS_SIGNOFF)"; exit 1; }
+	rm -rf $(VIEWS_TIMING)
+	mkdir -p $(VIEWS_TIMING)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_ENV) \
+	      $(call run_timer,scripts/views_timing.tcl,$(VIEWS_TIMING)/$${mode}_$$corner.log) || \
+	      tail -n 3 $(VIEWS_TIMING)/$${mode}_$$corner.log; \
+	  done; \
+	done
+	$(PYTHON) scripts/views_timing.py $(VIEWS_TIMING) $(VIEWS_SIGNOFF) > $(VIEWS_TIMING)/verdict.log; \
+	  status=$$?; cat $(VIEWS_TIMING)/verdict.log; exit $$status
+
+# The same tables against a copy of sign-off's figures with one hold slack 3 ps larger must fail on
+# exactly that figure.
+VIEWS_FAULTS := tests/cases/views_faults
+views-timing-fails: views-timing
+	$(PYTHON) $(VIEWS_FAULTS)/shift_figure.py $(VIEWS_SIGNOFF) $(VIEWS_TIMING)/faulty_report.json
+	! $(PYTHON) scripts/views_timing.py $(VIEWS_TIMING) $(VIEWS_TIMING)/faulty_report.json > $(VIEWS_TIMING)/faulty.log
+	sed -n 's/^FAIL \([^ ]* [^ ]* [^ :]*\):.*/\1/p' $(VIEWS_TIMING)/faulty.log > $(VIEWS_TIMING)/faulty.keys
+	diff $(VIEWS_FAULTS)/expected_failures.txt $(VIEWS_TIMING)/faulty.keys
+	@grep "^FAIL" $(VIEWS_TIMING)/faulty.log
 
 # A resolved functional file at the slow corner in which host_config_tdata[5] may arrive 0.2 ns
 # later must fail on exactly that port's setup.
