@@ -42,7 +42,10 @@ layouts). Trials T10a to T10d build the fourth core_clk tree, whose rows give th
 report (T10a to T10c) or sign-off (T10d); runs S33 and S34 sign off T10d, run T10 adds the third
 repair round, and runs S35 and S36 sign off T10's layouts with ``--record``. Run M9 runs ``make
 signoff`` with the release bars from a clean checkout of commit 7471e99, and run M10 from one of
-the release commit c5872cb.
+commit c5872cb. Run T11 puts a head beside its group inverter where legalization had parted them,
+which changes the narrow outline's tree alone, and run S37 signs off T11's narrow layout with
+``--record``. Run H2 times the delivered views of T10's first and T11's narrow layout in sign-off's
+timer against S35 and S37, and changes no layout, so it has no row (record `handoff-views.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -1426,4 +1429,24 @@ the release commit c5872cb.
      - n/a
      - 0 (deck)
      - 51.4% / 56.3%
+     - `power-revision.rst`
+   * - T11
+     - narrow
+     - T10 with a head more than 50 um from its group inverter put beside it (one head moved, 141 um); routed at 6 threads from T10's placement; the first outline's tree stage is T10's byte for byte
+     - +0.211
+     - 0
+     - +0.112
+     - n/a
+     - 0 (router)
+     - 56.5%
+     - `power-revision.rst`
+   * - S37
+     - narrow
+     - T11, full sign-off with ``--record``: skew 0.290 ns (goal 0.340), power 81.37 mW, every goal met; FAIL only on the pending skew row, which nothing failed under (retired), and OPEN on the gate-level runs from all ones (listed, ``tool:``)
+     - +0.211
+     - 0
+     - +0.112
+     - n/a
+     - 0 (deck)
+     - 56.5%
      - `power-revision.rst`

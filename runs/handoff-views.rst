@@ -119,6 +119,84 @@ the two files at any port, and ``make check-sdc-fails``, in which ``host_config_
 
     FAIL func ss_100C_1v60 host_config_tdata[5] setup: project 1.1131 ns, resolved 0.9131 ns, -0.2000 ns off [sdc_slack]
 
+Views in sign-off's timer (run H2)
+==================================
+
+``make check-sdc`` times the routed netlist in the router's timer, with the project's constraints
+and with the resolved ones. On release 2.0's layouts it was compared with the sign-off run of the
+same layout. With run T10's views (release run M9) the worst hold slack at the narrow outline's
+slow corner came 5.5 ps above sign-off's (+0.4436 against +0.4381 ns). The path is an input of
+the capture bus, whose budget counts from the capture register nearest the clock's mean arrival:
+the router's timer took ``u_capture_pipe/stage2_valid`` (early arrival 1.7814 ns), sign-off
+``u_capture_pipe/stage1_data[44]`` (1.7757 ns), two of the many registers within a picosecond of
+the mean. With sign-off's own SPEF read into the same session the router's timer gave +0.4436 ns
+again, so the SPEF was not the cause. With run T11's narrow views the router's timer gave the
+worst setup slack at the slow corner 2.3 ps under sign-off's (+0.2086 against +0.2109 ns), and
+again the same with sign-off's SPEF: on a net of 15 loads in the path the two timers' slews
+differ by 2.6 ps (0.5427 against 0.5401 ns), and the differences add up along the path.
+
+Run H2 therefore times the delivered files, netlist, SPEF of each corner and resolved constraints
+of each mode and corner, in OpenROAD's timer, which sign-off runs (``make views-timing``,
+``scripts/views_timing.tcl``), and compares the worst setup and hold slack with the figures of
+the sign-off run of the same layout, within 2 ps. All 24 slacks agree within 1.2 ps:
+
+.. list-table:: Worst slack of the delivered views in sign-off's timer against sign-off (run H2)
+   :header-rows: 1
+
+   * - Outline, against
+     - Mode
+     - Corner
+     - Setup, views / sign-off (ns)
+     - Hold, views / sign-off (ns)
+   * - first, S35
+     - func
+     - ss_100C_1v60
+     - +0.2598 / +0.2598
+     - +0.4615 / +0.4615
+   * - first, S35
+     - func
+     - tt_025C_1v80
+     - +2.8044 / +2.8043
+     - +0.2026 / +0.2025
+   * - first, S35
+     - func
+     - ff_n40C_1v95
+     - +3.7560 / +3.7559
+     - +0.0967 / +0.0967
+   * - first, S35
+     - shift
+     - ss_100C_1v60
+     - +15.0297 / +15.0285
+     - +0.4615 / +0.4615
+   * - narrow, S37
+     - func
+     - ss_100C_1v60
+     - +0.2109 / +0.2109
+     - +0.4800 / +0.4799
+   * - narrow, S37
+     - func
+     - tt_025C_1v80
+     - +2.8816 / +2.8811
+     - +0.2157 / +0.2155
+   * - narrow, S37
+     - func
+     - ff_n40C_1v95
+     - +3.8696 / +3.8695
+     - +0.1119 / +0.1120
+
+The shift mode's other corners agree within 0.2 ps in both outlines. ``make views-timing-fails``
+compares the same tables with a copy of sign-off's figures whose fast-corner functional hold slack
+is 3 ps larger, and fails on exactly that figure::
+
+    FAIL func ff_n40C_1v95 hold: views 0.1119 ns, sign-off 0.1150 ns, -3.1 ps off
+
+On the same views of T11's narrow outline ``make handoff`` and ``make check-liberty`` pass too:
+``make check-sdc`` finds the resolved and the project's constraints within 0.1 ps at every port,
+and the timing models stay within 7.1 ps of flat timing (``scan_out`` setup at ss_100C_1v60).
+``make signoff`` runs both after the hand-off, against the report of its own sign-off runs. T10's
+narrow views were not timed this way, since T11 replaced them; whether sign-off's timer takes the
+same reference register on them was not checked.
+
 Not checked
 ===========
 

@@ -939,6 +939,77 @@ on its skew::
     N/A   record       14 figures were written to runs/signoff.csv, not co...
     SIGNOFF OPEN collision_resolver (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+Heads beside their groups (run T11)
+-----------------------------------
+
+``make clock-heads`` on T10's narrow outline (the layouts of release run M10) showed what
+set its skew. From a head's clock input to its latest sink the routes missed the estimate by 0.04
+ns on average in both outlines, and by 0.192 ns at one head, ``core_clk_head_20`` (``clkbuf_2``
+into a ``clkinv_8`` group inverter with four leaves): 0.088 ns of it in the head's own stage and
+0.072 ns in the group's. That head clocks the sample banks' port 1 read registers, the ten latest
+sinks (2.837 to 2.894 ns; the next is 2.796 ns). The tree puts a head and its group inverter at one
+point, the centre of the group's leaves, and this group's leaves stand on two sides of
+``u_queue_high``'s macro, so the centre (1770, 853) lay inside the macro. Legalization took the
+head 64 um west and the group inverter 72 um north, 141 um apart; no other head of either outline
+stands more than 26 um from its group (25.5 um narrow, 23.3 um first). The head's weak cell then
+drove a long wire round the macro's corner, which the placement estimate prices low.
+
+Run T11 adds one rule to the tree stage: after the tree's cells are legalized, a head more than
+50 um from its group inverter is put beside it, the cells are legalized again, and the balance
+then times them where they stand. The rule fires for that head alone in the narrow outline and not
+at all in the first, whose tree stage saves the same database byte for byte as T10's, so T10's
+first outline and its sign-off (S35) stand. The narrow outline was built from its placement at 6
+threads (11 min to the routed layout) and signed off with ``--record`` (run S37).
+
+.. list-table:: Narrow outline, run T10 (S36) against run T11 (S37)
+   :header-rows: 1
+
+   * - Figure
+     - T10 narrow
+     - T11 narrow
+   * - ``clock_skew_ns`` (goal 0.340)
+     - 0.3411
+     - 0.2903
+   * - ``clock_latency_ns`` (mean at ss)
+     - 2.692
+     - 2.650
+   * - ``port_skew_ns``
+     - 0.205
+     - 0.157
+   * - ``clock_slew_ps`` (tt, limit 150)
+     - 126.7
+     - 128.9
+   * - ``clock_power_mw`` (goal 13.38)
+     - 11.76
+     - 11.75
+   * - ``power_mw`` (goal 90.0)
+     - 81.24
+     - 81.37
+   * - ``macro_power_mw`` (goal 35.0)
+     - 33.69
+     - 33.69
+   * - ``setup_slack_ns`` (goal +0.15)
+     - +0.265
+     - +0.211
+   * - ``hold_slack_ns``
+     - +0.096
+     - +0.112
+
+The clock report on T11's narrow layout gives the registers 2.516 to 2.806 ns at ss (mean 2.649
+ns, 0.290 ns of skew), the macro pins 2.565 to 2.740 ns, the worst trunk stage 322.6 ps (at
+``core_clk_hub_0_1``) and the leaves' worst slew 212.7 ps. The latest sink is now a register of the
+reconstructor's complex multiplier, and the earliest one of peak search, as in T10. Setup at ss
+fell to +0.211 ns, on a path from the classifier's state register to its entry registers (T10:
++0.265 ns, on the complex multiplier's sum); why the route lengthened that path was not looked
+into, and it stays over the goal of +0.15 ns. Sign-off's
+other figures of S37 equal S36's (mutants 17 of 20 with the same survivors, coverage 98.40% and
+94.91%), and S37 ends FAIL only on the pending skew row, which nothing failed under any more and
+which commit d2a00b0 retires, and OPEN on the gate-level runs from all ones (``tool:``).
+
+The routed narrow layout of run T11 (``build/flow/narrow/6_eco.png``, scaled):
+
+.. image:: images/t11_narrow_route.png
+
 After the change
 ================
 
