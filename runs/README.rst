@@ -46,6 +46,10 @@ commit c5872cb. Run T11 puts a head beside its group inverter where legalization
 which changes the narrow outline's tree alone, and run S37 signs off T11's narrow layout with
 ``--record``. Run H2 times the delivered views of T10's first and T11's narrow layout in sign-off's
 timer against S35 and S37, and changes no layout, so it has no row (record `handoff-views.rst`).
+Run M11 was stopped after its first layout, and run M12, from a clean checkout of the release
+commit adb13eb, was cut off by a restart of the machine during its own steps; run M13 repeats it.
+Run A2 rebuilds T10's narrow layout and traces the narrow outline's setup fall between T10 and T11;
+it changes no layout and has no row (record `power-revision.rst`).
 
 .. list-table::
    :header-rows: 1
@@ -1449,4 +1453,24 @@ timer against S35 and S37, and changes no layout, so it has no row (record `hand
      - n/a
      - 0 (deck)
      - 56.5%
+     - `power-revision.rst`
+   * - M12
+     - first / narrow
+     - ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of the release commit adb13eb, cut off by a restart of the machine during its own steps: DEFs byte for byte as T10's (first) and T11's (narrow); sign-off FAIL with the release bars on the gate-level runs from all ones alone (both), goals and record passed
+     - +0.260 / +0.211
+     - 0
+     - +0.097 / +0.112
+     - n/a
+     - 0 (deck)
+     - 51.4% / 56.5%
+     - `power-revision.rst`
+   * - M13
+     - first / narrow
+     - as M12, from a clean checkout of the release commit adb13eb on a new machine, 218 min: sign-off's figures equal S35's and S37's; sign-off FAIL with the release bars on the gate-level runs from all ones alone (both), goals and record passed; every own step PASS
+     - +0.260 / +0.211
+     - 0
+     - +0.097 / +0.112
+     - n/a
+     - 0 (deck)
+     - 51.4% / 56.5%
      - `power-revision.rst`
