@@ -678,10 +678,11 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - The clock report holds the trunk (root to taps) to 0.35 ns at ss and reports the leaves'
        built slew as a figure. The specification states the leaves' built slew, under sign-off's
        150 ps at the typical corner. A branch drives at most four taps, with a copy beside it
-       for the rest: run T9's five-tap branch reached 0.358 and 0.387 ns, and run T10's worst
-       stage is 329.4 and 331.8 ps.
+       for the rest: run T9's five-tap branch reached 0.358 and 0.387 ns, and the worst stage is
+       329.4 ps in the first outline (run T10) and 322.6 ps in the narrow one (run T11).
      - ``make clock-report`` (item ``trunk_slew``) with ``make clock-report-fails``, which adds a
-       1.2 mm detour to a hub's net and must fail that item; sign-off's ``clocks`` check; run M9.
+       1.2 mm detour to a hub's net and must fail that item; sign-off's ``clocks`` check; runs M9
+       and M13.
    * - DR-Q3
      - The port gates and the ECO's cells move the narrow outline's utilization out of its 48.0%
        window, and a whole site of strip would move the east pins off their list.

@@ -14,7 +14,7 @@ sky130_sram_macros. It runs at 85 MHz at ss_100C_1v60. Release 2.0's RTL is froz
 8fda7a4, and its synthesized netlist has 51,388 standard cells after the scan swap, 8,700 of them
 flops, besides the eight macros. The block comes in two revisions built from that one netlist:
 
-.. list-table:: Outlines of release 2.0 (run T10)
+.. list-table:: Outlines of release 2.0 (runs T10 and T11)
    :header-rows: 1
    :widths: 18 22 16 44
 
@@ -41,9 +41,9 @@ the width (the specification, section Outline). The chip's floorplan fixes both 
 
 Release 2.0 gates each SRAM clock pin by its port's access and 27 groups of rarely loaded
 registers by their load enables, which brings the block from 109.53 mW to 82.19 mW at the
-typical corner on the workload (81.24 mW in the narrow outline). Its function at the ports is
-release 1.1's. Its release commit is c5872cb, and its sign-off runs (S35 and S36, and the release
-run M10) end with the items that the README lists as open, so that release 2.0 is not signed off:
+typical corner on the workload (81.37 mW in the narrow outline). Its function at the ports is
+release 1.1's. Its release commit is adb13eb, and its sign-off runs (S35 and S37, and the release
+run M13) end with the item that the README lists as open, so that release 2.0 is not signed off:
 the chip should take its views as a preliminary revision until it is. Release 1.2's views, built
 from its release commit 2158e46, stay the signed-off reference for the pins and the outline,
 which release 2.0 does not change.
@@ -124,9 +124,10 @@ pins on met5 and the blockage of met1 to met4), and then runs ``make check-sdc``
 budgets). ``make check-liberty``, which ``make signoff`` runs after the hand-off, reads each timing
 model as the only cell of a shell. The model must give every port the setup and hold slack of the
 flat routed netlist within 20 ps, on the same parasitics and constraints, at every corner. The
-views of release 2.0's layouts pass both checks in both revisions (runs M9 and M10). The models'
-worst difference from the flat timing is 6.6 ps in the first outline and 7.0 ps in the narrow one,
-both at ss_100C_1v60 (run M9).
+views of release 2.0's layouts pass both checks in both revisions (runs M9 and M10 on run T10's
+layouts, run H2 on run T11's narrow one). The models' worst difference from the flat timing is
+6.6 ps in the first outline (runs M9 and M13) and 7.1 ps in the narrow one (runs H2 and M13),
+both at ss_100C_1v60.
 
 The SPEF files are extracted the way sign-off extracts them, so a chip timing run with the views
 sees the block as sign-off did. The table gives the worst slack of the routed netlist on the
@@ -187,14 +188,18 @@ delivered SPEF with the delivered constraints, in the functional mode, against s
      - 0.1 ps
 
 Sign-off's figures are those of runs S13 (first) and S14 (narrow), for release 1.0. For release
-2.0 (run M9, ``make check-sdc`` against the release run's own sign-off), the delivered SPEF and
-resolved constraints give the routed netlist's worst setup slack within 1.3 ps of sign-off's at
-every corner in both outlines (first: +0.2586, +2.8040 and +3.7561 ns against +0.2598, +2.8043
-and +3.7559 ns; narrow: +0.2635, +2.8907 and +3.8724 ns against +0.2648, +2.8919 and +3.8728 ns)
-and the worst hold slack within 0.2 ps, except the narrow outline's slow corner, where the views
-give +0.4436 ns and sign-off +0.4381 ns (5.5 ps apart), over 2 ps; the cause was not looked into.
-The binding hold corner, ff_n40C_1v95, agrees to 0.1 ps in both outlines (first +0.0967 against
-+0.0967 ns, narrow +0.0964 against +0.0964 ns). Release 1.0 delivered SPEF
+2.0, ``make views-timing`` times the delivered netlist, SPEF and resolved constraints in
+OpenROAD's timer, which sign-off runs, and compares the worst setup and hold slack of both modes
+at every corner with the sign-off run of the same layout. On the first outline (run T10, against
+S35) and the narrow one (run T11, against S37) all 24 slacks agree within 1.2 ps (run H2, and
+again in the release run M13 against its own sign-off): at
+ss_100C_1v60 the views give setup +0.2598 and +0.2109 ns and hold +0.4615 and +0.4800 ns, against
+sign-off's +0.2598, +0.2109, +0.4615 and +0.4799 ns, and at the binding hold corner,
+ff_n40C_1v95, +0.0967 and +0.1119 ns against +0.0967 and +0.1120 ns. The router's timer, which
+``make check-sdc`` runs, reads the same files up to 2.3 ps apart from sign-off's timer (the
+narrow outline's slow-corner setup, +0.2086 ns), and on run T10's narrow views it took another
+capture register as the input budgets' reference and gave that corner's hold 5.5 ps above
+sign-off's (record ``runs/handoff-views.rst``). Release 1.0 delivered SPEF
 files from the router's own extraction, on which the first outline's slow-corner setup slack was
 +0.053 ns and the narrow one's +0.062 ns. The record ``runs/handoff-views.rst`` gives the cause
 and the figures before and after.
@@ -265,13 +270,15 @@ from it. In scan shift the tester drives both clock pins at 25 MHz.
 Insertion delay and skew
 ------------------------
 
-Release 2.0's tree (run T10) reaches core_clk's sinks after 2.588 to 2.904 ns in the first
-outline and 2.554 to 2.894 ns in the narrow one at the slow corner, with a mean of 2.747 and
-2.691 ns on the clock tree report, which a chip's tree takes as the pin's insertion delay. The
-skew is 0.316 and 0.340 ns, against release 1.2's 0.343 and 0.362 ns on the same report
+Release 2.0's tree reaches core_clk's sinks after 2.588 to 2.904 ns in the first outline (run
+T10) and 2.516 to 2.806 ns in the narrow one (run T11) at the slow corner, with a mean of 2.747
+and 2.649 ns on the clock tree report, which a chip's tree takes as the pin's insertion delay.
+The skew is 0.316 and 0.290 ns, against release 1.2's 0.343 and 0.362 ns on the same report
 (sign-off's figures are in the README). Release 2.0's first tree (run T9) had 0.576 and 0.585 ns;
 the tree of run T10 balances its heads on the routed trunk's delay and puts a delay buffer ahead
-of each head that stays early (the specification, section Clocking).
+of each head that stays early, and run T11 puts a head beside its group inverter where
+legalization had taken them to two sides of a macro, which changed the narrow outline alone (the
+specification, section Clocking).
 
 Release 1.2 builds core_clk's tree from the floorplan (the specification, section Clocking). Its
 insertion delay at the slow corner is 1.2 ns shorter than release 1.1's (2.640 to 2.984 ns against
@@ -283,7 +290,7 @@ reads each corner's wires as sign-off extracts them, and its mean arrivals lie w
 sign-off's. The shift mode gives the same figures as the functional mode, because the tree is the
 same and only the period differs.
 
-.. list-table:: Insertion delay and skew over all sinks of release 2.0, clock tree report on the layouts of run T10 (ns)
+.. list-table:: Insertion delay and skew over all sinks of release 2.0, clock tree report on the layouts of runs T10 (first) and T11 (narrow) (ns)
    :header-rows: 1
    :widths: 12 16 20 10 20 10
 
@@ -297,38 +304,38 @@ same and only the period differs.
      - ss_100C_1v60
      - 2.588 to 2.904
      - 0.316
-     - 2.554 to 2.894
-     - 0.340
+     - 2.516 to 2.806
+     - 0.290
    * - core_clk
      - tt_025C_1v80
      - 1.452 to 1.655
      - 0.202
-     - 1.430 to 1.643
-     - 0.212
+     - 1.414 to 1.597
+     - 0.184
    * - core_clk
      - ff_n40C_1v95
      - 0.984 to 1.116
      - 0.132
-     - 0.966 to 1.095
-     - 0.130
+     - 0.955 to 1.073
+     - 0.118
    * - cap_clk
      - ss_100C_1v60
      - 2.091 to 2.194
      - 0.103
-     - 1.855 to 1.892
-     - 0.038
+     - 1.854 to 1.907
+     - 0.053
    * - cap_clk
      - tt_025C_1v80
      - 1.163 to 1.222
      - 0.059
-     - 1.037 to 1.064
-     - 0.027
+     - 1.038 to 1.074
+     - 0.036
    * - cap_clk
      - ff_n40C_1v95
      - 0.763 to 0.799
      - 0.036
-     - 0.678 to 0.697
-     - 0.019
+     - 0.679 to 0.702
+     - 0.023
 
 Release 1.0's report (run L13) extracted the wires with the router's single rule set at every
 corner, and put core_clk's sinks at ss_100C_1v60 about 0.25 ns earlier than sign-off does. The
@@ -728,13 +735,13 @@ made yet, and the flush shows only that every chain shifts.
 Open items and limitations
 ==========================
 
-Release 2.0 lists three items in ``signoff/pending``, which the README gives with their figures:
+Release 2.0 lists two items in ``signoff/pending``, which the README gives with their figures:
 sign-off's gate-level runs from an all-ones start (a fault of the sign-off simulation, with ``make
-gatesim-ones`` in its place), the narrow outline's skew (0.3411 ns against 0.340 ns), and the
-latest sink against 15% over the shortest insertion delay (design review DR51). The limitations
+gatesim-ones`` in its place), and the clock report's latest sink against 15% over the shortest
+insertion delay (design review DR51). The limitations
 below remain in both revisions, and none of them changes a pin, a budget or a feed point. Rows
 whose source is a release 1.0 run keep release 1.0's figures; release 2.0's sign-off catches 27 of
-30 mutants in all and 17 of 20 control mutants (runs S35 and S36).
+30 mutants in all and 17 of 20 control mutants (runs S35 and S37).
 
 .. list-table::
    :header-rows: 1
@@ -757,10 +764,12 @@ whose source is a release 1.0 run keep release 1.0's figures; release 2.0's sign
        Reconstruction, describes both cases.
      - design review
    * - hand-off timing
-     - The delivered SPEF and resolved constraints give sign-off's worst hold slack to 0.2 ps at
-       every corner but the narrow outline's slow one, where they give 5.5 ps more (+0.4436
-       against +0.4381 ns); the cause was not looked into.
-     - run M9
+     - The delivered views give sign-off's worst slacks within 1.2 ps in sign-off's timer (runs H2
+       and M13).
+       Another timer may read them a few picoseconds apart: the router's gave the narrow outline's
+       slow-corner setup 2.3 ps under sign-off's, and on release 2.0's earlier narrow views took
+       another capture register as the input budgets' reference (5.5 ps of hold at ss).
+     - run H2
    * - SRAM views
      - The macros have typical Liberty views only, so SRAM timing, the power and the IR drop are
        estimates. Their LEFs give the inputs no gate area, so the layout and sign-off's antenna

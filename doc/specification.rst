@@ -1421,7 +1421,11 @@ takes off part of their coupling. The heads and group inverters are then sized s
 register sees about the latest head's insertion delay. The flow times the sinks of each head with
 every choice of head cell and group inverter and keeps the slowest choice that is not later than
 the latest head's fastest one, on placement estimates (``flow/clock_balance.tcl``), once the
-tree's cells stand where legalization puts them. A port gate has three sizes where a buffer head
+tree's cells stand where legalization puts them. A head and its group inverter are put at the
+centre of the group's leaves; where that centre falls in a macro, legalization can take them to
+different sides of it, so a head that stands more than 50 um from its group inverter is put
+beside it and the cells are legalized again (in run T10's narrow outline one head stood 141 um
+from its group, and its sinks came 0.19 ns after the balance's estimate). A port gate has three sizes where a buffer head
 has seven, so its group inverter is chosen from six sizes to make up the rest, and must also keep
 the leaf at the macro pin within the head's slew. Sizing them again on the routed wires was tried
 and dropped, since it cost setup (the runs folder's record of the clock tree).
@@ -1478,9 +1482,11 @@ In the routed first outline of release 2.0 (run T10, signed off in run S35) core
 8,520 sinks after 2.588 to 2.904 ns at the slow corner on sign-off's extraction, and sign-off
 measures a mean of 2.748 ns, 0.315 ns of skew and a worst clock-pin slew of 139.7 ps at the
 typical corner (release 1.2: 2.864 ns, 0.327 ns and 128.3 ps, run S25). In the narrow outline
-(run S36) the sinks see 2.554 to 2.894 ns, a mean of 2.692 ns and 0.341 ns of skew against
-release 1.2's 0.340 ns, an open item. Release 2.0's first tree, without the trunk's routed delay
-in its balance and without delay buffers (run T9), had 0.578 and 0.586 ns of skew.
+(run T11, signed off in run S37) the sinks see 2.516 to 2.806 ns, and sign-off measures a mean of
+2.650 ns, 0.290 ns of skew against release 1.2's 0.340 ns and 128.9 ps of clock-pin slew; run
+T10's narrow outline, before a head was put beside its group, had 0.341 ns. Release 2.0's first
+tree, without the trunk's routed delay in its balance and without delay buffers (run T9), had
+0.578 and 0.586 ns of skew.
 ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
 modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest
 sink, and fails if a sink has no arrival, a macro clock pin is missing or hangs off the register
@@ -1526,7 +1532,7 @@ mapping) and 27 groups of free registers by their load enables (section Clocking
 workload the work banks' ports are selected in 61% and 51% of the cycles, the sample banks' in 20%
 and the queue's in under 1%.
 
-.. list-table:: Power at tt_025C_1v80 on the workload, release 2.0 (runs S35 and S36)
+.. list-table:: Power at tt_025C_1v80 on the workload, release 2.0 (runs S35 and S37)
    :header-rows: 1
 
    * - Figure
@@ -1535,7 +1541,7 @@ and the queue's in under 1%.
      - Target
    * - total
      - 82.19 mW
-     - 81.24 mW
+     - 81.37 mW
      - at most 90.0 mW
    * - macros, with the 20 mW allowance
      - 33.69 mW
@@ -1543,7 +1549,7 @@ and the queue's in under 1%.
      - at most 35.0 mW
    * - clock network
      - 12.35 mW
-     - 11.76 mW
+     - 11.75 mW
      - no more than release 1.2's 13.60 and 13.38 mW
    * - flops
      - 19.84 mW
@@ -1551,7 +1557,7 @@ and the queue's in under 1%.
      -
    * - other logic
      - 16.32 mW
-     - 15.87 mW
+     - 16.01 mW
      -
 
 The macros' figures rest on their typical-only Liberty and are estimates.
@@ -1565,8 +1571,8 @@ sources, with the model, the generated cases and the benches, and adds the SRAM 
 the wrappers' enable copies took the synchronized reset through their data input and the far
 sample bank's copy missed setup by 0.004 ns in the narrow outline (run P30); the copies are now set
 by the reset asynchronously. One synthesized netlist builds both outlines, which keep release 1.1's
-dies and pins (run T10), and both end sign-off with the open items that the README lists (runs
-S35 and S36, and the release run M10 from a clean checkout of the release commit c5872cb). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
+dies and pins (runs T10 and T11), and both end sign-off with the open item that the README lists
+(runs S35 and S37, and the release run M13 from a clean checkout of the release commit adb13eb). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
 simulation: each gated clock net is filled with ones before its first evaluation and falls at time
 zero although its gate's clock is low, so the SRAM model compares its all-ones registers. ``make
 gatesim-ones`` runs every test on both routed netlists from all ones in an event-driven simulation

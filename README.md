@@ -36,41 +36,48 @@ serves both outlines, which keep their dies and every pin. The core_clk tree mak
 the head of its macro pin, moves the hubs next to the pin so that the root drives about 0.5 mm of
 trunk where it drove 1.5 mm, gives a second tap to an area with more than 12 heads and a copy of
 its branch past four taps, and balances the heads on the routed trunk's delay, with a delay buffer
-ahead of each head that its own sizes can't slow enough (specification, section Clocking).
+ahead of each head that its own sizes can't slow enough and each head beside its group inverter
+(specification, section Clocking).
 
-**Release commit c5872cb.** Its figures come from the layouts of run T10, which `make` builds from
-the committed scripts at 6 threads, signed off in runs S35 (first outline) and S36 (narrow) with
-`--record`, and from the release runs: `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean
-checkout, run M9 at commit 7471e99 (114 min) and run M10 at the release commit (104 min). Both
-rebuilt the two layouts byte for byte as T10's (DEF) and ran every sign-off and own step. Sign-off
-ends in FAIL with the release bars in both outlines, on the items below; every own step passes in
-M10, and in M9 every one but the equivalence fault test, whose faulty input named a gate that
-T10's repair had rebuilt away (mended in c5872cb; the step then passed in M9's checkout).
+**Release commit adb13eb.** Its figures come from the layouts that `make` builds from the
+committed scripts at 6 threads: the first outline of run T10, signed off in run S35, and the
+narrow outline of run T11, signed off in run S37, both with `--record`; and from the release run
+M13, `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout of the release commit
+(218 min), which rebuilt both layouts and ran every sign-off and own step. Its sign-off gives
+every figure that S35 and S37 recorded, equal to six digits, and its clock report the figures of
+T10 and T11. Sign-off ends in FAIL with the release bars in both outlines on one item, below;
+every own step passes. Run T11 differs from T10 in the narrow outline alone, where one head now
+stands beside its group inverter; the first outline's tree is built byte for byte as before. The
+earlier release runs M9 and M10 (commits 7471e99 and c5872cb, T10's layouts) and M12 (the release
+commit, cut off during its own steps by a restart of the machine) are in the record.
 
 | Target (release 2.0, both outlines) | First outline | Narrow outline | Run |
 |---|---|---|---|
-| power at most 90.0 mW | 82.19 mW (release 1.2: 109.53) | 81.24 mW (108.18) | S35, S36 |
-| macro power at most 35.0 mW | 33.69 mW (54.85) | 33.69 mW (54.86) | S35, S36 |
-| clock power no higher than release 1.2's (13.60, 13.38 mW) | 12.35 mW | 11.76 mW | S35, S36 |
-| skew no larger than release 1.2's (0.327, 0.340 ns) | 0.315 ns | missed: 0.3411 ns, 1.1 ps over (open) | S35, S36 |
-| setup at ss after power recovery at least +0.15 ns | +0.260 ns | +0.265 ns | S35, S36 |
-| hold 50 ps at the slow and fast corners | +0.097 ns | +0.096 ns | S35, S36 |
-| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.904 ns | 2.894 ns | M9, M10 |
-| trunk slew at ss at most 0.35 ns, root to taps | 329.4 ps | 331.8 ps | M9, M10 |
-| pass of at most 1,300 cycles | 1,242 | 1,242 | S35, S36 |
-| every pin as in release 1.1's pin list | equal | equal | M9, M10 |
-| every locked limit, SIGNOFF PASS with the release bars | not met: FAIL with the release bars on the gate-level runs from all ones (`tool:`) alone | not met: as the first, and the skew goal | M9, M10 |
+| power at most 90.0 mW | 82.19 mW (release 1.2: 109.53) | 81.37 mW (108.18) | S35, S37 |
+| macro power at most 35.0 mW | 33.69 mW (54.85) | 33.69 mW (54.86) | S35, S37 |
+| clock power no higher than release 1.2's (13.60, 13.38 mW) | 12.35 mW | 11.75 mW | S35, S37 |
+| skew no larger than release 1.2's (0.327, 0.340 ns) | 0.315 ns | 0.290 ns | S35, S37 |
+| setup at ss after power recovery at least +0.15 ns | +0.260 ns | +0.211 ns | S35, S37 |
+| hold 50 ps at the slow and fast corners | +0.097 ns | +0.112 ns | S35, S37 |
+| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.904 ns | 2.806 ns | M13 |
+| trunk slew at ss at most 0.35 ns, root to taps | 329.4 ps | 322.6 ps | M13 |
+| pass of at most 1,300 cycles | 1,242 | 1,242 | S35, S37 |
+| every pin as in release 1.1's pin list | equal | equal | M13 |
+| hand-off views within 2 ps of sign-off | within 1.2 ps | within 0.5 ps | H2, M13 |
+| every locked limit, SIGNOFF PASS with the release bars | not met: FAIL with the release bars on the gate-level runs from all ones (`tool:`) alone | not met: as the first | M13 |
 
-Without the release bars, sign-off ends OPEN in both outlines, on listed items only (S35, S36).
-It passes every other check: RTL and netlist equivalence, crossings, placement, routing on met1 to
-met4, antennas, DRC and LVS, the grid and static IR drop, slack in both modes at every corner,
-slew, load and fanout, the clocks' slew (139.7 and 126.7 ps at the typical corner against 150 ps),
-coverage and mutants (27 of 30 and 17 of 20). The project's own checks pass on both routed layouts
-(run M10): floorplan and pin lists, the four-state reset check, the two-step equivalence of the
-routed netlists, scan flush of all eight chains, the gate-level runs from all ones, the clock
-report but for its listed item, the pin comparison, the unit benches and their fault tests, the
-mutant proofs, the release equivalence, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF
-per corner, resolved SDC per mode and corner) with their checks.
+Without the release bars, sign-off ends OPEN in both outlines on the one listed item (S35, and
+S37 once its stale skew row was retired). It passes every other check and goal: RTL and netlist
+equivalence, crossings, placement, routing on met1 to met4, antennas, DRC and LVS, the grid and
+static IR drop, slack in both modes at every corner, slew, load and fanout, the clocks' slew (139.7
+and 128.9 ps at the typical corner against 150 ps), coverage and mutants (27 of 30 and 17 of 20).
+The project's own checks pass on both routed layouts (run M13): floorplan and pin lists, the
+four-state reset check, the two-step equivalence of the routed netlists, scan flush of all eight
+chains, the gate-level runs from all ones, the clock report but for its listed item, the pin
+comparison, the unit benches and their fault tests, the mutant proofs, the release equivalence,
+and the hand-off views (GDS, LEF, Liberty, netlist, SPEF per corner, resolved SDC per mode and
+corner) with their checks, which now time the views in sign-off's timer against the release
+run's own sign-off (`make views-timing`).
 
 ### Not signed off
 
@@ -81,15 +88,17 @@ Release 2.0 is not signed off: no run ends in SIGNOFF PASS. These items stand in
   from the three random starts, and fails from ones at time zero only, where each gated clock net
   is filled with ones before its first evaluation and so falls although its gate's clock is low;
   the SRAM model then sees a read and a write of address 255 in its all-ones registers. The row was
-  tried again with this release's layouts and sign-off (S35, S36, M9, M10) and fails the same way. `make
-  gatesim-ones` stands in, running every test on both routed netlists from all ones in an
-  event-driven simulation, and all 12 runs pass in each outline (runs M9 and M10).
-- `clock_skew_ns` of the narrow outline: 0.3411 ns against 0.340 ns, after four trees on the new
-  netlist (runs P32, T7, T9, T10). The fourth tree met the first outline's goal (0.315 ns) and took
-  the narrow outline from 0.586 ns to 0.341 ns; the heads' estimates still miss their routes by
-  about 0.03 ns (sd).
-- The latest sink against 15% over the shortest insertion delay (2.587 ns): 2.904 and 2.894 ns, as
-  in release 1.2 (design review DR51).
+  tried again with this release's layouts and sign-off (S35 to S37, M9, M10, M13) and fails the
+  same way. `make gatesim-ones` stands in, running every test on both routed netlists from all ones
+  in an event-driven simulation, and all 12 runs pass in each outline (run M13).
+- The latest sink against 15% over the shortest insertion delay (2.587 ns): 2.904 and 2.806 ns, as
+  in release 1.2 (design review DR51). This is the project's own clock report, not a sign-off
+  item.
+
+The narrow outline's skew goal, open after run T10 at 0.3411 ns against 0.340 ns, is met by run
+T11 (0.290 ns): one head had been legalized 141 um from its group inverter on the far side of a
+macro, and its sinks came 0.19 ns after the balance's estimate (record
+`runs/power-revision.rst`, section Heads beside their groups).
 
 Other misses and weaknesses of this release: branch coverage is 94.91% against release 1.1's
 97.2%, because the implicit else arm of each gated group's load enable runs only in scan shift;
@@ -97,10 +106,16 @@ line coverage is 98.40% against 98.4%. Sign-off's survivor 17 (entry 3's gate cl
 mutant 18 of the first freeze's draw, `tests/mutants/ingress_18.patch`) shows only while the error
 record is not valid and stays a survivor. The equivalence fault test no longer names the register
 that a fault reaches, since the checker stops at the register pairing.
-The hand-off views give sign-off's worst setup slack within 1.3 ps at every corner, and its worst
-hold slack within 0.2 ps except at the narrow outline's slow corner (+0.4436 against +0.4381 ns,
-5.5 ps), whose cause was not looked into (integration notes, section Delivered views). The
-tree's rule for the trunk's routed delay (0.41 times the estimated arrival) is fitted on run
+The hand-off views give sign-off's worst slacks within 1.2 ps in sign-off's own timer (run H2);
+the router's timer reads the same files up to 2.3 ps apart from it, and on T10's narrow views took
+another capture register as the input budgets' reference (5.5 ps of hold at ss), so a chip run in
+another timer may see a few picoseconds of difference (integration notes, section Delivered
+views). Setup at ss in the narrow outline fell from +0.265 to +0.211 ns between T10 and T11, on
+a path from the classifier's state register to its entry registers: the power stage sized three
+buffers of a 15-load net down where each kept its 0.35 ns margin on the previous round's
+extraction, and the reroute after it took 0.14 ns from the path (run A2). The power stage judges
+its margin before the reroute that its changes need, so its final margin is not assured; the goal
+of +0.15 ns is met in both outlines. The tree's rule for the trunk's routed delay (0.41 times the estimated arrival) is fitted on run
 T9's first outline and held on T10b's; a new floorplan would need it measured again (`make
 clock-heads`).
 
