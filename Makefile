@@ -395,7 +395,7 @@ unit: $(foreach name,$(UNITS),$(UNIT_DIR)/$(name)/obj/bench)
 	    $(call run_unit,$$name,seed_$$seed,^$${name}_tb: PASS,$$seed,+seed=$$seed +verilator+rand+reset+2) || exit 1; \
 	  done; \
 	done
-	for run in plain sizes collision; do \
+	for run in plain sizes collision ticks; do \
 	  $(call run_unit,top_smoke,$$run,^smoke PASS,1,+$$run) || exit 1; \
 	done
 	touch $(UNIT_PASS)
@@ -466,6 +466,62 @@ ingress-mutants-fails:
 	  grep "^window_ingress_tb: FAIL" $$copy/bench.log || exit 1; \
 	  grep -m 1 -E "error record [0-9]+ is [0-9a-f]+, expected" $$copy/bench.log || exit 1; \
 	done
+
+# Defects that the unit benches must catch
+# Each patch puts one known defect back into a copy of the RTL: the rest of a window cut by a core
+# reset that is never taken, a decision that reads its settings in two cycles, and table accesses
+# starved by ticks at periods 1 and 2. The bench built on that copy must fail, and every failure
+# line must come from the test that covers the defect, so that no other fault stands in for it.
+# The error limit is lifted so that each bench reaches its verdict.
+DEFECTS := $(UNIT_DIR)/defects
+DEFECT_RUN_ARGUMENTS := +verilator+seed+1 +seed=1 +verilator+rand+reset+2 +verilator+error+limit+1000000
+.PHONY: defects-fail
+
+# $(1) patch: a copy of the RTL with it applied
+define defect_copy
+rm -rf $(DEFECTS)/$(1)
+mkdir -p $(DEFECTS)/$(1)
+cp -r rtl $(DEFECTS)/$(1)/rtl
+patch -s -N -p1 --fuzz=0 -d $(DEFECTS)/$(1) -i $(CURDIR)/tests/mutants/$(1).patch || \
+  { echo "defects-fail: tests/mutants/$(1).patch does not apply"; exit 1; }
+! diff -q rtl $(DEFECTS)/$(1)/rtl > /dev/null
+endef
+
+# $(1) patch, $(2) bench, $(3) run name, $(4) run arguments, $(5) pass line, $(6) failure lines
+DEFECT_VERDICTS := window_ingress_tb: FAIL, [0-9]+ errors|smoke FAIL, [0-9]+ checks|classifier checks failed|Verilog \$$stop
+define defect_fails
+copy=$(DEFECTS)/$(1); \
+mkdir -p $$copy/$(2); \
+$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(2)_tb -o bench -Mdir $$copy/$(2)/obj \
+  tests/unit/$(2)_tb.sv $(patsubst %,$$copy/rtl/%.sv,$(UNIT_RTL_$(2))) $(wildcard $(MODELS)/*.v) \
+  > $$copy/$(2)/build.log 2>&1 || { tail -n 20 $$copy/$(2)/build.log; exit 1; }; \
+! scripts/run_bench.sh $$copy/$(2)/$(3).log "$(5)" $(UNIT_SECONDS) $$copy/$(2)/obj/bench $(4) \
+  > $$copy/$(2)/$(3).verdict || { echo "defects-fail: $(2) $(3) passes with $(1)"; exit 1; }; \
+grep -E '%(Error|Fatal)|FAIL' $$copy/$(2)/$(3).log | grep -vE '$(6)|$(DEFECT_VERDICTS)' > $$copy/$(2)/$(3).other; \
+test ! -s $$copy/$(2)/$(3).other || { echo "defects-fail: $(2) $(3) with $(1) fails elsewhere"; cat $$copy/$(2)/$(3).other; exit 1; }; \
+grep -E '$(6)' $$copy/$(2)/$(3).log | head -n 4; \
+echo "$(1): $$(grep -cE '$(6)' $$copy/$(2)/$(3).log) failure lines in $(2) $(3)"
+endef
+
+RESET_REMAINDER_LINES := (reset in a window, next descriptor after the last sample|reset in a window, next descriptor at each window start): rest of the cut window stalled
+DECISION_SETTINGS_LINES := ^FAIL (tolerance|max_passes) [0-9] to [0-9] at offset [0-9]+ (resolved|cancel):
+TICK_ACCESS_LINES := ^FAIL (tick period [1-6]|access [0-9] cycles into an update, decision [01] cycles in, ticks at period [1-3]): (table (read|clear) not acknowledged|(access [0-9]+ )?waited [0-9]+ cycles)
+TICKS_PORT_LINES := ^FAIL ticks at period [12]: (no reply to the (table read|register (read|write))|host_config_tready low)
+
+defects-fail:
+	$(call defect_copy,defect_reset_remainder)
+	$(call defect_fails,defect_reset_remainder,window_ingress,seed_1,$(DEFECT_RUN_ARGUMENTS),^window_ingress_tb: PASS,$(RESET_REMAINDER_LINES))
+	grep -qE 'next descriptor after the last sample: rest of the cut window stalled' $(DEFECTS)/defect_reset_remainder/window_ingress/seed_1.log
+	grep -qE 'next descriptor at each window start: rest of the cut window stalled' $(DEFECTS)/defect_reset_remainder/window_ingress/seed_1.log
+	$(call defect_copy,defect_decision_settings)
+	$(call defect_fails,defect_decision_settings,classifier,vectors,+verilator+seed+1 +vectors=tests/cases/classifier/vectors.txt,^[1-9][0-9]* passed$(,) 0 failed,$(DECISION_SETTINGS_LINES))
+	grep -qE '^FAIL tolerance 2 to 7 at offset [0-9]+ resolved: seen 0+1, expected 0+$$' $(DEFECTS)/defect_decision_settings/classifier/vectors.log
+	$(call defect_copy,defect_tick_access)
+	$(call defect_fails,defect_tick_access,classifier,vectors,+verilator+seed+1 +vectors=tests/cases/classifier/vectors.txt,^[1-9][0-9]* passed$(,) 0 failed,$(TICK_ACCESS_LINES))
+	grep -qE '^FAIL tick period 1: table read not acknowledged' $(DEFECTS)/defect_tick_access/classifier/vectors.log
+	grep -qE '^FAIL tick period 2: table read not acknowledged' $(DEFECTS)/defect_tick_access/classifier/vectors.log
+	$(call defect_fails,defect_tick_access,top_smoke,ticks,+verilator+seed+1 +ticks,^smoke PASS,$(TICKS_PORT_LINES))
+	grep -qE '^FAIL ticks at period 1: no reply to the table read' $(DEFECTS)/defect_tick_access/top_smoke/ticks.log
 
 # Equivalence of a scan-stitched netlist with the RTL
 # The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST. The
@@ -565,7 +621,7 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	$(call ci_step,model,model-test generated)
-	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails)
+	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails defects-fail)
 	$(call ci_step,xcheck,xcheck xcheck-fails)
 	$(call ci_step,function,signoff-function)
 	$(call ci_step,flow,ci-flow)
@@ -969,7 +1025,7 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails)
+	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails defects-fail)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,release,release-equiv release-equiv-fails)
 	$(call signoff_step,handoff,handoff,stop)
@@ -1353,18 +1409,19 @@ mutant-proofs-fails:
 	$(call prove_mutant,09_visible,peak_pair,$(PEAK_UNIT),09_visible,peak_search,,transform_ended); test $$? -eq 1
 	$(INDUCTION) PROOF_DEPTH=30 $(call prove_mutant,109_visible,peak_environment,$(ENVIRONMENT_UNIT),109_visible,pass_sequencer,$(SEQUENCER_MUTANT),$(ENVIRONMENT_SIGNALS)); test $$? -eq 1
 
-# Release 2.0's RTL against release 1.1's
+# Release 2.1's RTL against release 1.1's
 # Every clock gate of both releases passes its clock, so the registers and macro pins behind a gate
 # take their load enables from the RTL, and the two releases must agree at every port and macro
-# pin. Each gate that release 1.1 lacks must also be open whenever anything behind it can take a
-# new value, which its module's rule proves. Release 1.1's RTL is read from the history at commit
-# 5ce4cdd, and the proof fails where the checkout lacks it.
+# pin once release 1.1 has release 2.1's three mends too. Each gate that release 1.1 lacks must
+# also be open whenever anything behind it can take a new value, which its module's rule proves.
+# Release 1.1's RTL is read from the history at commit 5ce4cdd, and the proof fails where the
+# checkout lacks it.
 RELEASE_EQUIV := $(BUILD)/release_equiv
 .PHONY: release-equiv release-equiv-fails
 release-equiv:
-	PROOF_JOBS=$(TOOL_THREADS) tests/equiv/prove_release.sh $(RELEASE_EQUIV)/release_2.0
+	PROOF_JOBS=$(TOOL_THREADS) tests/equiv/prove_release.sh $(RELEASE_EQUIV)/release_2.1
 
-# A copy of release 2.0 with port 0's chip select inverted in the 512-word wrapper, the port 1 gate
+# A copy of release 2.1 with port 0's chip select inverted in the 512-word wrapper, the port 1 gate
 # of the 256-word wrapper open only in the cycle after each access, and the peak gate closed in
 # reset must fail both proofs. The port gate fault leaves every port and macro pin as it is, so
 # only the rule of its module sees it. The peak gate is in both releases, so its enable is compared.

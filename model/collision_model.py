@@ -632,6 +632,10 @@ class Resolver:
         expired = []
         while self.accepted < window.required or not self.held:
             if self.accepted >= len(descriptors):
+                # With none held and none offered, ingress takes the window and matches it
+                # against none.
+                if self.accepted >= window.required:
+                    break
                 raise ValueError("window waits for a descriptor that never comes")
 
             # With three held, the descriptor on offer waits 4,096 ready cycles and then the

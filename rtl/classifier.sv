@@ -123,6 +123,16 @@ module classifier (
   logic update_request;
   logic decide_request;
   logic tick;
+  logic access_request;
+  logic access_waiting;
+  logic tick_owed;
+  logic tick_first;
+
+  // A configuration access waits for the updates and decisions pending or in progress, and for a
+  // tick only if it was pending when the access arrived. A tick that becomes pending later comes
+  // after the access, so ticks at every period leave it a turn.
+  assign access_request = table_request && !table_acknowledge;
+  assign tick_first = tick_pending && (!access_request || (access_waiting ? tick_owed : 1'b1));
 
   assign update_request = update_pending || update_start;
   assign decide_request = decide_pending || decide_start;
@@ -132,6 +142,8 @@ module classifier (
       update_pending <= 1'b0;
       decide_pending <= 1'b0;
       tick_pending <= 1'b0;
+      access_waiting <= 1'b0;
+      tick_owed <= 1'b0;
     end else begin
       update_pending <= update_request && state != IDLE;
       decide_pending <= decide_request && (state != IDLE || update_request);
@@ -140,6 +152,13 @@ module classifier (
         tick_pending <= 1'b1;
       end else if (state == TICK) begin
         tick_pending <= 1'b0;
+      end
+
+      access_waiting <= access_request;
+      if (!access_waiting) begin
+        tick_owed <= tick_pending && state != TICK;
+      end else if (state == TICK) begin
+        tick_owed <= 1'b0;
       end
     end
   end
@@ -646,6 +665,18 @@ module classifier (
     end
   end
 
+  // A decision takes its settings once, in its first cycle, so that a write during the decision
+  // applies from the next one.
+  logic [4:0] decision_tolerance;
+  logic [1:0] decision_max_passes;
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE_SCAN && scan_index == 4'd0) begin
+      decision_tolerance <= tolerance;
+      decision_max_passes <= max_passes;
+    end
+  end
+
   // Another entry within the tolerance of the strongest peak
   // Such a peak can be the other packet's even where the own packet's fraction is nearer, so the
   // record is then not marked resolved.
@@ -654,7 +685,7 @@ module classifier (
   always_ff @(posedge clk) begin
     if (state == DECIDE_SCAN && scan_index == 4'd0) begin
       contested <= 1'b0;
-    end else if (nearest_active && nearest_candidate && nearest_distance[0] <= tolerance) begin
+    end else if (nearest_active && nearest_candidate && nearest_distance[0] <= decision_tolerance) begin
       contested <= 1'b1;
     end
   end
@@ -665,7 +696,7 @@ module classifier (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      owned[k] = best_distance[k] <= tolerance;
+      owned[k] = best_distance[k] <= decision_tolerance;
       owned_by_own[k] = owned[k] && best_own[k];
     end
   end
@@ -677,7 +708,7 @@ module classifier (
   logic       second_seen;
   logic [1:0] second;
 
-  assign stop = owned_by_own[0] || !owned[0] || pass_number >= max_passes;
+  assign stop = owned_by_own[0] || !owned[0] || pass_number >= decision_max_passes;
 
   always_comb begin
     if (owned_by_own[0]) begin
@@ -864,9 +895,9 @@ module classifier (
             state <= UPDATE_SCAN;
           end else if (decide_request) begin
             state <= DECIDE_SCAN;
-          end else if (tick_pending) begin
+          end else if (tick_first) begin
             state <= TICK;
-          end else if (table_request && !table_acknowledge) begin
+          end else if (access_request) begin
             state <= ACCESS;
           end
         end

@@ -1,5 +1,5 @@
 // Window ingress from the demodulator bank. Descriptors wait in a three-entry FIFO, and the first sample
-// of each window is matched by its tag against them, oldest first. The first match is used and every
+// of each window is matched by its tag against those held, oldest first. The first match is used and every
 // older descriptor is dropped as an orphan, a window that matches none is dropped alone, and the oldest
 // is also dropped when a fourth descriptor has waited 4,096 cycles for a window that is not offered.
 // Good windows go to the free sample bank and on to the pass sequencer, and every drop is reported
@@ -325,11 +325,14 @@ module window_ingress (
   // No first sample is let in right behind a one-sample window. That window's match pops the
   // FIFO a cycle later, which would hold the new first sample in the buffer and drop tready
   // inside the new window.
+  // A first sample waits only for a descriptor that is offered. With none held, arriving or
+  // offered, it is let in and matched against none, so a window that the bank sends ahead of its
+  // next descriptor (the remainder of a window cut by a core reset) is dropped by its tag.
   assign window_start = window_state == WINDOW_START;
-  assign start_open = window_start & ~buffer_valid & ~skid_valid & ~sample_accept
-                    & descriptor_remaining != 2'd0 & fill_bank_free;
+  assign start_open = window_start & ~buffer_valid & ~skid_valid & ~sample_accept & fill_bank_free
+                    & (descriptor_remaining != 2'd0 | descriptor_push | ~demod_desc_tvalid);
   assign sample_take = buffer_valid & (~window_start
-                     | (descriptor_pop == 2'd0 & descriptor_count != 2'd0 & fill_bank_free));
+                     | (descriptor_pop == 2'd0 & (descriptor_count != 2'd0 | ~descriptor_push) & fill_bank_free));
   assign match_pop = sample_take & window_start & descriptor_matched ? matched_position + 2'd1 : 2'd0;
 
   // window outcome for this sample

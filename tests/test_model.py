@@ -779,6 +779,25 @@ def check_case_counts(results, expected=CASE_COUNTS):
         assert correct == expected[name], f"{name}: {correct} right, {expected[name]} expected"
 
 
+def check_window_without_descriptor(take):
+    """A window offered with no descriptor held or left to offer is taken and matched against none."""
+    resolver = model.Resolver()
+    window = model.Window(required=0, tag=0x5A, samples=[0] * 128)
+    try:
+        expired = take(resolver, [], window)
+    except ValueError as error:
+        raise AssertionError(f"the window waits: {error}")
+    assert expired == [] and resolver.held == [], "a descriptor appeared from nowhere"
+    assert resolver.match(resolver.held, window.tag) is None, "the window matched"
+
+
+def waits_for_any_descriptor(resolver, descriptors, window):
+    """Ingress that holds every first sample back until a descriptor is held."""
+    if not resolver.held and resolver.accepted >= len(descriptors):
+        raise ValueError("window waits for a descriptor that never comes")
+    return resolver.take_descriptors(descriptors, window)
+
+
 def main():
     expect_pass("tables", check_tables, model.T, model.H)
     expect_fail("tables", check_tables, [0] + model.T[:-1], model.H)
@@ -876,6 +895,11 @@ def main():
     load = gen_cases.CASES["load"]()
     expect_pass("load, 64 windows in one symbol time", check_load, load)
     expect_fail("load, 64 windows in one symbol time", check_load, gen_cases.CASES["table"](), 39)
+
+    take = model.Resolver.take_descriptors
+    expect_pass("window with no descriptor held or offered", check_window_without_descriptor, take)
+    expect_fail("window with no descriptor held or offered", check_window_without_descriptor,
+                waits_for_any_descriptor)
 
     if failures:
         print(f"{len(failures)} failed: {', '.join(failures)}")

@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: prove_release.sh OUT_DIR [RTL_DIR]
-# Proves release 2.0's RTL (RTL_DIR, rtl/ by default) against release 1.1's with every clock gate
+# Proves release 2.1's RTL (RTL_DIR, rtl/ by default) against release 1.1's, with release 2.1's three
+# mends applied to it, with every clock gate
 # taken as a load enable. Exits 0 when everything is proved, 1 on a counterexample and 2 when a
 # proof is undecided, missing or cannot run.
 out=$1
@@ -18,7 +19,7 @@ rm -rf "$out"
 mkdir -p "$out"
 out=$(realpath "$out")
 old=$out/release_1.1
-new=$out/release_2.0
+new=$out/release_2.1
 mkdir -p "$old" "$new/rtl"
 
 # Release 1.1 comes from the history, so a checkout without it cannot run the proof.
@@ -27,9 +28,19 @@ if ! git -C "$root" rev-parse -q --verify "$release_commit^{commit}" > /dev/null
   exit 2
 fi
 git -C "$root" archive "$release_commit" rtl | tar -x -C "$old" || exit 2
+
+# Release 2.1 mends three defects that release 1.1 has as well. Each mend is the reverse of its
+# defect patch, which must apply to release 1.1 as it stands, so that the proof below compares the
+# clock gates and nothing else.
+for defect in defect_reset_remainder defect_decision_settings defect_tick_access; do
+  patch -s -R -p1 --fuzz=0 -d "$old" -i "$root/tests/mutants/$defect.patch" > "$old/$defect.log" 2>&1 || {
+    echo "UNDECIDED release equivalence: the mend of $defect does not apply to release 1.1"
+    exit 2
+  }
+done
 cp "$new_rtl"/*.sv "$new/rtl/" || exit 2
 
-# Release 2.0 declares the register arrays whose entries sit behind gates of their own as packed
+# Release 2.1 declares the register arrays whose entries sit behind gates of their own as packed
 # arrays, so that no tool takes them for memories with a write port on each gated clock. Release
 # 1.1's declarations of the same arrays are read packed too, which changes no indexing, so that
 # both releases name their bits alike. Each declaration must be found exactly once.
@@ -44,7 +55,7 @@ echo "$packed_arrays" | while IFS='|' read -r file unpacked packed; do
     echo "UNDECIDED release equivalence: release 1.1's $file declares '$unpacked' $count times"
     exit 2
   fi
-  grep -qF "  $packed" "$new_rtl/$file" || { echo "UNDECIDED release equivalence: release 2.0's $file lacks '$packed'"; exit 2; }
+  grep -qF "  $packed" "$new_rtl/$file" || { echo "UNDECIDED release equivalence: release 2.1's $file lacks '$packed'"; exit 2; }
   awk -v from="  $unpacked" -v to="  $packed" '$0 == from { $0 = to } { print }' "$old/rtl/$file" > "$old/rtl/$file.packed" &&
     mv "$old/rtl/$file.packed" "$old/rtl/$file"
 done || exit 2
@@ -86,7 +97,7 @@ shared=$(comm -12 "$old/gate_paths.txt" "$new/gate_paths.txt")
 added=$(comm -13 "$old/gate_paths.txt" "$new/gate_paths.txt")
 dropped=$(comm -23 "$old/gate_paths.txt" "$new/gate_paths.txt")
 echo "clock gates in both releases, enables compared: $(echo $shared | wc -w)"
-echo "clock gates only in release 2.0, rules proved below: $(echo $added | wc -w)"
+echo "clock gates only in release 2.1, rules proved below: $(echo $added | wc -w)"
 for path in $dropped; do
   echo "clock gate only in release 1.1: $path"
 done
@@ -187,19 +198,19 @@ END
     "$release/design.il" | sort > "$release/ports.txt"
 done
 
-echo "register names of release 1.1 found in release 2.0:" \
+echo "register names of release 1.1 found in release 2.1:" \
   "$(comm -12 "$old/register_names.txt" "$new/register_names.txt" | wc -l) of $(wc -l < "$old/register_names.txt")"
 for name in $(comm -13 "$old/register_names.txt" "$new/register_names.txt"); do
   if grep -qxF "$name" "$new/kept_names.txt"; then
-    echo "register only in release 2.0: $name, read by logic and compared inside its partition"
+    echo "register only in release 2.1: $name, read by logic and compared inside its partition"
   else
-    echo "register only in release 2.0: $name, drives nothing once the gates pass their clocks"
+    echo "register only in release 2.1: $name, drives nothing once the gates pass their clocks"
   fi
 done
 
 # Every port of one release must be a port of the other, with the same direction and width.
 if ! cmp -s "$old/ports.txt" "$new/ports.txt"; then
-  echo "COUNTEREXAMPLE release equivalence: the ports differ (< release 1.1, > release 2.0)"
+  echo "COUNTEREXAMPLE release equivalence: the ports differ (< release 1.1, > release 2.1)"
   diff "$old/ports.txt" "$new/ports.txt" | grep '^[<>]' | head -n 20
   failed=1
 else

@@ -217,6 +217,79 @@ module classifier_tb;
     end
   endtask
 
+  // A decision with tolerance (or max_passes) changed from one value to another at an offset, in
+  // falling edges from the one that raises decide_start. The decision's first cycle is the one
+  // after decide_start, so offsets 0 and 1 reach it and every later change must wait for the
+  // next decision.
+  task automatic decide_with_change(input bit passes_change, input int first_value, input int next_value,
+                                    input int offset, input int pass);
+    if (passes_change) max_passes = 2'(first_value);
+    else tolerance = 5'(first_value);
+    fork
+      decide(pass);
+      begin
+        @(negedge clk);
+        repeat (offset) @(negedge clk);
+        if (passes_change) max_passes = 2'(next_value);
+        else tolerance = 5'(next_value);
+      end
+    join
+  endtask
+
+  // Every offset through the decision gives the resolved bit and cancel of the value held in its
+  // first cycle, which decisions without a change give first.
+  task automatic settings_sweep(input string setting, input bit passes_change, input int low, input int high,
+                                input int pass);
+    logic outcome_resolved [2];
+    logic outcome_cancel [2];
+    int   values [2];
+    int   last_offset;
+    values = '{low, high};
+    for (int v = 0; v < 2; v++) begin
+      decide_with_change(passes_change, values[v], values[v], 0, pass);
+      outcome_resolved[v] = record[34];
+      outcome_cancel[v] = cancel;
+    end
+    last_offset = decide_cycles + 1;
+    for (int v = 0; v < 2; v++) begin
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        int    held;
+        string name;
+        held = offset <= 1 ? 1 - v : v;
+        name = $sformatf("%s %0d to %0d at offset %0d", setting, values[v], values[1 - v], offset);
+        decide_with_change(passes_change, values[v], values[1 - v], offset, pass);
+        check({name, " resolved"}, 64'(record[34]), 64'(outcome_resolved[held]));
+        check({name, " cancel"}, 64'(cancel), 64'(outcome_cancel[held]));
+      end
+    end
+    $display("%s %0d and %0d: resolved %0d and %0d, cancel %0d and %0d, changed at offsets 0 to %0d", setting, low,
+             high, outcome_resolved[0], outcome_resolved[1], outcome_cancel[0], outcome_cancel[1], last_offset);
+  endtask
+
+  // A table read or clear that gives up after a limit. It returns the rising edges from the
+  // request to the acknowledge and withdraws the request.
+  task automatic bounded_access(input string name, input bit clear, input int entry, input int limit,
+                                output bit acknowledged, output int cycles, output logic [31:0] data);
+    @(negedge clk);
+    table_request = 1'b1;
+    table_request_clear = clear;
+    table_request_all = 1'b0;
+    table_request_entry = 4'(entry);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!table_acknowledge && cycles < limit);
+    data = table_read_data;
+    acknowledged = table_acknowledge;
+    if (!acknowledged) begin
+      failed++;
+      if (clear) $display("FAIL %s: table clear not acknowledged within %0d cycles", name, limit);
+      else $display("FAIL %s: table read not acknowledged within %0d cycles", name, limit);
+    end
+    table_request = 1'b0;
+  endtask
+
   // Reset falls after time zero, because the table flops on the gated clock are only cleared by
   // its falling edge in a two-state simulation.
   task automatic reset_dut();
@@ -639,6 +712,108 @@ module classifier_tb;
     set_peak(0, 0, 9000, -14);
     decide(1);
     expect_plan("side stays", 1, 0, 256, 0, 0, 0, 0, 1);
+
+    // Settings of one decision. B (packet 1, tone 10) holds an entry and A (packet 2, tone 0) is
+    // the window's own packet, with B's boundary at 0, so B expects fraction 10 and A expects 0.
+    // p0 at 4 is 4 from A and 6 from B: no owner at tolerance 2, and A's but contested at 7.
+    table_access(1'b1, 1'b1, 0, data);
+    tolerance = 5'd4;
+    max_passes = 2'd3;
+    start_window(make_descriptor(5, 7, 1, 0, 0, 1280, 0, 10));
+    start_window(make_descriptor(5, 7, 2, 0, 0, 1536, 0, 0));
+    check("settings table", 64'(table_status), 64'h0000_0003);
+    set_peak(0, 40, 9000, 4);
+    set_peak(1, 70, 4000, 16);
+    set_peak(2, 90, 3000, 16);
+    set_peak(3, 110, 100, 16);
+    settings_sweep("tolerance", 1'b0, 2, 7, 1);
+
+    // p0 at 13 is 3 from B: no owner at tolerance 2, B's and cancelled at 7
+    set_peak(0, 40, 9000, 13);
+    settings_sweep("tolerance", 1'b0, 2, 7, 1);
+
+    // p0 at 10 is B's, cancelled in pass 2 with three passes and not with two
+    tolerance = 5'd4;
+    set_peak(0, 40, 9000, 10);
+    settings_sweep("max_passes", 1'b1, 2, 3, 2);
+    tolerance = 5'd4;
+    max_passes = 2'd3;
+
+    // Table accesses against symbol ticks at every short period. A tick pending at the request
+    // goes first, so the wait is at most that tick, its idle cycle, the access and the acknowledge.
+    for (int period = 1; period <= 6; period++) begin
+      int longest;
+      int cycles;
+      bit acknowledged;
+      longest = 0;
+      @(negedge clk);
+      tick_period = 24'(period);
+      repeat (5) @(negedge clk);
+      for (int i = 0; i < 12; i++) begin
+        string name;
+        name = $sformatf("tick period %0d", period);
+        repeat (i % 7) @(negedge clk);
+        bounded_access(name, i % 3 == 2, i % 3 == 2 ? 15 : 0, 100, acknowledged, cycles, data);
+        if (!acknowledged) continue;
+        if (cycles > 4) begin
+          failed++;
+          $display("FAIL %s: access %0d waited %0d cycles, expected at most 4", name, i, cycles);
+        end
+        if (i % 3 != 2) check({name, " entry 0"}, 64'(data[31:4]), 64'(entry_word(0, 5, 7, 1, 10, 0) >> 4));
+        if (cycles > longest) longest = cycles;
+      end
+      $display("tick period %0d: 12 table accesses, longest wait %0d cycles", period, longest);
+    end
+    tick_period = 24'd0;
+
+    // The longest wait: an update just started, a decision pending and a tick pending when the
+    // access arrives. The access then waits for the update (17 cycles), the decision (22) and the
+    // tick (1), each with its idle cycle, and then takes its own cycle and the acknowledge, 45 in
+    // all when it arrives with the update.
+    begin
+      int longest;
+      int cycles;
+      bit acknowledged;
+      longest = 0;
+      for (int period = 1; period <= 3; period++) begin
+        for (int delay = 0; delay <= 2; delay++) begin
+          for (int lag = 0; lag <= 1; lag++) begin
+            string name;
+            name = $sformatf("access %0d cycles into an update, decision %0d cycles in, ticks at period %0d", delay,
+                             lag, period);
+            @(negedge clk);
+            tick_period = 24'(period);
+            repeat (4) @(negedge clk);
+            fork
+              begin
+                repeat (delay) @(negedge clk);
+                bounded_access(name, 1'b0, 0, 200, acknowledged, cycles, data);
+              end
+              begin
+                @(negedge clk);
+                descriptor = make_descriptor(5, 7, 2, 1, 0, 1664, 0, 0);
+                update_start = 1'b1;
+                decide_start = lag == 0;
+                @(negedge clk);
+                update_start = 1'b0;
+                decide_start = lag == 1;
+                @(negedge clk);
+                decide_start = 1'b0;
+                while (!decide_done) @(negedge clk);
+              end
+            join
+            if (acknowledged && cycles > 45) begin
+              failed++;
+              $display("FAIL %s: waited %0d cycles, expected at most 45", name, cycles);
+            end
+            if (acknowledged && cycles > longest) longest = cycles;
+            tick_period = 24'd0;
+            repeat (4) @(negedge clk);
+          end
+        end
+      end
+      $display("table access wait, worst arrangement: %0d cycles from table_request to table_acknowledge", longest);
+    end
 
     // traffic and decisions from the reference model
     reset_dut();

@@ -1,4 +1,4 @@
-// Smoke runs of the whole block: one clean SF9 window, or +sizes and +collision.
+// Smoke runs of the whole block: one clean SF9 window, or +sizes, +collision and +ticks.
 `timescale 1ns / 1ps
 
 module top_smoke_tb;
@@ -100,7 +100,7 @@ module top_smoke_tb;
                dut.u_classifier.cancel ? "cancel" : "stop", cycle - pass_begin_cycle);
       pass_begin_cycle <= cycle;
     end
-    if (host_result_tvalid && host_result_tready) begin
+    if (host_result_tvalid && host_result_tready && host_result_tdata[63:60] == 4'd1) begin
       $display("record at the port %0d cycles after its window was taken", cycle - take_cycles.pop_front());
       if (last_record_cycle >= 0) begin
         $display("interval between records %0d cycles", cycle - last_record_cycle);
@@ -183,10 +183,14 @@ module top_smoke_tb;
   endtask
 
   logic [63:0] records [$];
+  logic [63:0] replies [$];
   int          failures = 0;
 
   always @(posedge core_clk) begin
-    if (host_result_tvalid && host_result_tready) records.push_back(host_result_tdata);
+    if (host_result_tvalid && host_result_tready) begin
+      if (host_result_tdata[63:60] == 4'd2 || host_result_tdata[63:60] == 4'd4) replies.push_back(host_result_tdata);
+      else records.push_back(host_result_tdata);
+    end
   end
 
   task automatic wait_records(input int count);
@@ -229,6 +233,67 @@ module top_smoke_tb;
     check({name, " magnitude"}, record[25:9] > 17'(amplitude * 9 / 10) && record[25:9] < 17'(amplitude * 12 / 10), 1);
   endtask
 
+  // Configuration requests, each answered before the next is sent. A reply takes about a dozen
+  // cycles, so a limit of 100 leaves room for a table access behind a pending tick.
+  localparam int REPLY_LIMIT = 100;
+
+  int     sequence_number = 0;
+  int     reply_longest = 0;
+  bit     port_stuck = 1'b0;
+
+  task automatic send_config_word(input string name, input logic [31:0] word, input bit last);
+    int cycles;
+    @(negedge core_clk);
+    host_config_tdata = word;
+    host_config_tlast = last;
+    host_config_tvalid = 1'b1;
+    cycles = 0;
+    @(posedge core_clk);
+    while (!host_config_tready && cycles < REPLY_LIMIT) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!host_config_tready) begin
+      failures++;
+      port_stuck = 1'b1;
+      $display("FAIL %s: host_config_tready low for %0d cycles", name, REPLY_LIMIT);
+    end
+    @(negedge core_clk);
+    host_config_tvalid = 1'b0;
+    host_config_tlast = 1'b0;
+  endtask
+
+  task automatic config_request(input string name, input int opcode, input int address, input logic [31:0] data,
+                                input logic [31:0] expected);
+    logic [63:0] reply;
+    int          cycles;
+    if (port_stuck) return;
+    replies.delete();
+    send_config_word(name, {4'(opcode), 8'(address), 4'd0, 16'(sequence_number)}, opcode != 1);
+    if (opcode == 1 && !port_stuck) send_config_word(name, data, 1'b1);
+    if (port_stuck) return;
+    cycles = 0;
+    while (replies.size() == 0 && cycles < REPLY_LIMIT) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (replies.size() == 0) begin
+      failures++;
+      port_stuck = 1'b1;
+      if (opcode == 3) $display("FAIL %s: no reply to the table read within %0d cycles", name, REPLY_LIMIT);
+      else if (opcode == 2) $display("FAIL %s: no reply to the register read within %0d cycles", name, REPLY_LIMIT);
+      else $display("FAIL %s: no reply to the register write within %0d cycles", name, REPLY_LIMIT);
+      return;
+    end
+    reply = replies.pop_front();
+    check({name, " reply type"}, reply[63:60], 2);
+    check({name, " reply opcode"}, reply[59:56], opcode);
+    check({name, " reply address"}, reply[55:48], address);
+    check({name, " reply sequence"}, reply[47:32], sequence_number);
+    check({name, " reply data"}, reply[31:0], expected);
+    if (cycles > reply_longest) reply_longest = cycles;
+    sequence_number++;
+  endtask
 
   // The resets fall just after time zero, before the first clock edge, with the synchronizers
   // bypassed. Flops on gated clocks see that edge in a two-state simulation too, and no
@@ -262,6 +327,44 @@ module top_smoke_tb;
         check_record($sformatf("SF%0d", size), records[size - 7], 4, 1, size, 100 + size, 8000);
         check($sformatf("SF%0d passes", size), records[size - 7][33:32], 1);
       end
+    end else if ($test$plusargs("ticks")) begin
+      // One clean window leaves one table entry. Symbol ticks every cycle and every second cycle
+      // must leave every configuration request its reply, a table read included, and the ticks
+      // must stop at the TIMEOUT write that follows. The timeout is 0, so the entry stays, and
+      // ticks every cycle or two age it to the limit of 15 within the first two requests. A port
+      // that stops answering is brought back by a core reset, so that both periods are seen.
+      for (int n = 0; n < N; n++) begin
+        samples[n] = to_sample(8000.0 * $cos(2.0 * PI * chirp_phase(n, 137, 1000, 0)),
+                               8000.0 * $sin(2.0 * PI * chirp_phase(n, 137, 1000, 0)));
+      end
+      for (int period = 1; period <= 2; period++) begin
+        string name;
+        name = $sformatf("ticks at period %0d", period);
+        if (period == 1 || port_stuck) begin
+          if (port_stuck) begin
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+            repeat (5) @(negedge core_clk);
+            core_rst_n = 1'b1;
+            repeat (5) @(negedge core_clk);
+            port_stuck = 1'b0;
+          end
+          send_descriptor(make_descriptor(2, 5, 3, 1000, 0));
+          send_window({4'd2, 2'd1, 2'd3}, samples);
+          wait_records(records.size() + 1);
+          check_record("clean", records[$], 2, 5, 3, 137, 8000);
+        end
+        config_request(name, 1, 8'h02, 32'(period) << 8, 32'(period) << 8);
+        config_request(name, 1, 8'h03, 32'd4, 32'd4);
+        config_request(name, 2, 8'h18, 32'd0, 32'h0000_0001);
+        config_request(name, 3, 8'h00, 32'd0, {1'b1, 1'b0, 4'd2, 4'd9, 8'd5, 10'd0, 4'd15});
+        config_request(name, 1, 8'h02, 32'd0, 32'd0);
+        if (port_stuck) continue;
+        repeat (20) @(posedge core_clk);
+        check({name, " ticks stopped"}, dut.u_classifier.tick_pending, 0);
+      end
+      $display("configuration under ticks: %0d requests answered, longest reply %0d cycles after the last word",
+               sequence_number, reply_longest);
     end else if (!$test$plusargs("collision")) begin
       // one clean window: channel 2, packet 5, symbol 3, value 137 at amplitude 8000
       for (int n = 0; n < N; n++) begin

@@ -178,11 +178,6 @@ module window_ingress_tb;
   // pushed so far is accepted before its first sample is offered. Beyond three, each
   // one waits at the port until the release drops the oldest held descriptor.
   function automatic void add_window(logic [7:0] tag, int length);
-    logic [63:0] matched;
-    int          position;
-    int          sf;
-    int          size;
-
     window_first.push_back(sample_list.size());
     window_before.push_back(desc_list.size());
     window_gate.push_back(desc_list.size());
@@ -191,6 +186,26 @@ module window_ingress_tb;
     for (int i = 0; i < length; i++) begin
       sample_list.push_back({i == length - 1, tag, 32'($urandom)});
     end
+    judge_window(tag, length);
+  endfunction
+
+  // The rest of a window cut by a core reset, as the bank still has it. The bank sends it
+  // without waiting for a descriptor.
+  function automatic void add_rest(logic [40:0] rest [$]);
+    window_first.push_back(sample_list.size());
+    window_before.push_back(desc_list.size());
+    window_gate.push_back(0);
+    window_not_before.push_back(0);
+    window_takes.push_back(1'b0);
+    foreach (rest[i]) sample_list.push_back(rest[i]);
+    judge_window(rest[0][39:32], rest.size());
+  endfunction
+
+  function automatic void judge_window(logic [7:0] tag, int length);
+    logic [63:0] matched;
+    int          position;
+    int          sf;
+    int          size;
 
     // releases, oldest first
     while (held_descs.size() > 3) begin
@@ -282,9 +297,31 @@ module window_ingress_tb;
   // descriptor driver
   bit streams_abandon;
 
+  // A bank on the list pace offers each window's descriptors once the windows before it have
+  // started at the window logic. The other two follow their own sample stream: one offers a
+  // window's descriptor after the last sample of the window before, the other as soon as the
+  // window before has sent its first sample.
+  typedef enum {
+    PACE_LIST,
+    PACE_AFTER_LAST,
+    PACE_AHEAD
+  } pace_t;
+
+  pace_t bank_pace = PACE_LIST;
+
   function automatic int desc_limit();
-    if (windows_started < window_before.size()) return window_before[windows_started];
-    return desc_list.size();
+    int limit;
+    if (bank_pace == PACE_LIST) begin
+      if (windows_started < window_before.size()) return window_before[windows_started];
+      return desc_list.size();
+    end
+    limit = 0;
+    foreach (window_first[w]) begin
+      if (bank_pace == PACE_AFTER_LAST && sample_sent < window_first[w]) break;
+      if (bank_pace == PACE_AHEAD && w > 0 && sample_sent <= window_first[w - 1]) break;
+      limit = window_before[w];
+    end
+    return limit;
   endfunction
 
   always @(posedge clk) if (powered) begin
@@ -654,8 +691,8 @@ module window_ingress_tb;
   endfunction
 
   // Held tag errors ahead of the group, and then the first sample that finds the orphans and the
-  // window's own outcome. Every descriptor is pushed before the tag errors, which are let in only
-  // while a descriptor is held. A tag error group keeps its descriptor for a good window after it.
+  // window's own outcome. Every descriptor is pushed before the tag errors, so each group finds
+  // them held. A tag error group keeps its descriptor for a good window after it.
   int bad_sfs [5] = '{5, 6, 10, 11, 12};
 
   function automatic void add_error_group(int orphans, outcome_t outcome, int held);
@@ -698,6 +735,105 @@ module window_ingress_tb;
       fail("control output unknown in reset");
     raw_rst_n = 1'b1;
     wait (rst_n);
+  endtask
+
+  // Core reset for four rising edges while sample 41 of the second window is on offer, with a
+  // bank paced by its own samples. Windows are SF7. A bank that offers its next descriptor only
+  // after a window's last sample has nothing to offer until the rest is taken, and one that runs
+  // ahead had already sent the third window's descriptor, so that window is dropped too.
+  task automatic reset_paced_bank(pace_t pace, string name);
+    logic [63:0] descriptor [8];
+    logic [40:0] rest [$];
+    int          sent;
+    int          taken;
+    int          cycles;
+    int          first_cycle;
+    int          last_cycle;
+    int          last_window;
+
+    drivers_on = 1'b0;
+    clear_scenario();
+    valid_gap_percent = 0;
+    ready_gap_percent = 0;
+    hold_max = 10;
+    bank_pace = pace;
+    last_window = pace == PACE_AHEAD ? 7 : 6;
+    for (int i = 1; i <= last_window; i++) begin
+      bit clash;
+      do begin
+        descriptor[i] = new_descriptor(7);
+        clash = 1'b0;
+        for (int j = 1; j < i; j++) if (tag_of(descriptor[j]) == tag_of(descriptor[i])) clash = 1'b1;
+      end while (clash);
+    end
+    for (int i = 1; i <= (pace == PACE_AHEAD ? 3 : 2); i++) begin
+      push_descriptor(descriptor[i]);
+      add_window(tag_of(descriptor[i]), 128);
+    end
+    start_phase();
+    wait (sample_sent == 128 + 41);
+    drivers_on = 1'b0;
+    @(negedge clk);
+    raw_rst_n = 1'b0;
+    #1;
+    sent = pace == PACE_AHEAD ? 3 : 2;
+    if (!sample_tvalid || sample_tdata !== sample_list[128 + 41][31:0] || desc_sent != sent || desc_tvalid)
+      $fatal(1, "%s: sample 41 not on offer, or %0d descriptors in and one offered %b, expected %0d and none",
+             name, desc_sent, desc_tvalid, sent);
+    repeat (4) @(posedge clk);
+
+    for (int i = 128 + 41; i < 256; i++) rest.push_back(sample_list[i]);
+    clear_scenario();
+    clear_monitors();
+    bank_held[0] = 1'b0;
+    bank_held[1] = 1'b0;
+    add_rest(rest);
+    if (pace == PACE_AHEAD) add_window(tag_of(descriptor[3]), 128);
+    for (int i = pace == PACE_AHEAD ? 4 : 3; i <= last_window; i++) begin
+      push_descriptor(descriptor[i]);
+      add_window(tag_of(descriptor[i]), 128);
+    end
+    if (expect_tag_errors != (pace == PACE_AHEAD ? 2 : 1) || expect_windows.size() != 4
+        || expect_errors[0] !== error_word(64'd0, 3, tag_of(descriptor[2])))
+      $fatal(1, "%s: scenario does not drop the rest alone", name);
+
+    // the rest at one sample a cycle, before any descriptor
+    drivers_on = 1'b1;
+    raw_rst_n = 1'b1;
+    wait (rst_n);
+    taken = 0;
+    cycles = 0;
+    first_cycle = 0;
+    last_cycle = 0;
+    while (taken < rest.size() && cycles < 5000) begin
+      @(negedge clk);
+      cycles++;
+      if (sample_tvalid && sample_tready) begin
+        if (taken == 0) first_cycle = cycles;
+        if (desc_sent != 0) fail($sformatf("%s: descriptor taken before sample %0d of the rest", name, taken));
+        last_cycle = cycles;
+        taken++;
+      end
+    end
+    if (taken < rest.size()) begin
+      fail($sformatf("%s: rest of the cut window stalled, %0d of %0d samples taken in %0d cycles", name, taken,
+                     rest.size(), cycles));
+      drivers_on = 1'b0;
+      streams_abandon = 1'b1;
+      reset_core(4);
+      streams_abandon = 1'b0;
+      wait (rst_n);
+      bank_pace = PACE_LIST;
+      return;
+    end
+    if (first_cycle > 3 || last_cycle - first_cycle != rest.size() - 1)
+      fail($sformatf("%s: rest taken from cycle %0d to %0d after the reset, expected %0d cycles from at most 3",
+                     name, first_cycle, last_cycle, rest.size()));
+
+    wait_done(name, 100000);
+    check_totals(name);
+    check_port_open(name, 0);
+    bank_pace = PACE_LIST;
   endtask
 
   typedef struct {
@@ -1269,14 +1405,69 @@ module window_ingress_tb;
       wait (rst_n);
       @(posedge clk);
       @(negedge clk);
-      // The descriptor port takes a transfer in the first cycle; the sample port opens once a
-      // descriptor is held, because a window never starts without one.
+      // The descriptor port takes a transfer in the first cycle. The sample port waits for the
+      // descriptor on offer, which takes part in the match of the rest.
       if (!desc_tready) fail("descriptor tready not high in the first cycle after reset");
       if (!sample_tvalid) fail("the held sample was not offered across the reset");
       repeat (3) @(negedge clk);
       if (!sample_tready) fail("sample tready not high three cycles after the first descriptor");
       wait_done("reset in a window", 100000);
       check_totals("reset in a window");
+    end
+
+    // A core reset in mid-window with a bank that keeps its own descriptor order. The bank is not
+    // reset, so it keeps the cut window's next sample on offer and sends the rest of that window
+    // before its next descriptor, which ingress must read and drop by its tag.
+    reset_paced_bank(PACE_AFTER_LAST, "reset in a window, next descriptor after the last sample");
+    reset_paced_bank(PACE_AHEAD, "reset in a window, next descriptor at each window start");
+
+    // A descriptor on offer across the reset with the cut window's tag is taken first, and the
+    // rest of the window matches it and ends as a length error.
+    drivers_on = 1'b0;
+    clear_scenario();
+    valid_gap_percent = 0;
+    ready_gap_percent = 0;
+    hold_max = 10;
+    begin
+      logic [63:0] first;
+      logic [63:0] same_tag;
+      logic [40:0] rest [$];
+      string       name;
+      name = "reset in a window, descriptor with its tag on offer";
+      first = new_descriptor(7);
+      same_tag = first;
+      same_tag[27:16] = first[27:16] + 12'd4;
+      same_tag[63:32] = $urandom;
+      push_descriptor(first);
+      add_window(tag_of(first), 128);
+      start_phase();
+      wait (sample_sent == 40);
+      push_descriptor(same_tag);
+      @(negedge clk);
+      @(negedge clk);
+      drivers_on = 1'b0;
+      raw_rst_n = 1'b0;
+      #1;
+      if (!desc_tvalid || desc_sent != 1 || !sample_tvalid || sample_sent != 41)
+        $fatal(1, "%s: %0d descriptors and %0d samples in, expected 1 and 41 with both offered", name,
+               desc_sent, sample_sent);
+      repeat (4) @(posedge clk);
+      for (int i = sample_sent; i < 128; i++) rest.push_back(sample_list[i]);
+      clear_scenario();
+      clear_monitors();
+      bank_held[0] = 1'b0;
+      bank_held[1] = 1'b0;
+      push_descriptor(same_tag);
+      add_rest(rest);
+      push_descriptor(distinct_descriptor(7));
+      add_window(tag_of(desc_list[1]), 128);
+      if (expect_dropped != 1 || expect_tag_errors != 0 || expect_windows.size() != 1)
+        $fatal(1, "%s: scenario does not match the rest against the offered descriptor", name);
+      drivers_on = 1'b1;
+      raw_rst_n = 1'b1;
+      wait_done(name, 100000);
+      check_totals(name);
+      check_port_open(name, 0);
     end
 
     // Reset with both banks full and a window half written, then traffic at
