@@ -164,11 +164,16 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
      - Two equal consecutive interferer symbols form one tone with one peak. Scaling both halves
        from it rebuilds twice the interferer and leaves it at full strength.
      - serious
-     - Fixed. A single interferer peak rebuilds the whole window with a gain of one, and the whole
-       window wins a tie against the longer segment. A missing second peak looks the same and is
-       still open (DR27).
+     - Fixed for a boundary on a whole sample. A single interferer peak rebuilds the whole window
+       with a gain of one, and the whole window wins a tie against the longer segment. A missing
+       second peak looks the same and is still open (DR27). A boundary a fraction f of a sample
+       off the grid turns the second half by 2 pi f, so the one rebuilt tone fits neither half.
+       This limit of the rule stays open. The rebuild leaves the interferer at -3.7 dB at a
+       quarter sample and at +1.1 dB at half a sample, where the halves are in antiphase (the
+       specification, section Equal consecutive symbols).
      - ``tests/test_model.py``: equal symbols across 256 at 12 dB, 2 of 2 right, -49.4 dB before
-       and after, and the segment plan test. ``+test=collision`` (passes).
+       and after, and the segment plan test. ``+test=collision`` (passes). No test has equal
+       symbols across a boundary off the sample grid.
    * - DR15
      - A boundary 32.5 samples into the window puts the interferer half a bin off the grid, and a
        correction for frequency offset alone leaves at least 32% of it.
@@ -272,13 +277,13 @@ both outlines have been routed and signed off from the frozen netlist (runs L8, 
        stale descriptors, each followed by a packet window that decodes right (17 releases).
    * - DR22
      - The plan gave 40 cycles for the sort, decision and set-up and a 12-cycle fill. The built
-       units need a fill of 16, a transform of 651, a set-up of 23, 21 for peak search after the
+       units need a fill of 16, a transform of 651, a set-up of 23, 22 for peak search after the
        transform and 25 for the decision.
      - note
-     - Holds. A first SF9 pass takes 1,225 cycles and a cancelling one 1,248, which put two
-       three-pass windows 3,723 cycles apart. Revision 2 added 9 cycles a pass, 11 in the
-       decision less 2 in peak search. The bench now measures 3,726 cycles, 1,242 a pass and 58
-       inside the limit, after the RTL change that shortened three timing paths.
+     - Holds. A first SF9 pass takes 1,226 cycles and a cancelling one 1,249, which put two
+       three-pass windows 3,726 cycles apart, 1,242 a pass and 58 inside the limit. With
+       ``LANES = 2`` they are 5,649 cycles apart, 1,883 a pass (the specification, section Pass
+       length).
      - smoke testbench of the whole block (``tests/unit/top_smoke_tb.sv``). ``+test=workload``
        (passes), ``FIGURE pass_cycles 1242``.
    * - DR23

@@ -761,7 +761,11 @@ whose source is a release 1.0 run keep release 1.0's figures; release 2.0's sign
        bit set (the design review, row DR19). When an interferer's short segment has no peak among
        the four largest, its tone can be rebuilt over the whole window, and the cancellation then
        stops at about -8 dB (row DR27). The specification, sections Ownership and decision and
-       Reconstruction, describes both cases.
+       Reconstruction, describes both cases. A packet whose start has a fraction of a sample also
+       steps in phase at its chirp's frequency wrap, which the block neither removes nor
+       rebuilds. Near half a sample a lone packet's peak then falls in a neighbour bin for up to
+       48% of the symbol values, and the cancellation of such an interferer can add energy
+       instead of removing it (the specification, section Tone offsets).
      - design review
    * - hand-off timing
      - The delivered views give sign-off's worst slacks within 1.2 ps in sign-off's timer (runs H2

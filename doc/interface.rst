@@ -242,16 +242,19 @@ the reset is already low as the clocks start.
        rising edge. A release that falls within a flop's recovery window of an edge can cost one
        more cycle. Whatever the neighbour offers in the meantime is ignored.
    * - ``demod_sample_tready``
-     - Low from the assertion of ``core_rst_n``. After the release it rises as the other ready
-       outputs do, but not before a descriptor has been accepted, since the first sample after
-       a reset starts a window. Both sample banks are free after a reset.
+     - Low from the assertion of ``core_rst_n``. After the release it rises with the other ready
+       outputs, or, when a descriptor is on offer then, in the second cycle after that
+       descriptor's transfer (section Samples and tag). Both sample banks are free after a reset.
    * - ``host_result_tvalid``
      - Low from the assertion of ``core_rst_n``. The queue is empty after the reset, so it stays
        low until the first new word is written.
    * - ``demod_sample_*`` inputs
      - The first sample accepted after a reset starts a new window, even when the demodulator
-       bank is part way through a window. Such a remainder is checked like any other window and
-       is normally dropped by its tag or length.
+       bank is part way through a window. With no descriptor held or offered, such a remainder
+       is taken at once, read to its ``tlast`` at one sample a cycle and dropped with one code-3
+       record, whatever order the bank keeps for its descriptors. A descriptor that is on offer
+       across the reset is accepted first and takes part in the remainder's match, so the
+       remainder is then dropped by its tag or its length.
    * - ``host_config_*`` inputs
      - The first word accepted after a reset is taken as a header. The rest of a packet cut by
        the reset is therefore parsed as new packets and normally answered with type-4 replies.
@@ -314,18 +317,28 @@ the window's tag on every sample:
 
 taken from the window's descriptor. Only the first sample's tag is checked.
 
-The window is matched against the descriptors that are held when its first sample is taken. The
-demodulator bank must therefore have its descriptor accepted before it offers the window's first
-sample. A descriptor takes part in the match from the second cycle after its transfer, and a
-sample reaches the match two cycles after its own transfer, so a first sample offered after its
-descriptor has been accepted always meets it. ``demod_sample_tready`` only falls between windows.
-After the sample with ``tlast`` has been accepted (and after reset) it stays low until the next
-window can start, which needs the previous window to be taken in, at least one descriptor to be
-held and a sample bank to be free. That costs a few cycles between any two windows, and longer
-while both sample banks are taken by the engine or no descriptor is held, also before a window
-that will be dropped. Once the first sample of a window has been accepted, ``demod_sample_tready``
-stays high until its ``tlast`` has been accepted. After a one-sample window it stays low for at
-least two cycles, so one-sample windows sent at full rate are accepted one every three cycles.
+The block takes the samples as the demodulator bank sends them, aligned to the whole sample, and
+treats the fraction of a sample in a packet's start time as a tone offset alone. The
+specification, section Tone offsets, gives the phase step that this leaves in a packet whose
+start has a fraction, and what it costs.
+
+A window's first sample is matched in the cycle after its transfer against the held descriptors
+that transferred on an earlier edge, and a descriptor that transfers on the same edge takes part
+only when no other descriptor is held, in which case the sample waits one cycle for it. A first
+sample offered after its descriptor has transferred therefore always meets it, and the
+demodulator bank must keep to that order. A first sample offered before its descriptor has
+transferred is not held back for it, unless no descriptor is held and one is on offer, so its
+window is normally dropped by its tag (code 3) and the descriptor stays held for a later window.
+
+``demod_sample_tready`` only falls between windows. After the sample with ``tlast`` has been
+accepted (and after reset) it stays low until the next window can start, which needs the previous
+window to be taken in and a sample bank to be free. While no descriptor is held and one is on
+offer, it also waits for that descriptor's transfer and rises in the second cycle after it. That
+costs a few cycles between any two windows, and longer while both sample banks are taken by the
+engine, also before a window that will be dropped. Once the first sample of a window has been
+accepted, ``demod_sample_tready`` stays high until its ``tlast`` has been accepted. After a
+one-sample window it stays low for at least two cycles, so one-sample windows sent at full rate
+are accepted one every three cycles.
 
 The first sample's tag is compared with every held descriptor, oldest first:
 
@@ -569,8 +582,11 @@ read-only or unknown address, a read of an unknown address, or a table address a
 than 0xFF for a clear. It is read to its ``tlast``, answered by one type-4 reply, and counted in
 ``CONFIG_ERRORS``. Every packet gets exactly one reply, and replies leave in request order.
 
-The parser takes a new word only while its reply register is empty. While a reply waits for the
-queue, ``host_config_tready`` falls once the two-word input buffer is full.
+The parser takes a new word only while its reply register is empty and no table read or clear
+waits for the classifier. While a reply waits for the queue, or a table access waits,
+``host_config_tready`` falls once the two-word input buffer is full. A table access holds the
+parser for 3 cycles after its header with the classifier idle, and for at most 46 cycles when a
+decision, a tick and a window-start update are served ahead of it (section Shared resources).
 
 Registers
 =========
@@ -696,11 +712,12 @@ outcome that the testbench must expect.
      - Outcome
    * - A configuration read or clear of a table entry, and the classifier's window-start update,
        pass decision or timeout tick
-     - The table has one writer at a time, with the window-start update first, then the pass
-       decision, then a pending tick, then the configuration access. A configuration request is
-       served in the first idle cycle after every update, decision and tick that is pending or
-       in progress. So a clear issued during an update removes the updated entry, and a read
-       returns the entry as the update left it. The reply follows the access.
+     - The table has one writer at a time. A configuration read or clear is served once no
+       update or decision is pending or in progress and the ticks that were pending or in
+       progress when it arrived have been served. A tick that becomes pending while it waits
+       comes after it, so the access is served at every tick period. So a clear issued during an
+       update removes the updated entry, and a read returns the entry as the update left it. The
+       reply follows the access.
    * - A clear of an entry that a window in progress uses
      - The segments of a cancelling pass are fixed at the decision, so a clear after it does
        not change that pass. From the next decision on, a cleared entry is no longer a
@@ -742,12 +759,14 @@ outcome that the testbench must expect.
    * - A register read and a change of the same register in the same cycle
      - The read returns the value from before the change.
    * - A settings write during a window
-     - The new value is used from the cycle after the write. A window in progress uses a new
-       ``CONTROL`` or ``TOLERANCE`` at its next decision, and a new tick period in the count
-       under way, so a count that has already reached the new period ends with a tick.
+     - The new value is used from the cycle after the write, and the tick count compares with
+       a new period from the cycle after that. A decision takes ``CONTROL`` and ``TOLERANCE``
+       once, in the first cycle of its scan of the table, so a write that takes effect later in a
+       decision applies from the next decision. A new tick period applies to the count under
+       way, so a count that has already reached the new period ends with a tick.
    * - A ``TIMEOUT`` write that raises the timeout while ticks run
-     - A tick frees the entries whose age has reached the timeout in force when the tick is
-       applied. A tick that the old period gave just before the write, or that waits while the
+     - A tick frees the entries whose new age is at least the timeout in force when the tick
+       is applied. A tick that the old period gave just before the write, or that waits while the
        classifier is busy, can therefore free entries under the new limit. A host should stop the
        ticks (period 0) before it changes the timeout to a larger value, and write the new
        timeout with its period once the classifier's current update or decision is done.

@@ -148,8 +148,8 @@ The memories, clock gates and reset synchronizers are reached through the wrappe
 The sizing parameter is ``LANES``, the number of points that the transform reads and writes per
 cycle. Its legal values are 4 (the planned size) and 2. With three lanes the four points of a
 radix-4 butterfly could not be spread over four banks in every cycle, so the RTL refuses three
-at elaboration. Two lanes double the transform time to 1,280 cycles at SF9, which gives a pass of
-about 1,860 cycles and misses the 1,300-cycle pass.
+at elaboration. Two lanes double the transform's issue cycles, which takes an SF9 transform to
+1,292 cycles and a pass to 1,867 to 1,890 cycles, past the 1,300-cycle pass (section Pass length).
 
 Each pass is a fixed sequence, and only one window is worked at a time. The units that stream
 (sample read, reconstructor, dechirper, working-bank write) form one pipeline during the sweep.
@@ -322,39 +322,52 @@ the pipeline.
 Pass length
 -----------
 
-============================================  ========  ========  ========
-Step (``LANES = 4``)                          SF7       SF8       SF9
-============================================  ========  ========  ========
-reconstructor set-up, cancelling passes only  23        23        23
-sweep, N samples and the fill                 128 + 16  256 + 16  512 + 16
-transform, from start to done                 141       267       651
-peak search after the transform               21        21        21
-decision, from the end of peak search         25        25        25
-first pass                                    331       585       1,225
-cancelling pass                               354       608       1,248
-============================================  ========  ========  ========
+===============================  ========  ========  ========  ========  ========  ========
+\                                ``LANES = 4``                 ``LANES = 2``
+-------------------------------  ----------------------------  ----------------------------
+Step                             SF7       SF8       SF9       SF7       SF8       SF9
+===============================  ========  ========  ========  ========  ========  ========
+set-up, cancelling passes only   23        23        23        23        23        23
+sweep, N samples and the fill    128 + 16  256 + 16  512 + 16  128 + 16  256 + 16  512 + 16
+transform, start to done         141       267       651       268       524       1,292
+peak search after the transform  22        22        22        22        22        22
+decision after peak search       25        25        25        25        25        25
+first pass                       332       586       1,226     459       843       1,867
+cancelling pass                  355       609       1,249     482       866       1,890
+between records, one pass        334       588       1,228     461       845       1,869
+between records, two passes      689       1,197     2,477     943       1,711     3,759
+between records, three passes    1,044     1,806     3,726     1,425     2,577     5,649
+===============================  ========  ========  ========  ========  ========  ========
 
-The transform figure is N/4 issue cycles per stage, the SF7 hold of 2 cycles, the 9-cycle drain and
-one cycle at each end. Peak search reads the two neighbours and the value of each of its four peaks
-and divides out their fractions. The decision starts 2 cycles after peak search is done and takes
-23 cycles: one to start, 16 for the packet table's entries at one a cycle, four of pipeline, and
-one each for the owners and the segment plan. The first-pass figures were measured on the RTL at
-every SF with a smoke testbench of the whole block, and the cancelling pass at SF9. The other
-cancelling passes add the set-up.
+At ``LANES = 4`` the transform figure is N/4 issue cycles per stage, the SF7 hold of 2 cycles, the
+9-cycle drain and one cycle at each end. At ``LANES = 2`` it is N/2 issue cycles per stage, with no
+hold, the 10-cycle drain and one cycle at each end. Peak search reads the two neighbours and the
+value of each of its four peaks and divides out their fractions. The decision starts 2 cycles
+after peak search is done and takes 23 cycles: one to start, 16 for the packet table's entries at
+one a cycle, four of pipeline, and one each for the owners and the segment plan. When windows come
+back to back, the cycles between two records are the window's passes and two more.
+
+The figures were measured on the RTL with the smoke testbench of the whole block
+(``tests/unit/top_smoke_tb.sv``), whose runs at ``LANES = 4`` are part of ``make unit``: the first
+pass at every SF and the records of one-pass windows in its sizes run, and the cancelling pass and
+the records of back-to-back three-pass SF9 windows in its collision run. The same runs were made
+with ``LANES = 2`` set in a copy of the sources. The other cancelling passes add the set-up to the
+first pass, and the other intervals between records follow from the rule above.
 
 The 1,300-cycle limit is measured at the ports. In the testbench's workload run SF9 windows that
 each need three passes arrive back to back, the result stream is always ready, and the figure
 ``pass_cycles`` is the longest interval between two consecutive records once the engine is busy,
-divided by three. A three-pass SF9 window takes 1,225 + 2 × 1,248 = 3,721 cycles and two more to
-write its record, 3,723 cycles between records. The bench's workload run measures 3,726 cycles
-between records and reports ``pass_cycles`` 1242, 58 cycles inside the limit. The three cycles
-over the sum above appeared with the RTL change that shortened the set-up, peak-read and
-host-ready paths, and are not yet assigned to a step of the table.
+divided by three. The run measures 3,726 cycles between records, as the table gives, and reports
+``pass_cycles`` 1242, 58 cycles inside the limit. The same run with ``LANES = 2`` measures 5,649
+cycles and reports 1883.
 
 The gateway's own budget is set by 16 channels with four SF9 packets each, which give 64 windows
-per 4.096 ms symbol. At 85 MHz that is 5,440 cycles per window, against 3,723 for three
-passes, so the engine keeps up and ingress never has to wait for it while the demodulator bank
-keeps to that rate.
+per 4.096 ms symbol. At 85 MHz that is 5,440 cycles per window. Against 3,726 cycles for three
+passes at ``LANES = 4`` the engine keeps up, and ingress never has to wait for it while the
+demodulator bank keeps to that rate. Two lanes keep that rate only while SF9 windows need at most
+two passes (3,759 cycles). When every SF9 window needs three passes they take 5,649 cycles, 1,883
+a pass, and the engine falls behind the gateway's full load. The requirements accept a pass near
+2,000 cycles at two lanes.
 
 Packet table
 ============
@@ -397,9 +410,12 @@ The table has 16 entries. An entry holds:
 
 The table entry word that configuration reads shows neither the time nor the fractional flag.
 
-The table has one writer at a time. The classifier's state machine serves, in this order of
-priority, the window-start update, the decision of a pass, a pending symbol tick and a
-configuration access.
+The table has one writer at a time. The classifier's state machine serves the window-start
+update first and then the decision of a pass. A symbol tick and a configuration read or clear wait
+until no update or decision is pending or in progress, and are then served in the order in which
+they became pending, the tick first when both came in the same cycle. A tick that becomes pending
+while a configuration access waits therefore comes after it, so the access is served at every tick
+period, a period of one cycle included.
 
 Window-start update
 -------------------
@@ -441,12 +457,15 @@ samples after B's, and releases B's entry.
 Timeout
 -------
 
-A symbol tick occurs every ``TIMEOUT[31:8]`` core_clk cycles. A period of 0 disables the ticks.
-On each tick every valid entry's age is incremented (saturating at 15), and an entry whose new
-age reaches ``TIMEOUT[3:0]`` is freed, unless that field is 0. A tick that comes while the
-classifier is busy is held and applied when it is idle, and a second tick during the wait is
-merged with the first. The reference model has no ticks. The testbench turns them off (TIMEOUT =
-0x0000000F) in every run that compares against the model and tests them only in the table run.
+A symbol tick occurs every ``TIMEOUT[31:8]`` core_clk cycles, and a period of 0 disables the
+ticks. The count starts at 0 when the core reset is released and is held at 0 while the period is
+0, so with a period of P cycles the first tick comes P cycles after the ready outputs rise at the
+end of a reset, and P + 2 cycles after the write that sets P in place of 0. On each tick every
+valid entry's age is incremented (saturating at 15), and an entry whose new age is at least
+``TIMEOUT[3:0]`` is freed, unless that field is 0. A tick that comes while the classifier is busy
+is held and applied when it is idle, and a second tick during the wait is merged with the first.
+The reference model has no ticks. The testbench turns them off (TIMEOUT = 0x0000000F) in every run
+that compares against the model and tests them only in the table run.
 
 The timeout must exceed the time between two windows of one packet, which is one symbol (1.024
 ms at SF7 and 4.096 ms at SF9), plus the time until the overlapping windows of other packets are
@@ -484,6 +503,23 @@ A delay of d samples moves a dechirped tone by -d bins. The demodulator bank ali
 to the whole sample, and the fraction of a sample that is left (``start_time[3:0]``, in 1/16
 sample) shifts the packet's tone by a part of a bin in the same way as a frequency offset. The
 range is -158 to 127.
+
+This model of a fractional start leaves out one effect. A chirp's frequency wraps once in every
+symbol, at a sample that depends on the symbol's value, and a chirp sampled a fraction f of a
+sample off its own grid also steps in phase by 2 pi f at that wrap. After dechirping, the symbol
+is then two pieces of one tone in different phases, in antiphase at half a sample. The dechirper
+and the reconstructor treat the fraction as a tone offset alone, so the block neither removes the
+step nor rebuilds it, and the signal generator of the test cases leaves it out as well.
+
+The step costs most near half a sample. For a lone packet, with an exact transform, no noise and
+the block's magnitude rule, the own bin is the strongest at every symbol value when f is at most
+5/16 or at least 12/16 of a sample, but for f from 6/16 to 10/16 the peak moves to a neighbour bin
+for 35% to 48% of the values (at 8/16 for 61 of the 128 values at SF7 and 246 of the 512 at SF9).
+The same step is in every interferer whose start has a fraction, and a cancellation rebuilds each
+segment as one tone. Worked through the reference model's dechirp, peak search and rebuild, an
+interferer alone over a whole SF9 window is left at about -50 dB without the step, but with it at
+a median of -3.8 dB for a start a quarter sample off the grid and +1.0 dB for half a sample (14
+symbol values each), so such a cancellation can add energy instead of removing it.
 
 The dechirper removes the window packet's own tone offset, so the window's own symbol lands on a
 whole bin. Another packet B of the same channel and SF lands off the grid by
@@ -603,7 +639,9 @@ Decision
 --------
 
 Let p0 be the strongest of the four peaks, in pass p of at most ``max passes``
-(``CONTROL[1:0]``, where 0 acts as 1).
+(``CONTROL[1:0]``, where 0 acts as 1). A decision takes ``CONTROL`` and ``TOLERANCE`` once, in the
+first cycle of its scan of the table, so a write that takes effect later in the decision applies
+from the next decision.
 
 * When p0 is owned by the own packet, or has no owner, or p is the last allowed pass, the window
   stops. The reported peak is the strongest of p0 to p3 that the own packet owns, or p0 when it
@@ -724,11 +762,19 @@ unchanged. s' is written back to the sample bank and dechirped in the same sweep
 Equal consecutive symbols
 -------------------------
 
-When B sends the same value on both sides of its boundary, its two chirps are phase-continuous.
-After dechirping they form one tone in one bin with B's full amplitude, and the peak list holds
-one B peak at the full-window fraction. The single-peak rule then rebuilds the whole window with
-G = 4096 (a gain of one), which removes B. Scaling each half from the same peak by N/L would
-rebuild both halves at twice B's amplitude and leave B at full strength with its sign turned.
+When B sends the same value on both sides of a boundary that lies on a whole sample, its two
+chirps are phase-continuous. After dechirping they form one tone in one bin with B's full
+amplitude, and the peak list holds one B peak at the full-window fraction. The single-peak rule
+then rebuilds the whole window with G = 4096 (a gain of one), which removes B. Scaling each half
+from the same peak by N/L would rebuild both halves at twice B's amplitude and leave B at full
+strength with its sign turned.
+
+The rule holds only for that whole-sample boundary. Each symbol's chirp starts at its own start
+time, so with the boundary a fraction f of a sample off the grid the two dechirped halves differ in
+phase by 2 pi f, and one tone rebuilt over the whole window cannot match both. Worked through the
+reference model with B alone in an SF9 window and its boundary 128 + f samples in, the rebuild
+leaves B at -75 to -84 dB for f = 0, at -3.7 dB for a quarter sample and at +1.1 dB for half a
+sample, where the halves are in antiphase and the rebuild adds more of B than it removes.
 
 When B's two symbols differ and the short segment's peak is only missing from the four largest,
 the whole window is still rebuilt on a tie, and always at delta_B = 0 or ±16. The copy written
@@ -924,12 +970,13 @@ Error handling
 ==============
 
 Ingress checks every window before the engine sees it. It holds up to three descriptors and
-matches each window by the tag of its first sample. It accepts that sample only when a descriptor
-is held and a sample bank is free, so the sample port stalls between windows and never inside
-one. The first sample's tag is compared with every held descriptor, oldest first, and the first
-that matches is used. Every held descriptor older than it is dropped as an orphan, since the
-windows of a channel come in descriptor order and none can come for it any more. When no held
-descriptor matches, only the window is dropped and every descriptor stays.
+matches each window by the tag of its first sample. It accepts that sample once a sample bank is
+free, and while no descriptor is held it first lets a descriptor that is on offer enter, so the
+sample port stalls between windows and never inside one. The first sample's tag is compared with
+every held descriptor, oldest first, and the first that matches is used. Every held descriptor
+older than it is dropped as an orphan, since the windows of a channel come in descriptor order
+and none can come for it any more. When no held descriptor matches, only the window is dropped
+and every descriptor stays.
 
 A window with no matching descriptor, an SF outside 7 to 9 (SF10 to SF12 included, which the
 demodulator bank may send after a later change) or a wrong length is read to its ``tlast`` at one
@@ -941,7 +988,11 @@ ingress back.
 
 The tag holds the channel and the low two bits of the packet number and symbol index. That is
 enough to find the window again after a lost descriptor or sample run, for example after a core
-reset in mid-window. Two stale descriptors are cleared by the next window whose own descriptor
+reset in mid-window. A first sample that comes with no descriptor held or offered is taken at once
+and matched against none, so the remainder of a window cut by a core reset is read to its ``tlast``
+at one sample a cycle and dropped with one code-3 record, whatever order the demodulator bank keeps
+for its descriptors. A descriptor that is on offer across the reset enters first and takes part in
+the remainder's match. Two stale descriptors are cleared by the next window whose own descriptor
 enters as the third. Two held descriptors with the same tag are matched oldest first, so the
 older one is used and the younger waits for the next window (the design review, row DR25).
 
