@@ -32,13 +32,16 @@ DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_
 	sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sedfx* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* \
 	sky130_fd_sc_hd__dlclkp_*
 
-# The SRAM views ask for 40 ps at their address and mask pins. The flow reads copies without that
-# limit, and the constraints set their own (the specification, section Floorplan).
+# The SRAM views ask for 40 ps at their address and mask pins, which no cell of the library
+# drives. The flow reads copies that hold every SRAM input but the clocks to SRAM_INPUT_SLEW, about
+# what a buffer beside the macro gives at the slow corner through its wire (the specification,
+# section Floorplan), and make sram-slew measures it on the delivered views.
+SRAM_INPUT_SLEW := 0.1
 VIEWS := $(FLOW_BUILD)/views
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name)_TT_1p8V_25C.lib)
-$(VIEWS)/%.lib: $(SRAM_MACROS)/lib/%.lib
+$(VIEWS)/%.lib: $(SRAM_MACROS)/lib/%.lib scripts/sram_view.awk
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	awk -v slew=$(SRAM_INPUT_SLEW) -f scripts/sram_view.awk $< > $@
 
 # The layout reads the flow platform's technology and cell LEFs, as sign-off does. With the kit's
 # own technology LEF, which adds the licon cut layer, the antenna check of the router took about a
@@ -1031,6 +1034,8 @@ signoff:
 	$(call signoff_step,handoff,handoff,stop)
 	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing views-timing-fails)
 	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing)
+	$(call signoff_step,sram_slew_base,VARIANT=base sram-slew-fails sram-slew)
+	$(call signoff_step,sram_slew_narrow,VARIANT=narrow sram-slew)
 	@echo; cat $(SIGNOFF_LOG)/summary.txt
 	@if grep -q "^[^ ]* *FAIL " $(SIGNOFF_LOG)/summary.txt; then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"
@@ -1277,6 +1282,78 @@ views-timing-fails: views-timing
 	sed -n 's/^FAIL \([^ ]* [^ ]* [^ :]*\):.*/\1/p' $(VIEWS_TIMING)/faulty.log > $(VIEWS_TIMING)/faulty.keys
 	diff $(VIEWS_FAULTS)/expected_failures.txt $(VIEWS_TIMING)/faulty.keys
 	@grep "^FAIL" $(VIEWS_TIMING)/faulty.log
+
+# SRAM input slew
+# The slew at every input of the eight macros but the clocks is read in OpenROAD's timer, which
+# sign-off runs, on the delivered netlist with the SPEF of each corner and the resolved constraints
+# of each mode, one mode and corner a session, and held to SRAM_INPUT_SLEW by class of input. A
+# session that fails leaves no table, which fails the verdict. SRAM_SLEW_VIEWS may name another
+# folder of views.
+SRAM_SLEW_VIEWS ?= $(HANDOFF_OUT)
+SRAM_SLEW_DIR := $(BUILD)/sram_slew/$(notdir $(HANDOFF_OUT))
+SRAM_SLEW_ENV = TOP=$(TOP) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEFS="$(SRAM_LAYOUT_LEFS)" \
+	CELL_LIB_DIR=$(STD_CELLS)/lib SRAM_LIBS="$(SRAM_LIBS)"
+.PHONY: sram-slew sram-slew-tables sram-slew-fails
+
+# $(1) folder of views, $(2) output folder
+define sram_slew_sessions
+rm -rf $(2)
+mkdir -p $(2)
+for mode in $(HANDOFF_MODES); do \
+  for corner in $(HANDOFF_CORNERS); do \
+    SRAM_SLEW_ROLE=measure SRAM_SLEW_MODE=$$mode SRAM_SLEW_CORNER=$$corner SRAM_SLEW_VIEWS=$(1) SRAM_SLEW_OUT=$(2) \
+      $(SRAM_SLEW_ENV) $(call run_timer,scripts/sram_slew.tcl,$(2)/$${mode}_$$corner.log) || \
+      tail -n 3 $(2)/$${mode}_$$corner.log; \
+  done; \
+done
+endef
+sram_slew_verdict = SRAM_SLEW_ROLE=verdict SRAM_SLEW_OUT=$(1) SRAM_SLEW_LIMIT=$(SRAM_INPUT_SLEW) VARIANT=$(VARIANT) \
+	tclsh scripts/sram_slew.tcl > $(1)/verdict.log 2>&1
+# The table, then the first failures and the closing line
+sram_slew_show = awk 'NR <= 60 || /^sram_slew/' $(1)/verdict.log
+
+sram-slew-tables: $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
+	$(call sram_slew_sessions,$(SRAM_SLEW_VIEWS),$(SRAM_SLEW_DIR)/views)
+
+sram-slew: sram-slew-tables
+	$(call sram_slew_verdict,$(SRAM_SLEW_DIR)/views); status=$$?; \
+	  $(call sram_slew_show,$(SRAM_SLEW_DIR)/views); exit $$status
+
+# A copy of the views whose SPEF files put 0.5 pF on the net into one address input must fail on
+# that input alone, at every corner and in both modes. Inputs that fail on the views themselves
+# fail on the copy too, so that the test still holds while such a miss is listed as pending.
+SRAM_SLEW_FAULTS := tests/cases/sram_slew_faults
+SRAM_SLEW_FAULT_MACRO := u_queue_low/u_macro
+SRAM_SLEW_FAULT_PIN := addr1[2]
+SRAM_SLEW_FAULTY := $(SRAM_SLEW_DIR)/faulty
+sram_slew_keys = sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(1)/verdict.log | LC_ALL=C sort -u > $(2)
+
+sram-slew-fails: sram-slew-tables
+	rm -rf $(SRAM_SLEW_FAULTY)
+	mkdir -p $(SRAM_SLEW_FAULTY)/views $(SRAM_SLEW_FAULTY)/clean
+	ln -s $(abspath $(SRAM_SLEW_VIEWS)/$(TOP).v) $(SRAM_SLEW_FAULTY)/views/$(TOP).v
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    ln -s $(abspath $(SRAM_SLEW_VIEWS))/$(TOP)_$${mode}_$$corner.sdc $(SRAM_SLEW_FAULTY)/views/ || exit 1; \
+	  done; \
+	  tclsh $(SRAM_SLEW_FAULTS)/load_net.tcl $(SRAM_SLEW_VIEWS)/$(TOP)_$$corner.spef $(SRAM_SLEW_FAULT_MACRO) \
+	    '$(SRAM_SLEW_FAULT_PIN)' $(SRAM_SLEW_FAULTY)/views/$(TOP)_$$corner.spef || exit 1; \
+	done
+	$(call sram_slew_sessions,$(SRAM_SLEW_FAULTY)/views,$(SRAM_SLEW_FAULTY)/tables)
+	! SRAM_SLEW_PENDING=/dev/null $(call sram_slew_verdict,$(SRAM_SLEW_FAULTY)/tables)
+	cp $(SRAM_SLEW_DIR)/views/*.txt $(SRAM_SLEW_FAULTY)/clean/
+	SRAM_SLEW_PENDING=/dev/null $(call sram_slew_verdict,$(SRAM_SLEW_FAULTY)/clean) || true
+	$(call sram_slew_keys,$(SRAM_SLEW_FAULTY)/clean,$(SRAM_SLEW_FAULTY)/clean.keys)
+	! grep -F '$(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN)' $(SRAM_SLEW_FAULTY)/clean.keys
+	{ cat $(SRAM_SLEW_FAULTY)/clean.keys; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      echo "$$mode $$corner address $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN)"; \
+	    done; \
+	  done; } | LC_ALL=C sort -u > $(SRAM_SLEW_FAULTY)/expected.keys
+	$(call sram_slew_keys,$(SRAM_SLEW_FAULTY)/tables,$(SRAM_SLEW_FAULTY)/faulty.keys)
+	diff $(SRAM_SLEW_FAULTY)/expected.keys $(SRAM_SLEW_FAULTY)/faulty.keys
+	@grep "^FAIL" $(SRAM_SLEW_FAULTY)/tables/verdict.log | head -n 20
 
 # A resolved functional file at the slow corner in which host_config_tdata[5] may arrive 0.2 ns
 # later must fail on exactly that port's setup.

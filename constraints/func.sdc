@@ -32,8 +32,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Slew limit
 # The SRAM views ask for 40 ps at their address and mask pins, which no cell of the library can
-# drive. The flow reads copies of the views without that figure, and we hold every pin, those
-# of the SRAMs included, to 0.75 ns instead.
+# drive. The timers take no limit on a single pin, so the SRAM pins are held here to the design's
+# 0.75 ns, and the flow's copies of the views hold every SRAM input to 0.1 ns.
 set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl

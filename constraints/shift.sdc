@@ -27,7 +27,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Slew limit
-# As in the functional mode, the SRAM pins are held to this limit in place of their own 40 ps.
+# As in the functional mode, the SRAM pins are held to this limit here, and to 0.1 ns by the flow's
+# copies of their views.
 set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl

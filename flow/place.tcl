@@ -171,6 +171,91 @@ foreach box [concat [dict get $zone_boxes write_gaps] [dict get $zone_boxes east
 }
 puts "place: [llength $held_rows] channel rows held back for the first legalization"
 
+# SRAM input drivers
+# The SRAM views ask for 0.04 ns of slew at their address and mask pins, which no cell gives. Each
+# SRAM input but the clocks gets a buf_8 of its own beside its pin instead, kept from repair and
+# power recovery with its short wire, so that the pin sees about 0.06 ns at the slow corner. A
+# pin tied to a constant keeps its tie.
+proc insert_sram_drivers {gap_um} {
+  set sram_drivers 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin_name [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [string match clk* $pin_name]} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gap [expr {round($gap_um * $::dbu)}]
+      set sides [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+        [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+      switch [lindex [lsort -integer -stride 2 -index 0 $sides] 1] {
+        west { set x [expr {[$macro xMin] - $gap}] }
+        east { set x [expr {[$macro xMax] + $gap}] }
+        south { set y [expr {[$macro yMin] - $gap}] }
+        north { set y [expr {[$macro yMax] + $gap}] }
+      }
+      set load [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin_name"]
+      if {[llength $load] != 1} {
+        error "place: SRAM pin [$inst getName]/$pin_name not found in the timer"
+      }
+      set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name sram_driver -net_name sram_input]
+      set_dont_touch $driver
+      set_dont_touch [get_nets -of_objects $load]
+      incr sram_drivers
+    }
+  }
+  puts "place: $sram_drivers SRAM inputs get a driver beside their pin"
+}
+
+# A pin that faces the core's edge has no row beside it, so its driver stands at the macro's corner,
+# 150 to 200 um off, and a buf_12 that the placement estimate chose left 0.16 ns at such a pin
+# (run T12). A driver further than far_um from its pin is a buf_16. The others grow until the
+# estimated slew at the pin is within the target.
+proc size_sram_drivers {target far_um} {
+  estimate_parasitics -placement
+  set grown 0
+  set far 0
+  foreach inst [$::block getInsts] {
+    if {![string match *sram_driver* [$inst getName]]} continue
+    set cell [get_cells [$inst getName]]
+    set net [[$inst getFirstOutput] getNet]
+    set load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+      -filter "direction == input"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set pin [$iterm getBBox] }
+    }
+    lassign [$inst getLocation] x y
+    set reach [expr {(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double($::dbu)}]
+    if {$reach > $far_um} {
+      unset_dont_touch $cell
+      replace_cell $cell sky130_fd_sc_hd__buf_16
+      set_dont_touch $cell
+      incr far
+      continue
+    }
+    if {[get_property $load slew_max] <= $target} continue
+    unset_dont_touch $cell
+    foreach size {12 16} {
+      replace_cell $cell sky130_fd_sc_hd__buf_$size
+      if {[get_property $load slew_max] <= $target} break
+    }
+    set_dont_touch $cell
+    incr grown
+  }
+  puts "place: $far SRAM drivers far from their pins, $grown more grown for a slew of $target ns or less"
+}
+
 pad_cells
 foreach round {1 2} {
   estimate_parasitics -placement
@@ -181,7 +266,14 @@ foreach round {1 2} {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
   }
   set held_rows {}
+
+  # Most SRAM pins face a write gap, so their drivers go in once its rows are back.
+  if {$round == 1} {
+    insert_sram_drivers 2.0
+  }
 }
+size_sram_drivers 0.08 50.0
+legalize_outside_keepouts
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -68,7 +68,7 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAM views ask for 0.04 ns at the address and mask pins, which no standard cell drives, so they are held to the constraints' slew limit"
+reason = "the SRAM views ask for 0.04 ns at the address and mask pins, which no standard cell drives (a buf_8 beside a pin gives about 0.06 ns at ss); no timer takes a limit on one pin, so sign-off holds them to the constraints' 0.75 ns, and make sram-slew holds every SRAM input but the clocks to 0.1 ns at every corner and mode"
 
 
 # Scan
