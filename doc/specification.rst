@@ -1332,6 +1332,31 @@ channels' mouths, not in the body of the band. The budget of 66% is the narrow b
 half a point for a netlist that grows by a few hundred cells, and ``scripts/check_floorplan.tcl``
 holds both outlines to it.
 
+SRAM inputs
+-----------
+
+The SRAM views ask for 0.04 ns of slew at the address and mask inputs and tabulate setup and hold
+only up to that slew, with the same value at every index. No cell of the library drives 0.04 ns
+into such a pin: at the slow corner a buf_8 gives about 0.05 ns into 10.8 fF, and an input is
+6.9 fF. Every SRAM input but the clocks (address, mask, chip select, write enable and data) is
+therefore held to 0.1 ns at every corner, which a driver beside the macro meets with room for its
+wire. After placement's first repair each such input gets a buf_8 of its own, placed beside its
+pin and kept, with its wire, from repair and power recovery. The placement estimate grows a driver
+to buf_12 or buf_16 where it needs to. An input tied to a constant keeps its tie cell, which holds
+every ``wmask0`` and the write enables of both sample banks.
+
+A macro side that faces the core's west or east edge has no row beside it. The drivers of its
+inputs stand at the macro's corner, 150 to 200 um from their pins, and are buf_16. Such a wire
+carries 30 to 50 fF, into which a buf_16 gives about 0.1 ns of rise at the slow corner before the
+wire adds its own, so these inputs miss the limit. They are the outer ports of both queue macros
+and the address of ``u_work_bank3``'s read port, and ``signoff/pending`` lists them with their
+figures.
+
+Neither timer takes a slew limit on a single pin, so the constraints hold the SRAM pins to the
+design's 0.75 ns, which is the limit that sign-off applies there, and the flow's copies of the views
+hold them to 0.1 ns. ``make sram-slew`` measures the worst slew of each class of input at every
+corner and in both modes on the delivered views, and fails above 0.1 ns.
+
 Global placement in the queue channels
 --------------------------------------
 
