@@ -470,6 +470,25 @@ ingress-mutants-fails:
 	  grep -m 1 -E "error record [0-9]+ is [0-9a-f]+, expected" $$copy/bench.log || exit 1; \
 	done
 
+# The unit bench of the classifier must catch sign-off's control mutant 92 of release 2.1's draw,
+# which also waits for a tick that was in progress when a configuration access arrived. At tick
+# period 1 the access then waits one cycle longer than the bench allows.
+CLASSIFIER_MUTANTS := $(UNIT_DIR)/classifier_mutants
+.PHONY: classifier-mutants-fails
+classifier-mutants-fails:
+	rm -rf $(CLASSIFIER_MUTANTS)
+	mkdir -p $(CLASSIFIER_MUTANTS)
+	cp -r rtl $(CLASSIFIER_MUTANTS)/rtl
+	patch -s -N -p1 --fuzz=0 -d $(CLASSIFIER_MUTANTS) -i $(CURDIR)/tests/mutants/classifier_92.patch || \
+	  { echo "classifier-mutants-fails: tests/mutants/classifier_92.patch does not apply"; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module classifier_tb -o bench -Mdir $(CLASSIFIER_MUTANTS)/obj \
+	  tests/unit/classifier_tb.sv $(patsubst %,$(CLASSIFIER_MUTANTS)/rtl/%.sv,$(UNIT_RTL_classifier)) \
+	  $(wildcard $(MODELS)/*.v) > $(CLASSIFIER_MUTANTS)/build.log 2>&1 || { tail -n 20 $(CLASSIFIER_MUTANTS)/build.log; exit 1; }
+	! scripts/run_bench.sh $(CLASSIFIER_MUTANTS)/bench.log "^[1-9][0-9]* passed, 0 failed" $(UNIT_SECONDS) \
+	  $(CLASSIFIER_MUTANTS)/obj/bench +verilator+seed+1 +vectors=tests/cases/classifier/vectors.txt \
+	  +verilator+error+limit+1000000 > $(CLASSIFIER_MUTANTS)/verdict.log
+	grep -m 1 -E "^FAIL tick period 1: access [0-9]+ waited 5 cycles, expected at most 4" $(CLASSIFIER_MUTANTS)/bench.log
+
 # Defects that the unit benches must catch
 # Each patch puts one known defect back into a copy of the RTL: the rest of a window cut by a core
 # reset that is never taken, a decision that reads its settings in two cycles, and table accesses
@@ -624,7 +643,7 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	$(call ci_step,model,model-test generated)
-	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails defects-fail)
+	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail)
 	$(call ci_step,xcheck,xcheck xcheck-fails)
 	$(call ci_step,function,signoff-function)
 	$(call ci_step,flow,ci-flow)
@@ -1028,7 +1047,7 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails defects-fail)
+	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,release,release-equiv release-equiv-fails)
 	$(call signoff_step,handoff,handoff,stop)

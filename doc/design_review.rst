@@ -807,3 +807,12 @@ invariants written into the harness, and the mutant proofs take the result as as
 of ``make mutant-proofs`` takes under two minutes. Sign-off has no way to take in a proof of ours,
 so it still counts all four as survivors, within its bars (29 of 30 and 17 of 20 caught in run
 F4).
+
+The draw of release 2.1's RTL (runs S38 and S39) leaves mutants 3, 9 and 17 of all mutants and 92
+and 112 to 114 of the control mutants, so 27 of 30 and 16 of 20 are caught. Mutants 112 to 114 are
+the changes drawn as 109 to 111 above, and the same proofs cover them. Mutant 92 comes with the
+classifier's mend of the order of ticks and configuration accesses: it makes an access also wait
+for a tick that was in progress when it arrived, one cycle more at a tick period of one cycle. The
+top-level testbench never runs ticks that fast, so the classifier's unit testbench catches it
+instead, and ``make classifier-mutants-fails`` applies it (``tests/mutants/classifier_92.patch``)
+to a copy of the RTL and requires that testbench to fail on the access's wait.
