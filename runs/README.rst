@@ -50,6 +50,11 @@ Run M11 was stopped after its first layout, and run M12, from a clean checkout o
 commit adb13eb, was cut off by a restart of the machine during its own steps; run M13 repeats it.
 Run A2 rebuilds T10's narrow layout and traces the narrow outline's setup fall between T10 and T11;
 it changes no layout and has no row (record `power-revision.rst`).
+Release 2.1's runs are in the record `release-2.1.rst`: trials T12a to T12d lay both outlines out
+from the mended netlist with four ways of holding the SRAM inputs to 0.1 ns, and their rows give
+the flow's last report; run A3 runs release 2.0's flow on the new netlist in the narrow outline,
+and run H3 builds T12d's hand-off views, neither with a row. Run S38 signs off T12d's first outline
+without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outlines with it.
 
 .. list-table::
    :header-rows: 1
@@ -1474,3 +1479,73 @@ it changes no layout and has no row (record `power-revision.rst`).
      - 0 (deck)
      - 51.4% / 56.5%
      - `power-revision.rst`
+   * - T12a
+     - first / narrow
+     - the mended netlist; SRAM inputs held to 0.1 ns by the router's repair alone
+     - +0.293 / -0.940
+     - 0 / -1.923
+     - +0.101 / +0.089
+     - n/a
+     - not kept
+     - not kept
+     - `release-2.1.rst`
+   * - T12b
+     - first / narrow
+     - T12a with a buf_8 beside every SRAM input, grown by the placement estimate
+     - +0.159 / +0.264
+     - 0 / 0
+     - +0.109 / +0.096
+     - n/a
+     - not kept
+     - not kept
+     - `release-2.1.rst`
+   * - T12c
+     - first / narrow
+     - T12b with every driver over 50 um from its pin a buf_16 on wires of twice the width and spacing
+     - +0.203 / -0.279
+     - 0 / not kept
+     - +0.102 / +0.103
+     - n/a
+     - not kept
+     - not kept
+     - `release-2.1.rst`
+   * - T12d
+     - first / narrow
+     - T12b with every driver over 50 um from its pin a buf_16; the layouts of release 2.1
+     - +0.235 / +0.237
+     - 0
+     - +0.096 / +0.097
+     - n/a
+     - 0 (router)
+     - 52.1% / 57.7%
+     - `release-2.1.rst`
+   * - S38
+     - first
+     - T12d, full sign-off without ``--record``: FAIL only on the record (a new layout's wire length), OPEN on the gate-level runs from all ones (listed, ``tool:``); goals 7 of 7
+     - +0.232
+     - 0
+     - +0.096
+     - n/a
+     - 0 (deck)
+     - 52.1%
+     - `release-2.1.rst`
+   * - S39
+     - narrow
+     - T12d, full sign-off with ``--record``: OPEN on the gate-level runs from all ones alone (listed, ``tool:``); goals 8 of 8, skew 0.257 ns, power 82.68 mW
+     - +0.237
+     - 0
+     - +0.097
+     - n/a
+     - 0 (deck)
+     - 57.7%
+     - `release-2.1.rst`
+   * - S40
+     - first
+     - T12d, full sign-off with ``--record``: OPEN on the gate-level runs from all ones alone (listed, ``tool:``); goals 7 of 7, skew 0.264 ns, power 83.50 mW
+     - +0.232
+     - 0
+     - +0.096
+     - n/a
+     - 0 (deck)
+     - 52.1%
+     - `release-2.1.rst`

@@ -89,3 +89,122 @@ Run A3 is a check of the narrow outline alone: release 2.0's flow (commit d34001
 drivers) on the new netlist. It ends at -1.346 ns of setup with 37 nets over 0.75 ns (up to
 2.27 ns), all of them nets that the last rounds' reroutes send round the east queue macro. The
 narrow outline's final rounds are that sensitive to the netlist; T12d is the layout that closes.
+
+Sign-off of T12d
+================
+
+Run S38 signs off T12d's first outline without ``--record`` and fails only its record check,
+since the figures are a new layout's (wire length 3.305 m against release 2.0's 3.117 m); run S40
+repeats it with ``--record``, and run S39 signs off the narrow outline with ``--record``. Both
+record runs end in SIGNOFF OPEN on the gate-level item alone, whose all-ones runs still stop at
+time zero as in release 2.0 (``tool:``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First outline (S40)
+     - Narrow outline (S39)
+   * - power, macros, clock (mW)
+     - 83.50, 33.69, 12.18
+     - 82.68, 33.69, 11.88
+   * - skew, port skew (ns)
+     - 0.264, 0.141
+     - 0.257, 0.160
+   * - setup at ss, hold (ns)
+     - +0.232, +0.096
+     - +0.237, +0.097
+   * - clock slew at tt (ps)
+     - 134.1
+     - 111.8
+   * - IR drop
+     - 0.29%
+     - 0.29%
+   * - mutants, control mutants
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+The verdict lines of run S39 (narrow outline, ``build/signoff/full_narrow.log``):
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  frozen       2 of 2 items passed, 110 s
+   PASS  bench        16 of 16 items passed, 137 s
+   PASS  crossings    7 of 7 items passed, 148 s
+   PASS  grid         7 of 7 items passed, 156 s
+   PASS  placement    4 of 4 items passed, 177 s
+   PASS  antenna      1 of 1 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 277 s
+   PASS  electrical   19 of 19 items passed, 278 s
+   PASS  corners      12 of 12 items passed, 280 s
+   PASS  slack        48 of 48 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 285 s
+   PASS  macros       11 of 11 items passed, 382 s
+   PASS  exceptions   3 of 3 items passed, 519 s
+   PASS  clocks       16 of 16 items passed, 524 s
+   PASS  constrained  19 of 19 items passed, 525 s
+   PASS  sdc          21 of 21 items passed, 534 s
+   PASS  routing      6 of 6 items passed, 615 s
+   OPEN  gatesim      0 of 24 items passed, 680 s
+   PASS  power        4 of 4 items passed, 682 s
+   PASS  ir           2 of 2 items passed, 720 s
+   PASS  rtl          7 of 7 items passed, 1011 s
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  lvs          11 of 11 items passed, 1108 s
+   PASS  drc          3 of 3 items passed, 1589 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN collision_resolver_narrow (not signed off): 29 passed; open: gatesim; not applicable: rebuilt, levels, faults, record
+
+Every goal passes in both outlines (7 and 8). The mutant draw of the new RTL numbers release 2.0's
+control survivors 109 to 111 as 112 to 114, and adds survivor 92 in the classifier's new access
+rule, which the classifier's unit bench catches (``make classifier-mutants-fails``).
+
+The clock report on T12d gives the latest core_clk sink at ss as 2.824 ns (first) and 2.823 ns
+(narrow), and the trunk's worst stage as 318.3 ps in the narrow outline. In the first outline one
+stage is over the limit: ``core_clk_hub_1_0``, a clkinv_16 that drives three branches, gives
+353.0 ps at ``core_clk_branch_3_0/A`` against 350 ps, with 338.3 ps at its own output. Release
+2.0's worst stage was 329.4 ps. The row ``clock_trunk_slew_base`` lists it; no change of the tree
+was tried in this round.
+
+Run H3 builds the hand-off views of both T12d layouts, and ``make sram-slew`` reads them. Worst
+rise at each class, at ss (tt and ff pass everywhere, the worst 0.089 and 0.065 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - First outline
+     - Narrow outline
+   * - address (140 inputs)
+     - 0.137 ns, ``u_queue_low/u_macro/addr0[5]``; 7 over 0.1 ns
+     - 0.127 ns, ``u_queue_high/u_macro/addr1[2]``; 8 over 0.1 ns
+   * - chip select (16)
+     - 0.074 ns
+     - 0.130 ns, ``u_queue_high/u_macro/csb1``
+   * - write enable (8, 2 tied)
+     - 0.078 ns
+     - 0.074 ns
+   * - data (256)
+     - 0.075 ns
+     - 0.088 ns
+   * - mask (32, all tied)
+     - no edge
+     - no edge
+
+The inputs over the limit are the outer ports of both queue macros and the address of
+``u_work_bank3``'s read port, all on a macro side that faces the core's edge. At the slow corner
+the gap to the views' 0.04 ns is 0.048 ns at the worst input that meets the limit (data, 0.088 ns
+in the narrow outline) and 0.097 ns at the worst input of all (0.137 ns).
+
+SHA-256 of T12d's files, for the release run to compare with: the synthesized netlist
+``2434e668b0f9946f…9f6758f604``, the first outline's ``6_eco.def`` ``f876fa6e09ac4bb6…f30a9dd0a``,
+and the narrow outline's ``6_eco.def`` ``7fbb44a13d622905…c9f1968d6``.

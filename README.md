@@ -20,6 +20,69 @@ The picture is the routed first outline of release 2.0, run T10 (`build/flow/bas
 `make readme-picture`): six 2 kbyte macros in two rows facing one logic band, the queue macros at
 the band's ends, and the capture corridor between the second and third columns.
 
+## Release 2.1
+
+Release 2.1 mends three defects of release 2.0's RTL that show at the ports, holds every SRAM
+input to 0.1 ns of slew, and lays both outlines out again from one new synthesized netlist (51,208
+cells). The mends (specification, sections Error handling, Packet table and Decision):
+
+- After a core reset in mid-window, a demodulator bank that offers its next descriptor only after
+  the cut window's `tlast` (or at the start of each window) hung ingress for good. A first sample
+  now waits only for a descriptor that is held, arriving or offered, so such a remainder is read at
+  one sample a cycle and dropped with one code-3 record.
+- A `TOLERANCE` write inside a decision could give a resolved bit that neither value gives. A
+  decision now takes `TOLERANCE` and `CONTROL` once, in its first table cycle.
+- Symbol ticks every 1 or 2 cycles starved the configuration port's table reads and clears for
+  good. An access now waits only for the ticks that were pending when it arrived.
+
+Each mend has a unit test that fails without it (`make defects-fail` puts each defect back and
+requires its own test to fail), and `make release-equiv` proves the RTL equal to release 1.1's
+with the same three mends, at every port and macro pin with every clock gate passing its clock.
+Every SRAM input but the clocks gets a buffer of its own beside its pin, and `make sram-slew`
+measures each class of input at every corner and mode on the delivered views (specification,
+section SRAM inputs). The gate-level stand-in runs every test of the top-level testbench from all
+ones and from three random starts on the synthesized netlist and on both routed netlists
+(`make gatesim`).
+
+**Status: in progress, not released.** The layouts of run T12d are signed off without the release
+bars in runs S39 (narrow, `--record`) and S40 (first, `--record`), and the project's own checks
+named below ran on them in the main checkout. The release run, `make signoff` with the release
+bars from a clean checkout, has not been made for this release. Record `runs/release-2.1.rst`.
+
+| Target (both outlines) | First outline | Narrow outline | Run |
+|---|---|---|---|
+| power at most 90.0 mW | 83.50 mW | 82.68 mW | S40, S39 |
+| macro power at most 35.0 mW | 33.69 mW | 33.69 mW | S40, S39 |
+| clock power no higher than release 1.2's (13.60, 13.38 mW) | 12.18 mW | 11.88 mW | S40, S39 |
+| skew no larger than release 1.2's (0.327, 0.340 ns) | 0.264 ns | 0.257 ns | S40, S39 |
+| setup at ss after power recovery at least +0.15 ns | +0.232 ns | +0.237 ns | S40, S39 |
+| hold 50 ps at the slow and fast corners | +0.096 ns | +0.097 ns | S40, S39 |
+| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.824 ns | 2.823 ns | T12d (clock report) |
+| trunk slew at ss at most 0.35 ns, root to taps | missed: 353.0 ps at one stage (open) | 318.3 ps | T12d (clock report) |
+| SRAM inputs at most 0.1 ns at every corner, worst rise at ss (the views ask for 0.04 ns) | address 0.137 ns, missed on 7 inputs (open); chip select 0.074, write enable 0.078, data 0.075 ns; every mask input tied | address 0.127 ns, missed on 8 inputs, and chip select 0.130 ns on one (open); write enable 0.074, data 0.088 ns; every mask input tied | H3 |
+| pass of at most 1,300 cycles | 1,242 | 1,242 | S40, S39 |
+| every locked limit, SIGNOFF PASS with the release bars | not run | not run | |
+
+Both sign-off runs end in SIGNOFF OPEN on the listed gate-level item alone (`tool:`, as in
+release 2.0) and pass every other check and goal, among them equivalence, routing, antennas, DRC,
+LVS, slack in both modes at every corner, slew, load and fanout (sign-off holds the SRAM pins to
+the constraints' 0.75 ns), clock slew (134.1 and 111.8 ps at the typical corner), coverage and
+mutants (27 of 30 and 16 of 20; lines 98.32%, branches 94.85%).
+
+### Open in release 2.1
+
+- The release run from a clean checkout, with the gate-level stand-in on the final netlists.
+- SRAM inputs on a macro side that faces the core's west or east edge, where no row lies beside
+  the macro: their buf_16 drivers stand at the macro's corner, 150 to 200 um from the pins, and a
+  single buffer into 30 to 50 fF of wire gives about 0.1 ns of rise at ss before the wire adds its
+  own. Four layouts tried the limit (T12a to T12d); the rows stand in `signoff/pending`.
+- The core_clk trunk in the first outline: `core_clk_hub_1_0`, already the largest inverter,
+  gives 353.0 ps at `core_clk_branch_3_0/A` against 350 ps (release 2.0: 329.4 ps at the worst
+  stage). No change of the tree has been tried yet.
+- The latest core_clk sink against 15% over the shortest insertion delay, as in release 2.0.
+- Sign-off's gate-level runs from an all-ones start (`tool:`), as in release 2.0; `make gatesim`
+  stands in.
+
 ## Release 2.0
 
 Release 2.0 is a new netlist that takes the SRAM clock pins and the rarely loaded free registers
