@@ -205,6 +205,8 @@ The inputs over the limit are the outer ports of both queue macros and the addre
 the gap to the views' 0.04 ns is 0.048 ns at the worst input that meets the limit (data, 0.088 ns
 in the narrow outline) and 0.097 ns at the worst input of all (0.137 ns).
 
-SHA-256 of T12d's files, for the release run to compare with: the synthesized netlist
-``2434e668b0f9946f…9f6758f604``, the first outline's ``6_eco.def`` ``f876fa6e09ac4bb6…f30a9dd0a``,
-and the narrow outline's ``6_eco.def`` ``7fbb44a13d622905…c9f1968d6``.
+SHA-256 of T12d's files, for the release run to compare with::
+
+   2434e668b0f9946f8f63fb91ba3caf28a440a6215925bd22fb8eeb9f6758f604  build/flow/synth/collision_resolver.v
+   f876fa6e09ac4bb6972c91ec14c6d44402cd3d17eb1f88797cdb9c8f30a9dd0a  build/flow/base/6_eco.def
+   7fbb44a13d622905ab27a76815704f43a4071a6fd3861f449b83484c8a1968d6  build/flow/narrow/6_eco.def
