@@ -104,10 +104,16 @@ cd $$(realpath $(1)) && { $(EQCHECK) inputs/release.v inputs/changed.v --top $(T
 $(PYTHON) tools/comparison_points.py $(1)/report.json > $(1)/points.txt
 endef
 
-# Gate-level simulation of a bench from an all-ones start of the design under test: $(1) file list,
-# $(2) top, $(3) plusargs, $(4) log. The design runs in two states from ones, with the kit's cell
-# models and no cell delays.
-run_gate_level_ones = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify -DUNIT_DELAY= \
-	-DFUNCTIONAL --threads $(TOOL_THREADS) --two-state=1 --two-state-module $(TOP) $(3) > $(4) 2>&1
+# Gate-level simulation of a bench: $(1) file list, $(2) top, $(3) start, $(4) plusargs, $(5) log.
+# The design under test runs in two states with the kit's cell models and no cell delays. It starts
+# from all ones (start "ones") or from a random state drawn with seed N (start "randomN"). A run in
+# two states keeps to one thread whatever --threads allows (the table run on the synthesized
+# netlist took 373 s at one thread and 361 s at two), so each run gets one and make runs many
+# side by side.
+GATE_LEVEL_THREADS ?= 1
+gate_level_start = $(if $(filter ones,$(1)),1,random:$(patsubst random%,%,$(1)))
+run_gate_level = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify -DUNIT_DELAY= \
+	-DFUNCTIONAL --threads $(GATE_LEVEL_THREADS) --build-threads $(GATE_LEVEL_THREADS) \
+	--two-state=$(call gate_level_start,$(3)) --two-state-module $(TOP) $(4) > $(5) 2>&1
 # The simulator's own notes and warnings in a run's log, which a bench's verdict line precedes
 GATE_LEVEL_NOTES := ^poppy: 
