@@ -672,40 +672,103 @@ xcheck-fails: $(XCHECK_DIR)/files.f
 	@grep -q "XCHECK FAIL" $(XCHECK_DIR)/fail.log
 
 
-# Gate-level runs from an all-ones start
-# Every run of the top-level testbench on a routed netlist, with the design under test starting
-# from all ones in an event-driven simulation. This stands in for sign-off's runs from ones, where
-# each gated clock net shows a falling edge at time zero that no gate makes, since the simulator
-# there fills the net with ones before its first evaluation (specification, section Status).
-GL_NETLIST ?= $(LAYOUT_DIR)/6_eco.v
-GL_DIR := $(BUILD)/gate_ones/$(VARIANT)
-GL_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
-GL_FILES = $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v $(wildcard $(MODELS)/sky130_sram_*.v) \
-	$(1) tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv
+# Gate-level runs
+# Every run of the top-level testbench on the synthesized netlist and on both routed netlists, each
+# from all ones and from three random starts of the design under test, in an event-driven
+# simulation with the kit's cell models. This stands in for sign-off's gate-level runs
+# (specification, section Status). Each run is a target of its own, so make -j spreads them.
+GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_NETLISTS := synth base narrow
+GATESIM_SOURCE_synth := $(NETLIST)
+GATESIM_SOURCE_base := $(FLOW_BUILD)/base/6_eco.v
+GATESIM_SOURCE_narrow := $(FLOW_BUILD)/narrow/6_eco.v
+GATESIM_STARTS := ones random1 random2 random3
+GATESIM_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+GATESIM_MODELS := $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v $(wildcard $(MODELS)/sky130_sram_*.v)
+GATESIM_BENCH := tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv
 CORE_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-.PHONY: gatesim-ones gatesim-ones-fails
+.PHONY: gatesim gatesim-fails $(addprefix gatesim-,$(GATESIM_NETLISTS))
 
-gatesim-ones: $(GL_NETLIST)
-	@test -n "$(GL_TESTS)" || { echo "gatesim-ones: no bench runs in design.json"; exit 1; }
-	rm -rf $(GL_DIR)
-	mkdir -p $(GL_DIR)
-	printf '%s\n' $(call GL_FILES,$(GL_NETLIST)) > $(GL_DIR)/files.f
-	for test in $(GL_TESTS); do \
-	  $(call run_gate_level_ones,$(GL_DIR)/files.f,collision_resolver_tb,+test=$$test +period_ns=$(CORE_PERIOD),$(GL_DIR)/$$test.log) || \
-	    { echo "gatesim-ones: $$test ended with an error"; tail -n 5 $(GL_DIR)/$$test.log; exit 1; }; \
-	  grep -v "$(GATE_LEVEL_NOTES)" $(GL_DIR)/$$test.log | tail -n 1 | grep -q "^BENCH PASS$$" && ! grep -q "BENCH FAIL" $(GL_DIR)/$$test.log || \
-	    { echo "gatesim-ones: $$test did not pass"; grep -v "warning" $(GL_DIR)/$$test.log | tail -n 5; exit 1; }; \
-	  echo "PASS $$test from all ones"; \
+# $(1) netlist: its runs, one file NETLIST/TEST.START.pass each
+gatesim_runs = $(foreach test,$(GATESIM_TESTS),$(foreach start,$(GATESIM_STARTS),$(GATESIM_DIR)/$(1)/$(test).$(start).pass))
+
+# Netlist copies
+# A netlist is judged as it stands and is never remade from here, so make signoff builds it first.
+# The copy changes only with its content, and a missing netlist leaves no copy, which fails its
+# runs.
+$(GATESIM_DIR)/%/netlist.v: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -s "$(GATESIM_SOURCE_$*)" ]; then rm -f $@; \
+	elif ! cmp -s $(GATESIM_SOURCE_$*) $@; then cp $(GATESIM_SOURCE_$*) $@; fi
+
+$(GATESIM_DIR)/%/files.f: $(GATESIM_DIR)/%/netlist.v
+	printf '%s\n' $(GATESIM_MODELS) $< $(GATESIM_BENCH) > $@
+
+.PRECIOUS: $(GATESIM_DIR)/%/netlist.v $(GATESIM_DIR)/%/files.f
+
+$(call gatesim_runs,synth): $(GATESIM_DIR)/synth/files.f
+$(call gatesim_runs,base): $(GATESIM_DIR)/base/files.f
+$(call gatesim_runs,narrow): $(GATESIM_DIR)/narrow/files.f
+
+# One run
+# A run passes only when the simulator ends with 0, the bench's pass line is the last line of the
+# log but the simulator's own notes, and no line reports a bench failure. A failed run leaves a
+# .fail file with the reason and no .pass file, so the next make runs it again.
+$(GATESIM_DIR)/%.pass: $(GATESIM_MODELS) $(GATESIM_BENCH) tools/tools.mk
+	@rm -f $@ $(GATESIM_DIR)/$*.fail
+	@log=$(GATESIM_DIR)/$*.log; reason=; start=$$(date +%s); \
+	if [ ! -s $(@D)/netlist.v ]; then \
+	  reason="no netlist at $(GATESIM_SOURCE_$(notdir $(@D)))"; \
+	elif ! $(call run_gate_level,$(@D)/files.f,collision_resolver_tb,$(subst .,,$(suffix $*)),+test=$(basename $(notdir $*)) +period_ns=$(CORE_PERIOD),$$log); then \
+	  reason="the simulator ended with an error: $$(grep -v warning $$log | tail -n 1)"; \
+	elif grep -q "BENCH FAIL" $$log; then \
+	  reason="$$(grep -m 1 "BENCH FAIL" $$log)"; \
+	elif [ "$$(grep -v "$(GATE_LEVEL_NOTES)" $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  reason="no pass line: $$(grep -v "$(GATE_LEVEL_NOTES)" $$log | tail -n 1)"; \
+	fi; \
+	if [ -z "$$reason" ]; then touch $@; verdict=PASS; else echo "$$reason" > $(GATESIM_DIR)/$*.fail; verdict=FAIL; fi; \
+	echo "gatesim: $$verdict $(subst /, ,$*) in $$(($$(date +%s) - start)) s"
+
+# Summary of a netlist
+# $(1) name, $(2) runs: a line for each failed run, then the count, and false unless every run passed
+define gatesim_summary
+passed=0; \
+for run in $(2); do \
+  if [ -f $$run ]; then passed=$$((passed + 1)); \
+  else echo "  $$(basename $$run .pass): $$(cat $${run%.pass}.fail 2>/dev/null || echo no verdict)"; fi; \
+done; \
+echo "gatesim: $$passed of $(words $(2)) runs pass on $(1)"; \
+test $(words $(2)) -gt 0 && test $$passed -eq $(words $(2))
+endef
+
+$(foreach netlist,$(GATESIM_NETLISTS),gatesim-$(netlist)): gatesim-%: $(call gatesim_runs,%)
+	@$(call gatesim_summary,$*,$^)
+
+# Every run of all three netlists ends before any summary, so that one failure hides none. The
+# runs are listed test by test, so that make -j starts the long ones of every netlist early.
+gatesim_test_runs = $(foreach netlist,$(GATESIM_NETLISTS),$(foreach start,$(GATESIM_STARTS),$(GATESIM_DIR)/$(netlist)/$(1).$(start).pass))
+gatesim: $(foreach test,$(GATESIM_TESTS),$(call gatesim_test_runs,$(test)))
+	@status=0; \
+	$(foreach netlist,$(GATESIM_NETLISTS),{ $(call gatesim_summary,$(netlist),$(call gatesim_runs,$(netlist))); } || status=1;) \
+	exit $$status
+
+# A copy of a routed netlist whose queue port 0 gate takes port 1's enable must fail the smoke
+# run from all ones and from a random start, each with the bench's own failure.
+GATESIM_FAULTS := tests/cases/gate_level_faults
+GATESIM_FAULT_SOURCE ?= base
+GATESIM_FAULT_RUNS := $(GATESIM_DIR)/fault/smoke.ones.pass $(GATESIM_DIR)/fault/smoke.random1.pass
+
+$(GATESIM_DIR)/fault/netlist.v: $(GATESIM_DIR)/$(GATESIM_FAULT_SOURCE)/netlist.v $(GATESIM_FAULTS)/queue_gate.txt
+	@mkdir -p $(@D)
+	$(PYTHON) $(EQUIV_FAULTS)/rewire_gate.py $(GATESIM_FAULTS)/queue_gate.txt $< $@
+
+$(GATESIM_FAULT_RUNS): $(GATESIM_DIR)/fault/files.f
+
+gatesim-fails: $(GATESIM_FAULT_RUNS)
+	@! { $(call gatesim_summary,fault,$^); }
+	@for run in $(basename $^); do \
+	  grep -q "BENCH FAIL" $$run.log || { echo "gatesim-fails: $$run failed without the bench's verdict"; exit 1; }; \
 	done
-
-# A copy of the netlist whose queue port 0 gate takes port 1's enable must fail the smoke run.
-gatesim-ones-fails: $(GL_NETLIST)
-	mkdir -p $(GL_DIR)
-	$(PYTHON) $(EQUIV_FAULTS)/rewire_gate.py tests/cases/gate_level_faults/queue_gate.txt $(GL_NETLIST) $(GL_DIR)/faulty.v
-	printf '%s\n' $(call GL_FILES,$(GL_DIR)/faulty.v) > $(GL_DIR)/faulty.f
-	$(call run_gate_level_ones,$(GL_DIR)/faulty.f,collision_resolver_tb,+test=smoke +period_ns=$(CORE_PERIOD),$(GL_DIR)/faulty.log) || true
-	! grep -q "^BENCH PASS$$" $(GL_DIR)/faulty.log
-	grep "BENCH FAIL" $(GL_DIR)/faulty.log
 
 # Scan flush
 # Every chain of a stitched netlist shifts a signature at the shift period, and each scan output
@@ -1042,8 +1105,7 @@ signoff:
 	$(call signoff_step,equiv_narrow,VARIANT=narrow EQUIV_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v equiv)
 	$(call signoff_step,scan_base,VARIANT=base SCAN_NETLIST=$(FLOW_BUILD)/base/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,scan_narrow,VARIANT=narrow SCAN_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v scan-flush scan-flush-fails)
-	$(call signoff_step,ones_base,VARIANT=base gatesim-ones gatesim-ones-fails)
-	$(call signoff_step,ones_narrow,VARIANT=narrow gatesim-ones)
+	$(call signoff_step,gatesim,-k -j 14 gatesim gatesim-fails)
 	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)

@@ -737,7 +737,7 @@ Open items and limitations
 
 Release 2.0 lists two items in ``signoff/pending``, which the README gives with their figures:
 sign-off's gate-level runs from an all-ones start (a fault of the sign-off simulation, with ``make
-gatesim-ones`` in its place), and the clock report's latest sink against 15% over the shortest
+gatesim`` in its place), and the clock report's latest sink against 15% over the shortest
 insertion delay (design review DR51). The limitations
 below remain in both revisions, and none of them changes a pin, a budget or a feed point. Rows
 whose source is a release 1.0 run keep release 1.0's figures; release 2.0's sign-off catches 27 of

@@ -1651,8 +1651,9 @@ dies and pins (runs T10 and T11), and both end sign-off with the open item that 
 (runs S35 and S37, and the release run M13 from a clean checkout of the release commit adb13eb). Sign-off's gate-level runs from an all-ones start are listed as a fault of the sign-off
 simulation: each gated clock net is filled with ones before its first evaluation and falls at time
 zero although its gate's clock is low, so the SRAM model compares its all-ones registers. ``make
-gatesim-ones`` runs every test on both routed netlists from all ones in an event-driven simulation
-instead, and passes. The rest of this section is release 1.0's status, which releases 1.1 and 1.2
+gatesim`` runs every test of the testbench from all ones and from three random starts, on the
+synthesized netlist and on both routed netlists, in an event-driven simulation instead, and
+fails on any run that does not pass. The rest of this section is release 1.0's status, which releases 1.1 and 1.2
 kept.
 
 Release 1.0's RTL is frozen at commit 37b31d8, and the source tree holds it as it is. Release 1.1

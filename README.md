@@ -425,7 +425,8 @@ rebuilds both outlines from a clean checkout to GDS (`synth`, then `VARIANT=base
 scripts on them: the floorplan and utilization check with the pin lists and keep-outs of the
 routed layouts, the supply feed tables, the four-state reset check, the equivalence of the routed
 netlists with the RTL (through the synthesized netlist, with faulty copies that must fail), the
-scan flush of the routed netlists, the gate-level runs from an all-ones start, the clock tree
+scan flush of the routed netlists, the gate-level runs of every test from all ones and from
+three random starts on the synthesized and both routed netlists, the clock tree
 report (insertion delay, skew and slew at every sink, macro clock pins included, at each corner
 and mode, and the trunk's stage slews), the pin comparison and the integration notes' pin tables,
 the unit benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
@@ -436,7 +437,7 @@ verdict is SIGNOFF OPEN. `make signoff SIGNOFF_FLAGS=--release` runs sign-off wi
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
-`make gatesim-ones`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
+`make gatesim`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
 `make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
 `make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
 supply-feeds`, `make VARIANT=base check-liberty`, `make VARIANT=base check-sdc` and `make
@@ -450,7 +451,7 @@ signed off. It is configured in `signoff/collision_resolver.toml` (first outline
 `signoff/collision_resolver.limits.toml` and the supply feed tables that
 `scripts/supply_feeds.tcl` writes from each outline's grid. The design is flat, so sign-off's
 timing is the flat timing of the block. Its gate-level runs from an all-ones start are listed as a
-fault of its simulation, and `make gatesim-ones` stands in (section Release 2.0).
+fault of its simulation, and `make gatesim` stands in (section Release 2.1).
 
 The tools that synthesize, place and route, simulate and check equivalence are named only in
 `tools/`, whose README gives their versions and the step that each one runs. The Makefile reads
