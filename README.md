@@ -407,14 +407,16 @@ make ci
 ```
 
 runs the landing check: the reference model's self-test and the generated files, the unit
-testbenches with the wrapper bench's and the ingress bench's fault tests, a four-state check that
+testbenches with the wrapper bench's, the ingress bench's and the classifier bench's fault tests
+and the defect tests of release 2.1 (`make defects-fail`), a four-state check that
 no control output is unknown after reset, the function sign-off (design, bench, mutants and
 coverage), synthesis and placement of both outlines, the equivalence check of the placed netlists,
 a scan flush through every chain of both placed netlists with a broken copy that must fail, early
 sign-off of both placed outlines, the floorplan check with its failing input, the supply feed
 tables with a broken grid that must fail, the pin comparison of the two outlines with its failing
-input, the mutant proofs with their failing inputs, and the proof of release 2.0's RTL against
-release 1.1's with its failing input. It takes about fifteen minutes on 15 cores.
+input, the mutant proofs with their failing inputs, and the proof of release 2.1's RTL against
+release 1.1's with the same three mends, with its failing input. It takes about 25 minutes on 15
+cores.
 
 ```
 make signoff
@@ -430,20 +432,22 @@ three random starts on the synthesized and both routed netlists, the clock tree
 report (insertion delay, skew and slew at every sink, macro clock pins included, at each corner
 and mode, and the trunk's stage slews), the pin comparison and the integration notes' pin tables,
 the unit benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
-and the abstract, resolved-constraint and Liberty checks. Each of these scripts has a target that
+the abstract, resolved-constraint and Liberty checks, and the slew at every SRAM input on the
+delivered views (`make sram-slew`). Each of these scripts has a target that
 feeds it a broken input and must see it fail. It passes only if both sign-off runs end in SIGNOFF
-PASS, so with the open items of release 2.0 it ends in FAIL on the two sign-off steps, whose
+PASS, so with the open items of release 2.1 it ends in FAIL on the two sign-off steps, whose
 verdict is SIGNOFF OPEN. `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its release bars.
 
 Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, `cts`, `repair`,
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
 `make gatesim`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
 `make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
+`make classifier-mutants-fails`, `make defects-fail`, `make VARIANT=base sram-slew`,
 `make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
 supply-feeds`, `make VARIANT=base check-liberty`, `make VARIANT=base check-sdc` and `make
 mutant-proofs`. A functional ECO on a released layout comes as patches in `eco/NAME` and runs with
 `ECO_NAME=NAME` (`eco-patch`, `eco-gds`, `eco-goals`, `eco-checks`, `eco-picture`), with sign-off
-configurations of its own; release 2.0 has none.
+configurations of its own; release 2.1 has none.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is
 signed off. It is configured in `signoff/collision_resolver.toml` (first outline) and
