@@ -351,7 +351,7 @@ The figures were measured on the RTL with the smoke testbench of the whole block
 (``tests/unit/top_smoke_tb.sv``), whose runs at ``LANES = 4`` are part of ``make unit``: the first
 pass at every SF and the records of one-pass windows in its sizes run, and the cancelling pass and
 the records of back-to-back three-pass SF9 windows in its collision run. The same runs were made
-with ``LANES = 2`` set in a copy of the sources. The other cancelling passes add the set-up to the
+with ``LANES = 2`` set in a copy of the sources (run Q2, record ``runs/release-2.1.rst``). The other cancelling passes add the set-up to the
 first pass, and the other intervals between records follow from the rule above.
 
 The 1,300-cycle limit is measured at the ports. In the testbench's workload run SF9 windows that
@@ -514,12 +514,13 @@ step nor rebuilds it, and the signal generator of the test cases leaves it out a
 The step costs most near half a sample. For a lone packet, with an exact transform, no noise and
 the block's magnitude rule, the own bin is the strongest at every symbol value when f is at most
 5/16 or at least 12/16 of a sample, but for f from 6/16 to 10/16 the peak moves to a neighbour bin
-for 35% to 48% of the values (at 8/16 for 61 of the 128 values at SF7 and 246 of the 512 at SF9).
+for 35% to 48% of the values (at 8/16 for 61 of the 128 values at SF7 and 246 of the 512 at SF9;
+run Q1, record ``runs/release-2.1.rst``).
 The same step is in every interferer whose start has a fraction, and a cancellation rebuilds each
 segment as one tone. Worked through the reference model's dechirp, peak search and rebuild, an
 interferer alone over a whole SF9 window is left at about -50 dB without the step, but with it at
 a median of -3.8 dB for a start a quarter sample off the grid and +1.0 dB for half a sample (14
-symbol values each), so such a cancellation can add energy instead of removing it.
+symbol values each, run Q1), so such a cancellation can add energy instead of removing it.
 
 The dechirper removes the window packet's own tone offset, so the window's own symbol lands on a
 whole bin. Another packet B of the same channel and SF lands off the grid by
@@ -774,7 +775,8 @@ time, so with the boundary a fraction f of a sample off the grid the two dechirp
 phase by 2 pi f, and one tone rebuilt over the whole window cannot match both. Worked through the
 reference model with B alone in an SF9 window and its boundary 128 + f samples in, the rebuild
 leaves B at -75 to -84 dB for f = 0, at -3.7 dB for a quarter sample and at +1.1 dB for half a
-sample, where the halves are in antiphase and the rebuild adds more of B than it removes.
+sample, where the halves are in antiphase and the rebuild adds more of B than it removes (run
+Q1).
 
 When B's two symbols differ and the short segment's peak is only missing from the four largest,
 the whole window is still rebuilt on a tie, and always at delta_B = 0 or ±16. The copy written

@@ -210,3 +210,29 @@ SHA-256 of T12d's files, for the release run to compare with::
    2434e668b0f9946f8f63fb91ba3caf28a440a6215925bd22fb8eeb9f6758f604  build/flow/synth/collision_resolver.v
    f876fa6e09ac4bb6972c91ec14c6d44402cd3d17eb1f88797cdb9c8f30a9dd0a  build/flow/base/6_eco.def
    7fbb44a13d622905ab27a76815704f43a4071a6fd3861f449b83484c8a1968d6  build/flow/narrow/6_eco.def
+
+Document figures
+================
+
+Run Q1 works the phase step of a fractional start through the reference model, with the three
+study scripts in ``scripts/`` run from the project's root (NumPy 2.4.6):
+
+- ``study_fraction_peak.py``: a lone packet, exact transform, no noise, the block's magnitude rule.
+  The own bin is the peak for every symbol value at fractions 1/16 to 5/16 and 12/16 to 15/16
+  (11/16: 511 of 512 at SF9), and for 81, 71, 67, 71 and 83 of 128 values at SF7 and 325, 281,
+  266, 282 and 331 of 512 at SF9 for fractions 6/16 to 10/16.
+- ``study_wrap_cancel.py``: an interferer alone over a whole SF9 window, started a fraction f
+  before it, rebuilt from its peak, 14 symbol values. Without the step the residual is -76.4,
+  -49.3 and -50.1 dB (median) at f = 0, 4/16 and 8/16; with it -76.4, -3.8 and +1.0 dB, worst
+  +3.0 dB.
+- ``study_equal_symbols.py``: two equal SF9 symbols of B with their boundary at 128 + f samples,
+  rebuilt over the whole window: -75.1 and -83.8 dB at f = 0, -3.7 dB at 4/16 and 12/16, +1.1 dB
+  at 8/16.
+
+Run Q2 measures the pass lengths at ``LANES = 2`` with ``LANES = 2`` set in copies of
+``rtl/collision_resolver.sv`` and ``tests/unit/top_smoke_tb.sv``, built with the unit benches'
+simulator flags on one core: the smoke bench's plain, sizes and collision runs pass and give
+first passes of 459, 843 and 1,867 cycles (SF7 to SF9), an SF9 cancelling pass of 1,890 cycles and
+5,649 cycles between three-pass SF9 records; the top-level bench's workload run passes with
+``pass_cycles`` 1883. The same runs at ``LANES = 4`` give 332, 586 and 1,226 cycles and 3,726
+cycles between records (``pass_cycles`` 1242). No make target repeats run Q2.
