@@ -54,7 +54,9 @@ Release 2.1's runs are in the record `release-2.1.rst`: trials T12a to T12d lay 
 from the mended netlist with four ways of holding the SRAM inputs to 0.1 ns, and their rows give
 the flow's last report; run A3 runs release 2.0's flow on the new netlist in the narrow outline,
 and run H3 builds T12d's hand-off views, neither with a row. Run S38 signs off T12d's first outline
-without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outlines with it.
+without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outlines with it. Run
+T13 tries the trunk at three times the spacing and is not kept. Runs Q1 and Q2 compute figures of
+the specification and change no layout, so they have no row.
 
 .. list-table::
    :header-rows: 1
@@ -1548,4 +1550,14 @@ without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outl
      - n/a
      - 0 (deck)
      - 52.1%
+     - `release-2.1.rst`
+   * - T13
+     - first / narrow
+     - T12d with the core_clk trunk's nets at three times the layers' spacing: trunk stage 354.0 ps and root stage 511.4 ps, latest sink 3.011 ns (first); not kept
+     - +0.171 / +0.193
+     - 0 / 0
+     - +0.105 / +0.102
+     - n/a
+     - not kept
+     - not kept
      - `release-2.1.rst`

@@ -173,7 +173,12 @@ The clock report on T12d gives the latest core_clk sink at ss as 2.824 ns (first
 stage is over the limit: ``core_clk_hub_1_0``, a clkinv_16 that drives three branches, gives
 353.0 ps at ``core_clk_branch_3_0/A`` against 350 ps, with 338.3 ps at its own output. Release
 2.0's worst stage was 329.4 ps. The row ``clock_trunk_slew_base`` lists it; no change of the tree
-was tried in this round.
+was tried with T12d itself. Run T13 then routed the trunk's nets (root, hubs, branches, taps) at
+three times the layers' spacing, where T12d has twice, to take more coupling off the hub's load.
+It made the first outline's trunk worse (354.0 ps at the same stage, 511.4 ps at the root's stage,
+latest sink 3.011 ns over the 3.0 ns limit) and left nets over 0.75 ns in both outlines (two of
+1.11 ns in the first, two of up to 1.12 ns in the narrow one, setup +0.171 and +0.193 ns), so it
+was not kept.
 
 Run H3 builds the hand-off views of both T12d layouts, and ``make sram-slew`` reads them. Worst
 rise at each class, at ss (tt and ff pass everywhere, the worst 0.089 and 0.065 ns):
