@@ -241,3 +241,12 @@ first passes of 459, 843 and 1,867 cycles (SF7 to SF9), an SF9 cancelling pass o
 5,649 cycles between three-pass SF9 records; the top-level bench's workload run passes with
 ``pass_cycles`` 1883. The same runs at ``LANES = 4`` give 332, 586 and 1,226 cycles and 3,726
 cycles between records (``pass_cycles`` 1242). No make target repeats run Q2.
+
+Gate-level stand-in
+===================
+
+Run V3 is ``make -k -j 12 gatesim gatesim-fails`` on T12d's synthesized netlist and both final
+netlists: 48 of 48 runs pass on each (12 tests from all ones and from three random starts), in
+41 min beside a CI run; the longest run was the table test from a random start on the first
+outline's netlist, 907 s. The rewired netlist fails both of its runs with the bench's verdict
+(``result word ... has no known type``).

@@ -42,7 +42,7 @@ Every SRAM input but the clocks gets a buffer of its own beside its pin, and `ma
 measures each class of input at every corner and mode on the delivered views (specification,
 section SRAM inputs). The gate-level stand-in runs every test of the top-level testbench from all
 ones and from three random starts on the synthesized netlist and on both routed netlists
-(`make gatesim`).
+(`make gatesim`): all 144 runs pass on T12d's netlists (run V3).
 
 **Status: in progress, not released.** The layouts of run T12d are signed off without the release
 bars in runs S39 (narrow, `--record`) and S40 (first, `--record`), and the project's own checks
