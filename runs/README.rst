@@ -56,8 +56,8 @@ the flow's last report; run A3 runs release 2.0's flow on the new netlist in the
 and run H3 builds T12d's hand-off views, neither with a row. Run S38 signs off T12d's first outline
 without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outlines with it. Run
 T13 tries the trunk at three times the spacing and is not kept. Runs Q1 and Q2 compute figures of
-the specification, and run V3 runs the gate-level stand-in on T12d's netlists; none changes a
-layout, so none has a row.
+the specification, run V3 runs the gate-level stand-in on T12d's netlists, and run V4 the project's other own
+checks; none changes a layout, so none has a row.
 
 .. list-table::
    :header-rows: 1

@@ -250,3 +250,19 @@ netlists: 48 of 48 runs pass on each (12 tests from all ones and from three rand
 41 min beside a CI run; the longest run was the table test from a random start on the first
 outline's netlist, 907 s. The rewired netlist fails both of its runs with the bench's verdict
 (``result word ... has no known type``).
+
+Own checks on T12d
+==================
+
+Run V4 runs the project's own steps of ``make signoff`` on T12d's layouts in the main checkout,
+each with its failing input where ``make signoff`` runs one, and every step passes: the floorplan
+check, routed keep-outs and pin lists of both outlines, the supply feed tables, the pin comparison
+(428 pins) and pin tables, the two-step equivalence of both routed netlists with the RTL and its
+fault test on the first (after a new pair of gates for the logic fault, since the former pair no
+longer exists in the new netlist), the scan flush of all eight chains of both routed netlists, the
+hand-off views with the Liberty check (every arc within 6.7 ps of flat timing), the abstract and
+resolved-constraint fault tests and ``views-timing`` against runs S40 and S39 (12 slacks within
+2 ps in each outline), and ``make sram-slew`` with its fault test, which passes with the listed
+rows open. The unit benches with their fault tests, the mutant proofs and the release equivalence
+ran in the landing check at commit 0b861a1, and the four-state reset check there too. The release
+run from a clean checkout was not made.

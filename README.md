@@ -45,9 +45,10 @@ ones and from three random starts on the synthesized netlist and on both routed 
 (`make gatesim`): all 144 runs pass on T12d's netlists (run V3).
 
 **Status: in progress, not released.** The layouts of run T12d are signed off without the release
-bars in runs S39 (narrow, `--record`) and S40 (first, `--record`), and the project's own checks
-named below ran on them in the main checkout. The release run, `make signoff` with the release
-bars from a clean checkout, has not been made for this release. Record `runs/release-2.1.rst`.
+bars in runs S39 (narrow, `--record`) and S40 (first, `--record`), and every own step of `make
+signoff` passes on them in the main checkout (runs V3 and V4), with its listed items open. The
+release run, `make signoff` with the release bars from a clean checkout, has not been made for this
+release. Record `runs/release-2.1.rst`.
 
 | Target (both outlines) | First outline | Narrow outline | Run |
 |---|---|---|---|
