@@ -262,7 +262,7 @@ fault test on the first (after a new pair of gates for the logic fault, since th
 longer exists in the new netlist), the scan flush of all eight chains of both routed netlists, the
 hand-off views with the Liberty check (every arc within 6.7 ps of flat timing), the abstract and
 resolved-constraint fault tests and ``views-timing`` against runs S40 and S39 (12 slacks within
-2 ps in each outline), and ``make sram-slew`` with its fault test, which passes with the listed
-rows open. The unit benches with their fault tests, the mutant proofs and the release equivalence
+2 ps in each outline), ``make sram-slew`` with its fault test, and the clock report with its fault test, both of
+which pass with their listed rows open. The unit benches with their fault tests, the mutant proofs and the release equivalence
 ran in the landing check at commit 0b861a1, and the four-state reset check there too. The release
 run from a clean checkout was not made.
