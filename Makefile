@@ -671,6 +671,7 @@ ci:
 	$(call ci_step,floorplan,ci-floorplan)
 	$(call ci_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call ci_step,release,release-equiv release-equiv-fails)
+	$(call ci_step,sram_slew,sram-slew-verdict)
 	@echo "CI passed"; cat $(CI_LOG)/summary.txt
 
 # Four-state reset check
@@ -1133,7 +1134,7 @@ signoff:
 	$(call signoff_step,handoff,handoff,stop)
 	$(call signoff_step,liberty_base,VARIANT=base check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing views-timing-fails)
 	$(call signoff_step,liberty_narrow,VARIANT=narrow check-liberty check-liberty-fails check-abstract-fails check-sdc-fails views-timing)
-	$(call signoff_step,sram_slew_base,VARIANT=base sram-slew-fails sram-slew)
+	$(call signoff_step,sram_slew_base,VARIANT=base sram-slew-verdict sram-slew-fails sram-slew)
 	$(call signoff_step,sram_slew_narrow,VARIANT=narrow sram-slew)
 	@echo; cat $(SIGNOFF_LOG)/summary.txt
 	@if grep -q "^[^ ]* *FAIL " $(SIGNOFF_LOG)/summary.txt; then echo "make signoff: FAIL"; exit 1; fi
@@ -1392,7 +1393,7 @@ SRAM_SLEW_VIEWS ?= $(HANDOFF_OUT)
 SRAM_SLEW_DIR := $(BUILD)/sram_slew/$(notdir $(HANDOFF_OUT))
 SRAM_SLEW_ENV = TOP=$(TOP) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEFS="$(SRAM_LAYOUT_LEFS)" \
 	CELL_LIB_DIR=$(STD_CELLS)/lib SRAM_LIBS="$(SRAM_LIBS)"
-.PHONY: sram-slew sram-slew-tables sram-slew-fails
+.PHONY: sram-slew sram-slew-tables sram-slew-fails sram-slew-verdict
 
 # $(1) folder of views, $(2) output folder
 define sram_slew_sessions
@@ -1418,41 +1419,73 @@ sram-slew: sram-slew-tables
 	$(call sram_slew_verdict,$(SRAM_SLEW_DIR)/views); status=$$?; \
 	  $(call sram_slew_show,$(SRAM_SLEW_DIR)/views); exit $$status
 
-# A copy of the views whose SPEF files put 0.5 pF on the net into one address input must fail on
-# that input alone, at every corner and in both modes. Inputs that fail on the views themselves
-# fail on the copy too, so that the test still holds while such a miss is listed as pending.
+# A copy of the views whose SPEF files put 0.5 pF on the net into each of two address inputs: one
+# that no pending row names (SRAM_SLEW_FAULT_PIN) and one that the first outline's address row
+# names (SRAM_SLEW_LISTED_PIN), which the load drives far past its listed figure. Read with no
+# pending list, the copy must fail on both at every corner and in both modes, and on what fails on
+# the views themselves. Read with the project's list, it must fail on those two inputs alone, since
+# a row opens only the inputs that it names, each up to its figure.
 SRAM_SLEW_FAULTS := tests/cases/sram_slew_faults
 SRAM_SLEW_FAULT_MACRO := u_queue_low/u_macro
 SRAM_SLEW_FAULT_PIN := addr1[2]
+SRAM_SLEW_LISTED_PIN := addr0[4]
 SRAM_SLEW_FAULTY := $(SRAM_SLEW_DIR)/faulty
 sram_slew_keys = sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(1)/verdict.log | LC_ALL=C sort -u > $(2)
 
 sram-slew-fails: sram-slew-tables
 	rm -rf $(SRAM_SLEW_FAULTY)
-	mkdir -p $(SRAM_SLEW_FAULTY)/views $(SRAM_SLEW_FAULTY)/clean
+	mkdir -p $(SRAM_SLEW_FAULTY)/views $(SRAM_SLEW_FAULTY)/clean $(SRAM_SLEW_FAULTY)/listed
+	grep '^sram_slew_address_base ' signoff/pending | grep -qF ' $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_LISTED_PIN) ' || \
+	  { echo "sram-slew-fails: no pending row names $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_LISTED_PIN)"; exit 1; }
+	! grep '^sram_slew_address_base ' signoff/pending | grep -qF -e ' $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN) ' \
+	  -e ' $(SRAM_SLEW_FAULT_MACRO)/$(firstword $(subst [, ,$(SRAM_SLEW_FAULT_PIN))) ' || \
+	  { echo "sram-slew-fails: a pending row names $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN)"; exit 1; }
 	ln -s $(abspath $(SRAM_SLEW_VIEWS)/$(TOP).v) $(SRAM_SLEW_FAULTY)/views/$(TOP).v
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    ln -s $(abspath $(SRAM_SLEW_VIEWS))/$(TOP)_$${mode}_$$corner.sdc $(SRAM_SLEW_FAULTY)/views/ || exit 1; \
 	  done; \
 	  tclsh $(SRAM_SLEW_FAULTS)/load_net.tcl $(SRAM_SLEW_VIEWS)/$(TOP)_$$corner.spef $(SRAM_SLEW_FAULT_MACRO) \
-	    '$(SRAM_SLEW_FAULT_PIN)' $(SRAM_SLEW_FAULTY)/views/$(TOP)_$$corner.spef || exit 1; \
+	    '$(SRAM_SLEW_FAULT_PIN)' $(SRAM_SLEW_FAULTY)/one_$$corner.spef || exit 1; \
+	  tclsh $(SRAM_SLEW_FAULTS)/load_net.tcl $(SRAM_SLEW_FAULTY)/one_$$corner.spef $(SRAM_SLEW_FAULT_MACRO) \
+	    '$(SRAM_SLEW_LISTED_PIN)' $(SRAM_SLEW_FAULTY)/views/$(TOP)_$$corner.spef || exit 1; \
+	  rm $(SRAM_SLEW_FAULTY)/one_$$corner.spef; \
 	done
 	$(call sram_slew_sessions,$(SRAM_SLEW_FAULTY)/views,$(SRAM_SLEW_FAULTY)/tables)
+	cp $(SRAM_SLEW_FAULTY)/tables/*.txt $(SRAM_SLEW_FAULTY)/listed/
 	! SRAM_SLEW_PENDING=/dev/null $(call sram_slew_verdict,$(SRAM_SLEW_FAULTY)/tables)
 	cp $(SRAM_SLEW_DIR)/views/*.txt $(SRAM_SLEW_FAULTY)/clean/
 	SRAM_SLEW_PENDING=/dev/null $(call sram_slew_verdict,$(SRAM_SLEW_FAULTY)/clean) || true
 	$(call sram_slew_keys,$(SRAM_SLEW_FAULTY)/clean,$(SRAM_SLEW_FAULTY)/clean.keys)
 	! grep -F '$(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN)' $(SRAM_SLEW_FAULTY)/clean.keys
-	{ cat $(SRAM_SLEW_FAULTY)/clean.keys; \
-	  for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	      echo "$$mode $$corner address $(SRAM_SLEW_FAULT_MACRO)/$(SRAM_SLEW_FAULT_PIN)"; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for pin in '$(SRAM_SLEW_FAULT_PIN)' '$(SRAM_SLEW_LISTED_PIN)'; do \
+	      echo "$$mode $$corner address $(SRAM_SLEW_FAULT_MACRO)/$$pin"; \
 	    done; \
-	  done; } | LC_ALL=C sort -u > $(SRAM_SLEW_FAULTY)/expected.keys
+	  done; \
+	done | LC_ALL=C sort -u > $(SRAM_SLEW_FAULTY)/faults.keys
+	LC_ALL=C sort -u $(SRAM_SLEW_FAULTY)/clean.keys $(SRAM_SLEW_FAULTY)/faults.keys > $(SRAM_SLEW_FAULTY)/expected.keys
 	$(call sram_slew_keys,$(SRAM_SLEW_FAULTY)/tables,$(SRAM_SLEW_FAULTY)/faulty.keys)
 	diff $(SRAM_SLEW_FAULTY)/expected.keys $(SRAM_SLEW_FAULTY)/faulty.keys
 	@grep "^FAIL" $(SRAM_SLEW_FAULTY)/tables/verdict.log | head -n 20
+	$(call sram_slew_verdict,$(SRAM_SLEW_FAULTY)/listed); status=$$?; \
+	  $(call sram_slew_keys,$(SRAM_SLEW_FAULTY)/listed,$(SRAM_SLEW_FAULTY)/listed.keys); \
+	  if [ $$status -eq 0 ] || ! cmp -s $(SRAM_SLEW_FAULTY)/faults.keys $(SRAM_SLEW_FAULTY)/listed.keys; then \
+	    echo "sram-slew-fails: with signoff/pending the verdict exits $$status on the faulty views;" \
+	      "missed failures (-) and failures of no loaded input (+):"; \
+	    diff $(SRAM_SLEW_FAULTY)/faults.keys $(SRAM_SLEW_FAULTY)/listed.keys | sed -n 's/^< /- /p;s/^> /+ /p'; \
+	    exit 1; \
+	  fi
+	@grep "^FAIL\|^sram_slew" $(SRAM_SLEW_FAULTY)/listed/verdict.log | head -n 20
+
+# The verdict alone, on tables written by tests/cases/sram_slew_verdict/run.tcl with a pending list
+# of its own: each case must give the failures and open items that the case lists, no more and no
+# fewer, and the exit status that goes with them. It needs no layout.
+sram-slew-verdict:
+	rm -rf $(BUILD)/sram_slew/verdict
+	tclsh tests/cases/sram_slew_verdict/run.tcl scripts/sram_slew.tcl tests/cases/sram_slew_verdict \
+	  $(BUILD)/sram_slew/verdict
 
 # A resolved functional file at the slow corner in which host_config_tdata[5] may arrive 0.2 ns
 # later must fail on exactly that port's setup.

@@ -1351,13 +1351,16 @@ A macro side that faces the core's west or east edge has no row beside it. The d
 inputs stand at the macro's corner, 150 to 200 um from their pins, and are buf_16. Such a wire
 carries 30 to 50 fF, into which a buf_16 gives about 0.1 ns of rise at the slow corner before the
 wire adds its own, so these inputs miss the limit. They are the outer ports of both queue macros
-and the address of ``u_work_bank3``'s read port, and ``signoff/pending`` lists them with their
-figures.
+and the address of ``u_work_bank3``'s read port. ``signoff/pending`` lists them, a row for each
+class of input and outline, and each row names its inputs and the figure of each, its worst slew
+in any mode and corner.
 
 Neither timer takes a slew limit on a single pin, so the constraints hold the SRAM pins to the
 design's 0.75 ns, which is the limit that sign-off applies there, and the flow's copies of the views
 hold them to 0.1 ns. ``make sram-slew`` measures the worst slew of each class of input at every
-corner and in both modes on the delivered views, and fails above 0.1 ns.
+corner and in both modes on the delivered views, and fails above 0.1 ns. An input that a row of
+``signoff/pending`` names is reported open up to the row's figure for it and fails above it. A
+named input that is within 0.1 ns everywhere, or whose figure is above its worst slew, fails too.
 
 Global placement in the queue channels
 --------------------------------------

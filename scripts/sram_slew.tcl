@@ -103,7 +103,8 @@ if {$role ne "verdict"} {
 
 # Verdict
 # Every table must be whole and hold the same inputs, and each class must have some. Every input
-# over the limit fails, in each mode and corner where it is over.
+# over the limit fails, in each mode and corner where it is over, unless a pending row names it and
+# it is within that row's figure.
 set limit $::env(SRAM_SLEW_LIMIT)
 set variant $::env(VARIANT)
 if {![string is double -strict $limit] || $limit <= 0} {
@@ -111,35 +112,68 @@ if {![string is double -strict $limit] || $limit <= 0} {
 }
 set failures 0
 set open_items 0
+set stale 0
+
+proc fail {text} {
+  puts "FAIL $text"
+  incr ::failures
+}
 
 # Pending misses
-# Rows of signoff/pending whose key has no colon are the project's own. A failing class listed
-# there is reported OPEN and does not fail the check. A listed class that passes must be removed.
-# The fault test reads no list (SRAM_SLEW_PENDING=/dev/null).
+# Rows of signoff/pending whose key has no colon are the project's own. A row keyed
+# sram_slew_CLASS_VARIANT lists a miss of named inputs of one class in one outline, and its reason
+# opens with
+#   inputs: NAME FIGURE ns, NAME FIGURE ns, ...;
+# where NAME is one macro input (u_queue_low/u_macro/addr0[5]) or one macro port, which names each
+# of its bits (u_queue_high/u_macro/csb1, u_queue_low/u_macro/addr0), and FIGURE is the most slew
+# in ns that the named input may have in any mode and corner. A named input up to its figure is
+# reported OPEN. Any other input over the limit fails, and so does a named input over its figure.
+# So that each row states the miss as measured, a row that cannot be read, a name that is no input
+# of the row's class or is named twice, a name whose inputs are within the limit everywhere, and a
+# figure above the worst that its inputs measure all fail too. Rows of the other outline are left
+# to its own verdict. The fault test reads no list (SRAM_SLEW_PENDING=/dev/null), then the
+# project's list.
 set pending_file [expr {[info exists ::env(SRAM_SLEW_PENDING)] ? $::env(SRAM_SLEW_PENDING) : "signoff/pending"}]
-set pending [dict create]
-if {[file exists $pending_file]} {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] \n] {
-    set key [lindex [regexp -inline {^\S+} $line] 0]
-    if {$key eq "" || [string match #* $key] || [string match *:* $key]} continue
-    dict set pending $key [string trim [string range $line [string length $key] end]]
-  }
-  close $channel
+if {![file readable $pending_file]} {
+  error "sram_slew: no pending list $pending_file"
 }
-set failed_keys {}
+set channel [open $pending_file]
+set pending_lines [split [read $channel] \n]
+close $channel
+# Each entry: row key, class, name, figure
+set entries {}
+foreach line $pending_lines {
+  set key [lindex [regexp -inline {^\S+} $line] 0]
+  if {$key eq "" || [string match #* $key] || [string match *:* $key]} continue
+  if {![string match sram_slew_*_$variant $key]} continue
+  set reason [string trim [string range $line [string length $key] end]]
+  set class [string range $key [string length sram_slew_] end-[string length _$variant]]
+  if {![dict exists $classes $class]} {
+    fail "pending row $key: the key names no class of input ([join [dict keys $classes] {, }])"
+    continue
+  }
+  if {![regexp {^inputs: ([^;]+);} $reason -> clause]} {
+    fail "pending row $key: the reason does not open with 'inputs: NAME FIGURE ns, ...;'"
+    continue
+  }
+  foreach item [split $clause ,] {
+    set item [string trim $item]
+    if {![regexp {^(\S+/[A-Za-z0-9_]+(?:\[[0-9]+\])?) ([0-9]+\.[0-9]+) ns$} $item -> name figure]} {
+      fail "pending row $key: '$item' is not 'NAME FIGURE ns'"
+      continue
+    }
+    set bus [regsub {\[[0-9]+\]$} [lindex [split $name /] end] ""]
+    if {$bus ni [dict get $classes $class]} {
+      fail "pending row $key: $name is no $class input"
+      continue
+    }
+    lappend entries [list $key $class $name $figure]
+  }
+}
 
-proc fail {key text} {
-  if {[dict exists $::pending $key]} {
-    puts "OPEN $text \[$key: [dict get $::pending $key]\]"
-    incr ::open_items
-  } else {
-    puts "FAIL $text \[$key\]"
-    incr ::failures
-  }
-  if {$key ni $::failed_keys} {
-    lappend ::failed_keys $key
-  }
+# Whether an entry's name covers an input: the input itself, or the port that it is a bit of
+proc covers {name pin} {
+  return [expr {$pin eq $name || [regsub {\[[0-9]+\]$} $pin ""] eq $name}]
 }
 
 # Tables
@@ -149,7 +183,7 @@ foreach mode $modes {
   foreach corner $corners {
     set file [table_file $mode $corner]
     if {![file exists $file]} {
-      fail sram_slew_tables_$variant "table $mode $corner: $file is missing"
+      fail "sram_slew_tables_$variant: table $mode $corner: $file is missing"
       continue
     }
     set channel [open $file]
@@ -157,7 +191,7 @@ foreach mode $modes {
     close $channel
     set rows [lrange $lines 1 end-1]
     if {[lindex $lines 0] ne $header || [lindex $lines end] ne "end [llength $rows] pins"} {
-      fail sram_slew_tables_$variant "table $mode $corner: $file is not a whole sram_slew table"
+      fail "sram_slew_tables_$variant: table $mode $corner: $file is not a whole sram_slew table"
       continue
     }
     set pins {}
@@ -166,7 +200,7 @@ foreach mode $modes {
       set pattern {^(\S+) (\S+) (\S+) (\S+) ([0-9]+\.[0-9]+) ([0-9]+\.[0-9]+) ([01-])$}
       if {![regexp $pattern $row -> row_mode row_corner class pin rise fall constant]
           || $row_mode ne $mode || $row_corner ne $corner || ![dict exists $classes $class]} {
-        fail sram_slew_tables_$variant "table $mode $corner: line '$row' is not understood"
+        fail "sram_slew_tables_$variant: table $mode $corner: line '$row' is not understood"
         set bad 1
         break
       }
@@ -183,7 +217,7 @@ foreach mode $modes {
     if {$reference eq ""} {
       set reference $pins
     } elseif {$pins ne $reference} {
-      fail sram_slew_tables_$variant "table $mode $corner: the inputs differ from those of the first table"
+      fail "sram_slew_tables_$variant: table $mode $corner: the inputs differ from those of the first table"
     }
   }
 }
@@ -201,7 +235,7 @@ dict for {class buses} $classes {
         continue
       }
       if {![dict exists $figures $mode $corner $class]} {
-        fail sram_slew_tables_$variant "$mode $corner $class: no input of this class"
+        fail "sram_slew_tables_$variant: $mode $corner $class: no input of this class"
         lappend summary [format "%-13s %-6s %-13s %5d %5s %8s %8s %8.3f  %-7s %s" $class $mode $corner 0 - - - \
           $limit FAIL "no input"]
         continue
@@ -228,7 +262,7 @@ dict for {class buses} $classes {
           incr over
           set edge [expr {$rise >= $fall ? "rise" : "fall"}]
           set text [format "%s %s %s %s: %.4f ns (%s) over %.3f ns" $mode $corner $class $pin $slew $edge $limit]
-          lappend over_lines [list $slew $text sram_slew_${class}_$variant]
+          lappend over_lines [list $slew $text $class $pin]
         }
       }
       lassign $worst slew edge pin
@@ -242,7 +276,7 @@ set over_lines [lsort -real -decreasing -index 0 $over_lines]
 
 set macros [lsort -unique [lmap entry $reference { regsub {/[^/]+$} [lindex $entry 1] "" }]]
 if {[llength $macros] != $macro_count} {
-  fail sram_slew_tables_$variant "tables: inputs of [llength $macros] macros, expected $macro_count"
+  fail "sram_slew_tables_$variant: tables: inputs of [llength $macros] macros, expected $macro_count"
 }
 
 set channel [open $slew_out/sram_slew.rpt w]
@@ -261,21 +295,80 @@ if {[llength $over_lines]} {
 close $channel
 puts [join $summary \n]
 
-# Inputs over the limit, worst first
-foreach line $over_lines {
-  lassign $line slew text key
-  fail $key $text
+# Entries of the pending list against the tables: each name must be an input of its class, named
+# by one entry only, and over the limit somewhere, and its figure must be the worst that it
+# measures.
+set entry_count [llength $entries]
+foreach entry $entries {
+  lassign $entry key class name figure
+  set named {}
+  foreach item $reference {
+    lassign $item item_class pin
+    if {$item_class eq $class && [covers $name $pin]} {
+      lappend named $pin
+    }
+  }
+  if {![llength $named]} {
+    fail "pending row $key: $name is no $class input of the tables"
+    incr stale
+    continue
+  }
+  set worst 0.0
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach pin $named {
+        if {[dict exists $figures $mode $corner $class $pin]} {
+          lassign [dict get $figures $mode $corner $class $pin] rise fall
+          set worst [expr {max($worst, $rise, $fall)}]
+        }
+      }
+    }
+  }
+  if {$worst <= $limit} {
+    fail "pending row $key: $name is within $limit ns everywhere (worst [format %.4f $worst] ns): take it off the row"
+    incr stale
+  } elseif {$figure > $worst} {
+    fail "pending row $key: $name is listed up to $figure ns but measures at most [format %.4f $worst] ns: list that figure"
+    incr stale
+  }
 }
-
-set stale {}
-dict for {key reason} $pending {
-  if {[string match sram_slew_*_$variant $key] && $key ni $failed_keys} {
-    puts "FAIL $key is listed as pending but passes: remove its row"
-    lappend stale $key
+foreach item $reference {
+  lassign $item class pin
+  set naming {}
+  foreach entry $entries {
+    if {[lindex $entry 1] eq $class && [covers [lindex $entry 2] $pin]} {
+      lappend naming [lindex $entry 2]
+    }
+  }
+  if {[llength $naming] > 1} {
+    fail "pending list: $class input $pin is named [llength $naming] times ([join $naming {, }])"
   }
 }
 
-puts "sram_slew $variant: $failures failures, $open_items open, [llength $stale] stale pending rows"
-if {$failures || [llength $stale]} {
+# Inputs over the limit, worst first
+foreach line $over_lines {
+  lassign $line slew text class pin
+  set entry ""
+  foreach candidate $entries {
+    if {[lindex $candidate 1] eq $class && [covers [lindex $candidate 2] $pin]} {
+      set entry $candidate
+      break
+    }
+  }
+  if {$entry eq ""} {
+    fail "$text, named by no pending row \[sram_slew_${class}_$variant\]"
+    continue
+  }
+  lassign $entry key - name figure
+  if {$slew > $figure} {
+    fail "$text and over the $figure ns that pending row $key lists for $name"
+  } else {
+    puts "OPEN $text \[$key: $name up to $figure ns\]"
+    incr open_items
+  }
+}
+
+puts "sram_slew $variant: $failures failures, $open_items open, $stale stale of $entry_count pending entries"
+if {$failures} {
   exit 1
 }
