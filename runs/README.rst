@@ -57,7 +57,10 @@ and run H3 builds T12d's hand-off views, neither with a row. Run S38 signs off T
 without ``--record``, and runs S39 and S40 sign off T12d's narrow and first outlines with it. Run
 T13 tries the trunk at three times the spacing, T14 a tree without branch copies and T15 an ECO that takes the copy off its hub; none is kept. T16 adds the balance of the moved heads to that ECO and is kept, and runs S41 and S42 sign off its layouts. Run M14 is the release run of commit a184a01 (T12d's layouts), and run M15 that of the commit with the trunk ECO. Runs Q1 and Q2 compute figures of
 the specification, run V3 runs the gate-level stand-in on T12d's netlists, and run V4 the project's other own
-checks; none changes a layout, so none has a row.
+checks; none changes a layout, so none has a row. Run H4 measures the SRAM input slew on T16's hand-off views
+with the pending rows that name their inputs, run V5 runs the tests of that verdict on release
+2.1's verdict, and run S43 tries sign-off's gate-level item again on T16's first outline; none
+changes a layout, so none has a row.
 
 .. list-table::
    :header-rows: 1

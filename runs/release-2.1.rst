@@ -478,3 +478,80 @@ Sign-off of the first outline in M15, its check lines (cut at 100 characters)::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL collision_resolver (not signed off): 29 passed; failed: gatesim; not applicable: frozen
 
+
+SRAM input slew by named input
+==============================
+
+Release 2.1's verdict of ``make sram-slew`` read a row of ``signoff/pending`` keyed by a class of
+input and an outline (``sram_slew_address_base`` and so on) as opening every input of that class,
+at any slew. While the three rows stood, no address input of either outline and no chip select of
+the narrow outline was held to any figure, and the fault test, which read no list, could not show
+it. Commit af4ac3f makes each row name its inputs with a figure for each (specification, section
+SRAM inputs); the verdict opens a named input up to its figure and fails every other input over
+0.1 ns, a named input over its figure, and a row that does not state the miss as measured.
+
+Run H4 is ``make VARIANT=base sram-slew-fails sram-slew`` (4 min 55 s) and ``make VARIANT=narrow
+sram-slew`` (1 min 59 s) at commit af4ac3f, on release 2.1's hand-off views of T16's layouts as
+run M15 built them (SHA-256 of both DEFs equal to T16's above). Its twelve tables are equal byte
+for byte to M15's, so the worst figures of each class are those of the table under run H3 to four
+digits, and the rows now name exactly the inputs over 0.1 ns, each with its worst slew, a rise at
+ss in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Inputs and figures (ns)
+   * - ``sram_slew_address_base``
+     - ``u_queue_low/u_macro/addr0[5]`` 0.1368, ``addr0[3]`` 0.1211, ``addr0[1]`` 0.1135,
+       ``addr0[4]`` 0.1079, ``addr0[2]`` 0.1069, ``addr0[6]`` 0.1031;
+       ``u_work_bank3/u_macro/addr1[2]`` 0.1023
+   * - ``sram_slew_address_narrow``
+     - ``u_queue_high/u_macro/addr1[2]`` 0.1269, ``addr1[1]`` 0.1260, ``addr1[3]`` 0.1042;
+       ``u_queue_low/u_macro/addr0[7]`` 0.1188, ``addr0[5]`` 0.1175, ``addr0[4]`` 0.1072,
+       ``addr0[6]`` 0.1022; ``u_work_bank3/u_macro/addr1[2]`` 0.1012
+   * - ``sram_slew_chip_select_narrow``
+     - ``u_queue_high/u_macro/csb1`` 0.1299
+
+Closing lines of the two verdicts::
+
+   sram_slew base: 0 failures, 14 open, 0 stale of 7 pending entries
+   sram_slew narrow: 0 failures, 18 open, 0 stale of 9 pending entries
+
+The fault test of the first outline puts 0.5 pF on the nets into ``u_queue_low/u_macro/addr1[2]``,
+which no row names, and ``u_queue_low/u_macro/addr0[4]``, which the address row names at
+0.1079 ns. With no list the copy fails on 24 lines: the 14 of the views and both loaded inputs at
+every corner in both modes. With the project's list it fails on those 12 lines alone (1.6314 and
+1.0716 ns at ss, 1.0476 and 0.7263 ns at tt, 0.7988 and 0.5704 ns at ff), and the other 12 lines
+over 0.1 ns are open::
+
+   sram_slew base: 12 failures, 12 open, 0 stale of 7 pending entries
+
+``make sram-slew-verdict`` runs ten cases of tables and pending lists of the test's own in a few
+seconds, and all ten give their listed lines and exit status at commit af4ac3f.
+
+Run V5 runs the same tests on release 2.1's verdict (``scripts/sram_slew.tcl`` of commit 11dc6aa)
+in a copy of the checkout at af4ac3f, with H4's tables and views. ``make sram-slew-verdict``
+passes two of the ten cases (the listed inputs at their figures, with and without a list) and
+fails the other eight. The case of an unnamed address input at 0.5 ns at ss beside a listed macro
+side gives::
+
+   FAIL case unnamed_input
+     exit status 0, expected 1
+     missing: FAIL func ss_100C_1v60 address u_sample_bank1/u_macro/addr0[3]
+     missing: FAIL shift ss_100C_1v60 address u_sample_bank1/u_macro/addr0[3]
+
+``make VARIANT=base sram-slew-fails`` passes its part without a list and fails its part with the
+project's list, where the old verdict reported the 12 loaded lines open and exited 0::
+
+   sram-slew-fails: with signoff/pending the verdict exits 0 on the faulty views; missed failures (-) and failures of no loaded input (+):
+   - func ff_n40C_1v95 address u_queue_low/u_macro/addr0[4]
+   - func ff_n40C_1v95 address u_queue_low/u_macro/addr1[2]
+
+and ten more such lines, of the same two inputs at the other corners and in the other mode.
+
+Run S43 tries sign-off's gate-level item again with the installed sign-off command (version
+1.6d): ``signoff run signoff/collision_resolver.toml --only gatesim`` on T16's first outline, in a
+checkout of the release commit, with an output folder of its own. As in S41, every run fails only
+from all ones at time zero, at ``u_queue_high/u_macro`` (a read and a write of address 255), 0 of
+24 items pass and the item stays OPEN on its ``tool:`` row.

@@ -22,22 +22,23 @@ the band's ends, and the capture corridor between the second and third columns.
 
 ## Release 2.1
 
-Release 2.1 mends three defects of release 2.0's RTL that show at the ports, holds every SRAM
-input to 0.1 ns of slew, and lays both outlines out again from one new synthesized netlist (51,208
-cells). The mends (specification, sections Error handling, Packet table and Decision):
+Release 2.1 holds every SRAM input to 0.1 ns of slew but the inputs listed below, and lays both
+outlines out again from one new synthesized netlist (51,208 cells). Its RTL differs from release
+2.0's at the ports in three rules (specification, sections Error handling, Packet table and
+Decision):
 
-- After a core reset in mid-window, a demodulator bank that offers its next descriptor only after
-  the cut window's `tlast` (or at the start of each window) hung ingress for good. A first sample
-  now waits only for a descriptor that is held, arriving or offered, so such a remainder is read at
-  one sample a cycle and dropped with one code-3 record.
-- A `TOLERANCE` write inside a decision could give a resolved bit that neither value gives. A
-  decision now takes `TOLERANCE` and `CONTROL` once, in its first table cycle.
-- Symbol ticks every 1 or 2 cycles starved the configuration port's table reads and clears for
-  good. An access now waits only for the ticks that were pending when it arrived.
+- A first sample that comes with no descriptor held or offered is taken at once and matched
+  against none, so the rest of a window cut by a core reset is read to its `tlast` at one sample
+  a cycle and dropped with one code-3 record, whatever order the demodulator bank keeps for its
+  descriptors.
+- A decision takes `TOLERANCE` and `CONTROL` once, in the first cycle of its scan of the table,
+  so a write that takes effect later in the decision applies from the next decision.
+- A configuration read or clear of the table waits only for the symbol ticks that were pending or
+  in progress when it arrived, so it is served at every tick period.
 
-Each mend has a unit test that fails without it (`make defects-fail` puts each defect back and
-requires its own test to fail), and `make release-equiv` proves the RTL equal to release 1.1's
-with the same three mends, at every port and macro pin with every clock gate passing its clock.
+Each rule has a unit test, and `make defects-fail` builds the RTL without each rule in turn and
+requires that rule's test to fail. `make release-equiv` proves the RTL equal to release 1.1's with
+the same three rules, at every port and macro pin with every clock gate passing its clock.
 Every SRAM input but the clocks gets a buffer of its own beside its pin, and `make sram-slew`
 measures each class of input at every corner and mode on the delivered views (specification,
 section SRAM inputs). The gate-level stand-in runs every test of the top-level testbench from all
@@ -63,7 +64,7 @@ below; every own step passes. Record `runs/release-2.1.rst`.
 | hold 50 ps at the slow and fast corners | +0.096 ns | +0.078 ns | M15 |
 | latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.809 ns | 2.823 ns | M15 (clock report) |
 | trunk slew at ss at most 0.35 ns, root to taps | 336.8 ps | 305.5 ps | M15 (clock report) |
-| SRAM inputs at most 0.1 ns at every corner, worst rise at ss (the views ask for 0.04 ns) | address 0.137 ns, missed on 7 inputs (open); chip select 0.074, write enable 0.078, data 0.075 ns; every mask input tied | address 0.127 ns, missed on 8 inputs, and chip select 0.130 ns on one (open); write enable 0.074, data 0.088 ns; every mask input tied | M15 |
+| SRAM inputs at most 0.1 ns at every corner, worst rise at ss (the views ask for 0.04 ns) | address 0.1368 ns; 7 inputs over 0.1 ns, each listed with its figure (open); chip select 0.074, write enable 0.078, data 0.075 ns; every mask input tied | address 0.1269 ns; 8 inputs over 0.1 ns, and one chip select at 0.1299 ns, each listed with its figure (open); write enable 0.074, data 0.088 ns; every mask input tied | M15, H4 |
 | pass of at most 1,300 cycles | 1,242 | 1,242 | M15 |
 | every locked limit, SIGNOFF PASS with the release bars | FAIL on the listed gate-level item alone | FAIL on the listed gate-level item alone | M15 |
 
@@ -81,15 +82,19 @@ limit (runs T13 to T15, in the record).
 
 ### Open in release 2.1
 
-- Sign-off's gate-level runs from an all-ones start (`tool:`), as in release 2.0: each gated
-  clock net is filled with ones before its first evaluation and falls at time zero, so the SRAM
-  model sees a read and a write of address 255 and stops. `make gatesim` stands in: every test of
+- Sign-off's gate-level runs from an all-ones start (`tool:`), as in release 2.0 and again with
+  the installed sign-off command 1.6d (run S43): each gated clock net is filled with ones before
+  its first evaluation and falls at time zero, so the SRAM model sees a read and a write of
+  address 255 and stops. `make gatesim` stands in: every test of
   the testbench from all ones and from three random starts on the synthesized netlist and on both
   routed netlists (144 runs), failing `make signoff` on any run that does not pass; all pass.
 - SRAM inputs on a macro side that faces the core's west or east edge, where no row lies beside
   the macro: their buf_16 drivers stand at the macro's corner, 150 to 200 um from the pins, and a
   single buffer into 30 to 50 fF of wire gives about 0.1 ns of rise at ss before the wire adds its
-  own. Four layouts tried the limit (T12a to T12d); the rows stand in `signoff/pending`.
+  own. Four layouts tried the limit (T12a to T12d). The rows in `signoff/pending` name the 7
+  address inputs of the first outline (0.1023 to 0.1368 ns) and the 8 address inputs (0.1012 to
+  0.1269 ns) and one chip select (0.1299 ns) of the narrow one, each with its figure at ss (run
+  H4); `make sram-slew` fails any other SRAM input over 0.1 ns and a listed input over its figure.
 - The latest core_clk sink against 15% over the shortest insertion delay, as in release 2.0.
 
 ## Release 2.0
@@ -417,15 +422,16 @@ make ci
 
 runs the landing check: the reference model's self-test and the generated files, the unit
 testbenches with the wrapper bench's, the ingress bench's and the classifier bench's fault tests
-and the defect tests of release 2.1 (`make defects-fail`), a four-state check that
-no control output is unknown after reset, the function sign-off (design, bench, mutants and
-coverage), synthesis and placement of both outlines, the equivalence check of the placed netlists,
+and the tests of release 2.1's three rules, each failing without its rule (`make defects-fail`),
+a four-state check that no control output is unknown after reset, the function sign-off (design,
+bench, mutants and coverage), synthesis and placement of both outlines, the equivalence check of the placed netlists,
 a scan flush through every chain of both placed netlists with a broken copy that must fail, early
 sign-off of both placed outlines, the floorplan check with its failing input, the supply feed
 tables with a broken grid that must fail, the pin comparison of the two outlines with its failing
 input, the mutant proofs with their failing inputs, and the proof of release 2.1's RTL against
-release 1.1's with the same three mends, with its failing input. It takes about 25 minutes on 15
-cores.
+release 1.1's with the same three rules, with its failing input, and the SRAM input slew verdict
+on tables of its own cases (`make sram-slew-verdict`), each of which must give the failures and
+open items that it lists. It takes about 25 minutes on 15 cores.
 
 ```
 make signoff
@@ -452,6 +458,7 @@ Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, 
 `make gatesim`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
 `make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
 `make classifier-mutants-fails`, `make defects-fail`, `make VARIANT=base sram-slew`,
+`make VARIANT=base sram-slew-fails`, `make sram-slew-verdict`,
 `make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
 supply-feeds`, `make VARIANT=base check-liberty`, `make VARIANT=base check-sdc` and `make
 mutant-proofs`. A functional ECO on a released layout comes as patches in `eco/NAME` and runs with
