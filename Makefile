@@ -270,11 +270,13 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	@grep -E "^(OPEN|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log
 
 # The check must refuse a placed design with a turned macro, a lost chain and a moved pin, and
-# fail on exactly the items that these faults break. The moved pin also leaves the pin list.
+# fail on exactly the items that these faults break. The moved pin also leaves the pin list. The
+# check reads a list of the test's own, whose rows for the turned macro and the moved pin must not
+# open them: one bounds an item that has no figure, the other gives no figure.
 FAULTS := tests/cases/floorplan_faults
 check-floorplan-fails: $(LAYOUT_DIR)/3_place.odb
 	sh $(FAULTS)/make_faulty_def.sh $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/faulty.def
-	! CHECK_DEF=$(LAYOUT_DIR)/faulty.def $(FLOW_ENV) \
+	! CHECK_DEF=$(LAYOUT_DIR)/faulty.def FLOORPLAN_PENDING=$(FAULTS)/pending $(FLOW_ENV) \
 		$(call run_router,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_faulty.log)
 	sed -n 's/^FAIL .*\[\(floorplan_[a-z0-9_]*\)\]$$/\1/p' $(LAYOUT_DIR)/check_floorplan_faulty.log | sort -u \
 		> $(LAYOUT_DIR)/check_floorplan_faulty.keys
@@ -672,6 +674,7 @@ ci:
 	$(call ci_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call ci_step,release,release-equiv release-equiv-fails)
 	$(call ci_step,sram_slew,sram-slew-verdict)
+	$(call ci_step,pending,pending-verdict)
 	@echo "CI passed"; cat $(CI_LOG)/summary.txt
 
 # Four-state reset check
@@ -1125,8 +1128,8 @@ signoff:
 	$(call signoff_step,scan_base,VARIANT=base SCAN_NETLIST=$(FLOW_BUILD)/base/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,scan_narrow,VARIANT=narrow SCAN_NETLIST=$(FLOW_BUILD)/narrow/6_eco.v scan-flush scan-flush-fails)
 	$(call signoff_step,gatesim,-k -j 14 gatesim gatesim-fails)
-	$(call signoff_step,clock_base,VARIANT=base clock-report clock-report-fails)
-	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails)
+	$(call signoff_step,clock_base,VARIANT=base pending-verdict clock-report clock-report-fails clock-report-pending)
+	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails clock-report-pending)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
 	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
@@ -1223,6 +1226,38 @@ clock-report-fails: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
 	diff $(CLOCK_FAULTS)/expected_failures.txt $(CLOCK_DIR)/faulty.keys
 	grep -E "^FAIL .* core_clk_hub_1_1 [0-9.]+ ps .*\[clock_trunk_slew_$(VARIANT)\]$$" $(CLOCK_DIR)/faulty/verdict.log
 	@grep -E "^FAIL" $(CLOCK_DIR)/faulty/verdict.log
+
+# The clock report's own tables with core_clk's latest sink at ss moved later, judged with the
+# project's list (specification, section Clocking): at the figure that the row
+# clock_insertion_bound_VARIANT lists, the bound must stay open and the verdict pass; 0.001 ns
+# later, at 2.950 ns and at 2.999 ns, all within the 3.0 ns limit, it must fail on the bound alone.
+# Without such a row, each later sink must fail on the bound as well.
+CLOCK_PENDING_CASES := tests/cases/clock_pending
+.PHONY: clock-report-pending
+clock-report-pending: $(CLOCK_DB) $(SRAM_LIBS) $(SRAM_LAYOUT_LEFS)
+	@test -f $(CLOCK_REPORT)/sinks_ss_100C_1v60_func.txt || \
+		{ echo "clock-report-pending: no tables in $(CLOCK_REPORT) (make clock-report)"; exit 1; }
+	@figure=$$(sed -n 's/^clock_insertion_bound_$(VARIANT)  *up to: \([0-9.]*\) ns;.*$$/\1/p' signoff/pending); \
+	if [ -n "$$figure" ]; then \
+		cases="$$figure $$(awk -v f=$$figure 'BEGIN { printf "%.3f", f + 0.001 }') 2.950 2.999"; \
+	else \
+		figure=-; cases="2.950 2.999"; \
+	fi; \
+	misses=0; \
+	for value in $$cases; do \
+		out=$(CLOCK_DIR)/pending/$$value; \
+		sh $(CLOCK_PENDING_CASES)/set_latest.sh $(CLOCK_REPORT) $$out $$value || exit 1; \
+		$(call clock_verdict,$(CLOCK_DB),$$out); status=$$?; \
+		sh $(CLOCK_PENDING_CASES)/check.sh $$out/verdict.log $$status $$value $$figure $(VARIANT) || misses=$$((misses + 1)); \
+	done; \
+	echo "clock-report-pending $(VARIANT): $$misses of $$(echo $$cases | wc -w) cases missed"; \
+	[ $$misses -eq 0 ]
+
+# The verdict of an item against the rows of a pending list, as the clock report and the floorplan
+# check give it (scripts/pending_rows.tcl), on cases of its own and on the project's rows
+.PHONY: pending-verdict
+pending-verdict:
+	tclsh tests/cases/pending_verdict/run.tcl scripts/pending_rows.tcl tests/cases/pending_verdict signoff/pending
 
 # Power of a sign-off run by group, from its power per instance and the clock report's tree cells,
 # with the macros' clock-pin share at the workload's port activity

@@ -738,7 +738,8 @@ Open items and limitations
 Release 2.1 lists these items in ``signoff/pending``, which the README gives with their figures:
 sign-off's gate-level runs from an all-ones start (a fault of the sign-off simulation, with ``make
 gatesim`` in its place), the clock report's latest sink against 15% over the shortest insertion
-delay (design review DR51), and the SRAM inputs on a macro side that faces the core's edge, each
+delay, 2.587 ns (2.809 ns in the first outline and 2.823 ns in the narrow one, each row opening the
+bound up to its figure; design review DR51), and the SRAM inputs on a macro side that faces the core's edge, each
 named with its figure, up to 0.1368 ns of slew at ss against 0.1 ns (specification, section SRAM
 inputs). The limitations below remain in both revisions, and
 none of them changes a pin, a budget or a feed point. Rows whose source is a release 1.0 run keep

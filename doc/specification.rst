@@ -1584,7 +1584,13 @@ tree, without the trunk's routed delay in its balance and without delay buffers 
 ``scripts/report_clock_tree.tcl`` reports the insertion delay at every sink at each corner in both
 modes, on the wires as sign-off extracts them, with the tree's stages to the earliest and latest
 sink, and fails if a sink has no arrival, a macro clock pin is missing or hangs off the register
-tree, or a register is not a sink.
+tree, or a register is not a sink. An item that a row of ``signoff/pending`` lists is reported
+open up to the figure that the row's reason opens with (``up to: 2.809 ns;``) and fails above it.
+It fails below that figure too, since the row must state the miss as measured, and so do an item
+that has no figure, such as a missing arrival, and a row that gives none. The insertion bound's
+rows give the latest sink of release 2.1's layouts, 2.809 ns in the first outline and 2.823 ns in
+the narrow one, so a later sink fails the report although it is within 3.0 ns. The floorplan check
+reads its rows of the list the same way.
 
 Clock gating uses one ``clock_gate`` per unit enable, one per SRAM port (section Memories and bank
 mapping) and one per group of free registers that release 2.0's survey qualified (below). The

@@ -14,30 +14,23 @@ set failures 0
 set open_items 0
 
 # Pending misses
-# Rows of signoff/pending whose key has no colon are ours: a failing item listed there is
-# reported OPEN and does not fail the check. A listed item that now passes must be removed.
-set pending [dict create]
-if {[file exists signoff/pending]} {
-  set channel [open signoff/pending]
-  foreach line [split [read $channel] \n] {
-    set key [lindex [regexp -inline {^\S+} $line] 0]
-    if {$key eq "" || [string match #* $key] || [string match *:* $key]} continue
-    dict set pending $key [string trim [string range $line [string length $key] end]]
-  }
-  close $channel
-}
+# A failing item that a row of signoff/pending lists is reported OPEN up to the figure that the row
+# gives, and fails above it (scripts/pending_rows.tcl states the rule). A listed item that passes
+# must be removed. FLOORPLAN_PENDING names another list, for the fault test.
+source [file join [file dirname [info script]] pending_rows.tcl]
+set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "signoff/pending"}]
+set pending [pending_rows $pending_file]
 set failed_keys {}
 
-proc verdict {item ok text} {
+# measured: the item's figure and unit, or empty for an item that has none
+proc verdict {item ok text {measured {}}} {
   set key floorplan_${item}_$::variant
-  if {$ok} {
-    puts "PASS $text"
-  } elseif {[dict exists $::pending $key]} {
-    puts "OPEN $text \[$key: [dict get $::pending $key]\]"
+  lassign [pending_verdict $::pending $key $ok $text $measured] status line
+  puts $line
+  if {$status eq "OPEN"} {
     incr ::open_items
     lappend ::failed_keys $key
-  } else {
-    puts "FAIL $text \[$key\]"
+  } elseif {$status eq "FAIL"} {
     incr ::failures
     lappend ::failed_keys $key
   }
@@ -153,7 +146,8 @@ verdict freeze_utilization $freeze_ok [format "utilization at freeze %.2f%% (wan
 
 # Placement and repair may add 10 points to the utilization at freeze.
 set utilization_limit [expr {$variant eq "narrow" ? 58.0 : 53.0}]
-verdict utilization [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%% (at most %.0f%% once placed)" $utilization $utilization_limit]
+verdict utilization [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%% (at most %.0f%% once placed)" $utilization $utilization_limit] \
+  [list $utilization %]
 
 # Region density of the units' own cells
 # The flow reports the density at freeze, before placement, against the 60% limit. Here the units
@@ -189,7 +183,8 @@ foreach region [$block getRegions] {
     }
   }
   set density [expr {$free > 0 ? 100.0 * $member / $free : 100.0}]
-  verdict region_[$region getName]_density [expr {$density <= $region_limit}] [format "region %s holds %.1f%% of its free area in its units' cells (at most %.0f%%)" [$region getName] $density $region_limit]
+  verdict region_[$region getName]_density [expr {$density <= $region_limit}] [format "region %s holds %.1f%% of its free area in its units' cells (at most %.0f%%)" [$region getName] $density $region_limit] \
+    [list $density %]
   verdict region_[$region getName]_members [expr {$outside == 0}] "region [$region getName]: $outside member cells outside it"
 }
 
@@ -208,7 +203,8 @@ if {$band_density eq ""} {
   error "check_floorplan: no band_logic line in $layout_dir/3_place_freeze_density.rpt"
 }
 verdict band_density [expr {$band_density <= $band_budget}] \
-  [format "band holds %.1f%% of its free area at freeze (at most %.0f%%)" $band_density $band_budget]
+  [format "band holds %.1f%% of its free area at freeze (at most %.0f%%)" $band_density $band_budget] \
+  [list $band_density %]
 
 # Keep-outs: the soft blockages over the gaps, the edge channels and the corridor hold no logic but
 # buffers, hold delay cells, antenna diodes, taps, ties, the capture stages and the gates that drive

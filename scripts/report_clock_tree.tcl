@@ -441,32 +441,24 @@ set failures 0
 set open_items 0
 
 # Pending misses
-# Rows of signoff/pending whose key has no colon are the project's own. A failing item listed
-# there is reported OPEN and does not fail the check. A listed item that passes must be removed.
-# The fault test reads no list (CLOCK_PENDING=/dev/null), so that every item its faults break fails.
+# A failing item that a row of signoff/pending lists is reported OPEN up to the figure that the row
+# gives, and fails above it (scripts/pending_rows.tcl states the rule). A listed item that passes
+# must be removed. The fault test reads no list (CLOCK_PENDING=/dev/null), so that every item its
+# faults break fails.
+source [file join [file dirname [info script]] pending_rows.tcl]
 set pending_file [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
-set pending [dict create]
-if {[file exists $pending_file]} {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] \n] {
-    set key [lindex [regexp -inline {^\S+} $line] 0]
-    if {$key eq "" || [string match #* $key] || [string match *:* $key]} continue
-    dict set pending $key [string trim [string range $line [string length $key] end]]
-  }
-  close $channel
-}
+set pending [pending_rows $pending_file]
 set failed_keys {}
 
-proc verdict {item ok text} {
+# measured: the item's figure and unit, or empty for an item that has none
+proc verdict {item ok text {measured {}}} {
   set key clock_${item}_$::variant
-  if {$ok} {
-    puts "PASS $text"
-  } elseif {[dict exists $::pending $key]} {
-    puts "OPEN $text \[$key: [dict get $::pending $key]\]"
+  lassign [pending_verdict $::pending $key $ok $text $measured] status line
+  puts $line
+  if {$status eq "OPEN"} {
     incr ::open_items
     lappend ::failed_keys $key
-  } else {
-    puts "FAIL $text \[$key\]"
+  } elseif {$status eq "FAIL"} {
     incr ::failures
     lappend ::failed_keys $key
   }
@@ -654,10 +646,11 @@ foreach mode [dict keys $mode_constraints] {
   }
 }
 verdict insertion [expr {$latest_core > 0 && $latest_core <= $insertion_limit}] \
-  [format "core_clk's latest sink at ss_100C_1v60 %.3f ns at %s (at most %.1f ns)" $latest_core $latest_core_pin $insertion_limit]
+  [format "core_clk's latest sink at ss_100C_1v60 %.3f ns at %s (at most %.1f ns)" $latest_core $latest_core_pin $insertion_limit] \
+  [list $latest_core ns]
 verdict insertion_bound [expr {$latest_core > 0 && $latest_core <= 1.15 * $shortest_insertion}] \
   [format "core_clk's latest sink at ss_100C_1v60 %.3f ns (at most 15%% over the shortest, %.2f ns: %.3f ns)" \
-    $latest_core $shortest_insertion [expr {1.15 * $shortest_insertion}]]
+    $latest_core $shortest_insertion [expr {1.15 * $shortest_insertion}]] [list $latest_core ns]
 
 # Trunk slew
 # Every stage from the root to the taps must keep its net within 0.35 ns at the slow corner (the
@@ -687,7 +680,8 @@ if {![llength $trunk_rows]} {
   set text [format "%d stages of core_clk's trunk, root to taps, within %.2f ns at ss_100C_1v60 (worst %.1f ps at %s, %s)" \
     [llength $trunk_rows] [expr {$trunk_limit_ps / 1000}] $worst $inst $pin]
 }
-verdict trunk_slew [expr {[llength $trunk_rows] && ![llength $over]}] $text
+verdict trunk_slew [expr {[llength $trunk_rows] && ![llength $over]}] $text \
+  [expr {[llength $trunk_rows] ? [list [lindex $worst_trunk 0] ps] : {}}]
 
 set leaf_slew {0.0 -}
 foreach mode [dict keys $mode_constraints] {

@@ -95,7 +95,10 @@ limit (runs T13 to T15, in the record).
   address inputs of the first outline (0.1023 to 0.1368 ns) and the 8 address inputs (0.1012 to
   0.1269 ns) and one chip select (0.1299 ns) of the narrow one, each with its figure at ss (run
   H4); `make sram-slew` fails any other SRAM input over 0.1 ns and a listed input over its figure.
-- The latest core_clk sink against 15% over the shortest insertion delay, as in release 2.0.
+- The latest core_clk sink against 15% over the shortest insertion delay (2.587 ns): 2.809 ns in
+  the first outline and 2.823 ns in the narrow one (M15, C25), for the cause of release 2.0's
+  (design review DR51). Each outline's row in `signoff/pending` opens the bound up to its figure;
+  `make clock-report` fails a later sink. The floorplan check reads its rows the same way.
 
 ## Release 2.0
 
@@ -429,9 +432,10 @@ a scan flush through every chain of both placed netlists with a broken copy that
 sign-off of both placed outlines, the floorplan check with its failing input, the supply feed
 tables with a broken grid that must fail, the pin comparison of the two outlines with its failing
 input, the mutant proofs with their failing inputs, and the proof of release 2.1's RTL against
-release 1.1's with the same three rules, with its failing input, and the SRAM input slew verdict
-on tables of its own cases (`make sram-slew-verdict`), each of which must give the failures and
-open items that it lists. It takes about 25 minutes on 15 cores.
+release 1.1's with the same three rules, with its failing input, the SRAM input slew verdict
+on tables of its own cases (`make sram-slew-verdict`), and the verdict that the clock report and
+the floorplan check give a listed item, on cases of its own and on the rows of `signoff/pending`
+(`make pending-verdict`), each of which must give the failures and open items that it lists. It takes about 25 minutes on 15 cores.
 
 ```
 make signoff
@@ -445,7 +449,8 @@ netlists with the RTL (through the synthesized netlist, with faulty copies that 
 scan flush of the routed netlists, the gate-level runs of every test from all ones and from
 three random starts on the synthesized and both routed netlists, the clock tree
 report (insertion delay, skew and slew at every sink, macro clock pins included, at each corner
-and mode, and the trunk's stage slews), the pin comparison and the integration notes' pin tables,
+and mode, and the trunk's stage slews, with its own tables moved to a later latest sink that must
+fail the listed insertion bound, `make clock-report-pending`), the pin comparison and the integration notes' pin tables,
 the unit benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
 the abstract, resolved-constraint and Liberty checks, and the slew at every SRAM input on the
 delivered views (`make sram-slew`). Each of these scripts has a target that
@@ -458,7 +463,8 @@ Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, 
 `make gatesim`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
 `make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
 `make classifier-mutants-fails`, `make defects-fail`, `make VARIANT=base sram-slew`,
-`make VARIANT=base sram-slew-fails`, `make sram-slew-verdict`,
+`make VARIANT=base sram-slew-fails`, `make sram-slew-verdict`, `make pending-verdict`,
+`make VARIANT=base clock-report-pending`,
 `make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
 supply-feeds`, `make VARIANT=base check-liberty`, `make VARIANT=base check-sdc` and `make
 mutant-proofs`. A functional ECO on a released layout comes as patches in `eco/NAME` and runs with
