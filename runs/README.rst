@@ -60,7 +60,10 @@ the specification, run V3 runs the gate-level stand-in on T12d's netlists, and r
 checks; none changes a layout, so none has a row. Run H4 measures the SRAM input slew on T16's hand-off views
 with the pending rows that name their inputs, run V5 runs the tests of that verdict on release
 2.1's verdict, and run S43 tries sign-off's gate-level item again on T16's first outline; none
-changes a layout, so none has a row.
+changes a layout, so none has a row. Run C25 runs the clock report on T16's layouts with the
+pending rows that give their figures, run V6 the floorplan check, run V7 the tests of both
+verdicts on release 2.1's verdicts, and run S44 tries the gate-level item once more; none changes
+a layout, so none has a row.
 
 .. list-table::
    :header-rows: 1

@@ -555,3 +555,87 @@ Run S43 tries sign-off's gate-level item again with the installed sign-off comma
 checkout of the release commit, with an output folder of its own. As in S41, every run fails only
 from all ones at time zero, at ``u_queue_high/u_macro`` (a read and a write of address 255), 0 of
 24 items pass and the item stays OPEN on its ``tool:`` row.
+
+Clock report rows by figure
+===========================
+
+Release 2.1's clock report and floorplan check read a row of ``signoff/pending`` keyed by an item
+and an outline (``clock_insertion_bound_base`` and so on) as opening that item whatever its
+figure. While the insertion-bound rows stood, ``make clock-report`` passed any latest core_clk
+sink from 2.587 ns up to the 3.0 ns limit in either outline, and the fault test, which reads no
+list, could not show it. Commit 4840701 makes each such row open with the figure up to which it
+opens its item (``up to: 2.809 ns;``); the item is open at that figure, to the row's decimals,
+and fails above it and below it, as it does where it has no figure or the row gives none
+(specification, section Clocking). Both checks read the rows through one script of rules.
+
+Run C25 is ``make VARIANT=base clock-report clock-report-fails clock-report-pending`` (199 s) and
+the same for the narrow outline (190 s), side by side at 4 threads at commit 4840701, on T16's
+routed layouts as run M15 built them. Its six sink tables, tree structure, trunk table and report
+of each outline are equal byte for byte to M15's, so the figures are M15's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First outline
+     - Narrow outline
+   * - latest core_clk sink at ss (at most 3.0 ns)
+     - 2.809 ns, PASS
+     - 2.823 ns, PASS
+   * - the same against 15% over the shortest insertion delay, 2.587 ns
+     - 2.809 ns, OPEN up to the row's 2.809 ns
+     - 2.823 ns, OPEN up to the row's 2.823 ns
+   * - worst trunk stage at ss (at most 0.35 ns)
+     - 336.8 ps, PASS
+     - 305.5 ps, PASS
+
+Closing lines of the two verdicts::
+
+   clock_tree base: 0 failures, 1 open, 0 stale pending rows
+   clock_tree narrow: 0 failures, 1 open, 0 stale pending rows
+
+``make clock-report-fails`` fails on its listed keys in both outlines, as before. ``make
+clock-report-pending`` copies the report's tables, sets the latest core_clk sink at ss to the
+row's figure, to 0.001 ns after it, to 2.950 ns and to 2.999 ns, and judges each copy with the
+project's list; in both outlines the figure stays open with exit 0, and the three later sinks fail
+on ``insertion_bound`` alone, the 3.0 ns item passing::
+
+   FAIL core_clk's latest sink at ss_100C_1v60 2.950 ns (at most 15% over the shortest, 2.25 ns: 2.587 ns); 2.950 ns is over the 2.809 ns that its pending row lists [clock_insertion_bound_base]
+   clock-report-pending base: 0 of 4 cases missed
+   clock-report-pending narrow: 0 of 4 cases missed
+
+Each verdict session takes about half a second. ``make pending-verdict`` runs 19 cases of the rules
+in tclsh, on the project's rows and on a list of the test's own, and all 19 give their listed
+status and line.
+
+Run V6 runs the floorplan check at commit 4840701 on the same layouts: ``make VARIANT=base
+check-floorplan check-floorplan-fails pin-list-fails check-routed-fails`` and the check of the
+routed layout (``CHECK_DEF=.../6_eco.def check-floorplan``) in both outlines. Every check ends
+``0 failures, 0 open, 0 stale pending rows``, and each fault test fails on its listed keys. The
+turned macro's and the moved pin's rows of the fault test's own list fail as they should::
+
+   FAIL u_work_bank2/u_macro orientation MY (want R0); this item has no figure, so no pending row can open it [floorplan_macro_orientation_base]
+   FAIL pins on their edges (wrong: host_config_tready); its pending row does not open with 'up to: FIGURE UNIT;' [floorplan_pin_sides_base]
+
+Run V7 runs the same tests on release 2.1's verdicts (``scripts/report_clock_tree.tcl`` and
+``scripts/check_floorplan.tcl`` of commit 1a5d440) in a copy of the checkout at 4840701, with
+C25's tables. ``make clock-report-pending`` misses 3 of its 4 cases in each outline: every later
+sink reads open and the verdict exits 0, as in::
+
+   OPEN core_clk's latest sink at ss_100C_1v60 2.950 ns (at most 15% over the shortest, 2.25 ns: 2.587 ns) [clock_insertion_bound_base: up to: 2.809 ns; ...]
+   clock_tree base: 0 failures, 1 open, 0 stale pending rows
+   clock-report-pending base: 3 of 4 cases missed
+
+The old floorplan check reads ``signoff/pending`` alone, so it was run with the fault test's two
+rows added to that list in the copy: it opens both items, and the fault test fails on the two
+missing keys (``floorplan_macro_orientation_base`` and ``floorplan_pin_sides_base``). The 19
+cases of ``make pending-verdict``, run against the old reading written as the two procedures of
+the rules, give 7 of 19 as listed; among the 12 misses, the rows' figures are never read, and a
+list that does not exist reads as an empty one.
+
+Run S44 tries sign-off's gate-level item again with the installed sign-off command (still
+version 1.6d), ``signoff run signoff/collision_resolver.toml --only gatesim -j 4`` on T16's first
+outline with an output folder of its own (170 s): as in S43, all 24 items fail from all ones
+alone, at ``u_queue_high/u_macro`` (12) and ``u_queue_low/u_macro`` (12), a read and a write of
+address 255 at time zero, while all 72 runs from random starts end in ``BENCH PASS``; the item
+stays OPEN on its ``tool:`` row.

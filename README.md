@@ -62,8 +62,8 @@ below; every own step passes. Record `runs/release-2.1.rst`.
 | skew no larger than release 1.2's (0.327, 0.340 ns) | 0.293 ns | 0.301 ns | M15 |
 | setup at ss after power recovery at least +0.15 ns | +0.209 ns | +0.237 ns | M15 |
 | hold 50 ps at the slow and fast corners | +0.096 ns | +0.078 ns | M15 |
-| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.809 ns | 2.823 ns | M15 (clock report) |
-| trunk slew at ss at most 0.35 ns, root to taps | 336.8 ps | 305.5 ps | M15 (clock report) |
+| latest core_clk sink at ss at most 3.0 ns (sign-off's extraction) | 2.809 ns | 2.823 ns | M15, C25 (clock report) |
+| trunk slew at ss at most 0.35 ns, root to taps | 336.8 ps | 305.5 ps | M15, C25 (clock report) |
 | SRAM inputs at most 0.1 ns at every corner, worst rise at ss (the views ask for 0.04 ns) | address 0.1368 ns; 7 inputs over 0.1 ns, each listed with its figure (open); chip select 0.074, write enable 0.078, data 0.075 ns; every mask input tied | address 0.1269 ns; 8 inputs over 0.1 ns, and one chip select at 0.1299 ns, each listed with its figure (open); write enable 0.074, data 0.088 ns; every mask input tied | M15, H4 |
 | pass of at most 1,300 cycles | 1,242 | 1,242 | M15 |
 | every locked limit, SIGNOFF PASS with the release bars | FAIL on the listed gate-level item alone | FAIL on the listed gate-level item alone | M15 |
@@ -83,7 +83,7 @@ limit (runs T13 to T15, in the record).
 ### Open in release 2.1
 
 - Sign-off's gate-level runs from an all-ones start (`tool:`), as in release 2.0 and again with
-  the installed sign-off command 1.6d (run S43): each gated clock net is filled with ones before
+  the installed sign-off command 1.6d (runs S43 and S44): each gated clock net is filled with ones before
   its first evaluation and falls at time zero, so the SRAM model sees a read and a write of
   address 255 and stops. `make gatesim` stands in: every test of
   the testbench from all ones and from three random starts on the synthesized netlist and on both
