@@ -565,6 +565,111 @@ defects-fail:
 	$(call defect_fails,defect_tick_access,top_smoke,ticks,+verilator+seed+1 +ticks,^smoke PASS,$(TICKS_PORT_LINES))
 	grep -qE '^FAIL ticks at period 1: no reply to the table read' $(DEFECTS)/defect_tick_access/top_smoke/ticks.log
 
+# Two transform lanes
+# LANES = 2 is the block's other legal size (specification, section Units and pipeline). Every
+# other bench builds the block with four lanes, where the transform's scatter register and the
+# half steps of its address generator and write path are not elaborated at all, so a fault there
+# shows in no other run. make lanes-two builds the benches of the units that take LANES and the
+# smoke bench with LANES = 2, and the top-level bench, which is locked and sets no parameter, on a
+# copy of the RTL whose top has 2 as the default of LANES. It runs them as make unit and
+# sign-off's bench do: the transform and peak search benches at each seed, the four smoke runs and
+# every test of the top-level bench. The pass figures are printed but not judged, since the
+# 1,300-cycle limit holds at four lanes only.
+LANES_TWO := $(BUILD)/lanes_two
+LANES_TWO_UNITS := transform_engine peak_search top_smoke
+LANES_TWO_FLAGS := $(VERILATOR_FLAGS) -GLANES=2
+# The top-level bench's largest C++ file compiles in about 40 s without optimization against
+# 200 s with it, and each test still runs in under 20 s.
+TOP_BENCH_FLAGS := $(VERILATOR_FLAGS) -CFLAGS -O0
+TOP_BENCH := tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv
+TOP_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+.PHONY: lanes-two lanes-two-fails
+
+$(LANES_TWO)/%/obj/bench: $$(call unit_sources,$$*)
+	@mkdir -p $(LANES_TWO)/$*
+	$(VERILATOR) $(LANES_TWO_FLAGS) --top-module $*_tb -o bench -Mdir $(LANES_TWO)/$*/obj $^ \
+		> $(LANES_TWO)/$*/build.log 2>&1 || { tail -n 20 $(LANES_TWO)/$*/build.log; exit 1; }
+
+# $(1) folder with an rtl/ copy: its top takes 2 as the default of LANES, and that line alone changes
+define lanes_two_top
+sed 's/^    parameter int LANES = 4$$/    parameter int LANES = 2/' rtl/$(TOP).sv > $(1)/rtl/$(TOP).sv
+test "$$(diff rtl/$(TOP).sv $(1)/rtl/$(TOP).sv | grep -c '^[<>]')" -eq 2 || \
+  { echo "lanes-two: the default of LANES is not one line of rtl/$(TOP).sv"; exit 1; }
+endef
+
+$(LANES_TWO)/top/obj/bench: $(TOP_BENCH) $(RTL_FILES) $(wildcard $(MODELS)/*.v)
+	rm -rf $(LANES_TWO)/top
+	mkdir -p $(LANES_TWO)/top/rtl
+	cp $(RTL_FILES) $(LANES_TWO)/top/rtl/
+	$(call lanes_two_top,$(LANES_TWO)/top)
+	$(VERILATOR) $(TOP_BENCH_FLAGS) --top-module collision_resolver_tb -o bench -Mdir $(LANES_TWO)/top/obj \
+		$(TOP_BENCH) $(patsubst rtl/%,$(LANES_TWO)/top/rtl/%,$(RTL_FILES)) $(wildcard $(MODELS)/*.v) \
+		> $(LANES_TWO)/top/build.log 2>&1 || { tail -n 20 $(LANES_TWO)/top/build.log; exit 1; }
+
+# $(1) folder, $(2) run name, $(3) pass line, $(4) seed, $(5) arguments
+run_lanes_two = scripts/run_bench.sh $(LANES_TWO)/$(1)/$(2).log "$(3)" $(UNIT_SECONDS) \
+	$(LANES_TWO)/$(1)/obj/bench +verilator+seed+$(4) $(5)
+
+lanes-two: $(foreach name,$(LANES_TWO_UNITS) top,$(LANES_TWO)/$(name)/obj/bench)
+	for seed in $(UNIT_SEEDS); do \
+	  vectors=$(LANES_TWO)/transform_engine/vectors_$$seed; \
+	  $(PYTHON) tests/unit/gen_transform_vectors.py --seed $$seed --out $$vectors > $$vectors.log && \
+	  $(call run_lanes_two,transform_engine,seed_$$seed,^PASS: [1-9][0-9]* cases$(,) LANES=2$$,$$seed,+vectors=$$vectors) || exit 1; \
+	  vectors=$(LANES_TWO)/dsp_$$seed; \
+	  $(PYTHON) tests/unit/gen_dsp_vectors.py --seed $$seed --out $$vectors > $$vectors.log && \
+	  $(call run_lanes_two,peak_search,seed_$$seed,^1 passed$(,) 0 failed,$$seed,+vectors=$$vectors/peak_search.hex) || exit 1; \
+	done
+	for run in plain sizes collision ticks; do \
+	  $(call run_lanes_two,top_smoke,$$run,^smoke PASS,1,+$$run) || exit 1; \
+	done
+	for test in $(TOP_TESTS); do \
+	  $(call run_lanes_two,top,$$test,^BENCH PASS$$,1,+test=$$test) || exit 1; \
+	done
+	@grep -h "^three-pass windows" $(LANES_TWO)/top_smoke/collision.log
+	@grep -h "^FIGURE pass_cycles" $(LANES_TWO)/top/workload.log
+	@echo "lanes-two: every run passes with LANES = 2"
+
+# A fault of the two-lane write path: the first half of each write takes bits 62 to 0 of the
+# butterfly's outputs, so the top bit of its second point is written as 0
+# (tests/mutants/transform_scatter.patch). Built on a copy of the RTL with that patch, the
+# transform bench must fail on a result point, the smoke run on the clean window's peak and every
+# test of the top-level bench on a symbol record at the ports.
+LANES_TWO_FAULT := $(LANES_TWO)/scatter_fault
+lanes-two-fails:
+	rm -rf $(LANES_TWO_FAULT)
+	mkdir -p $(LANES_TWO_FAULT)/transform_engine $(LANES_TWO_FAULT)/top_smoke $(LANES_TWO_FAULT)/top
+	cp -r rtl $(LANES_TWO_FAULT)/rtl
+	patch -s -N -p1 --fuzz=0 -d $(LANES_TWO_FAULT) -i $(CURDIR)/tests/mutants/transform_scatter.patch || \
+	  { echo "lanes-two-fails: tests/mutants/transform_scatter.patch does not apply"; exit 1; }
+	! diff -q rtl $(LANES_TWO_FAULT)/rtl > /dev/null
+	$(VERILATOR) $(LANES_TWO_FLAGS) --top-module transform_engine_tb -o bench -Mdir $(LANES_TWO_FAULT)/transform_engine/obj \
+	  tests/unit/transform_engine_tb.sv $(patsubst %,$(LANES_TWO_FAULT)/rtl/%.sv,$(UNIT_RTL_transform_engine)) \
+	  $(wildcard $(MODELS)/*.v) > $(LANES_TWO_FAULT)/transform_engine/build.log 2>&1
+	$(VERILATOR) $(LANES_TWO_FLAGS) --top-module top_smoke_tb -o bench -Mdir $(LANES_TWO_FAULT)/top_smoke/obj \
+	  tests/unit/top_smoke_tb.sv $(patsubst rtl/%,$(LANES_TWO_FAULT)/rtl/%,$(RTL_FILES)) \
+	  $(wildcard $(MODELS)/*.v) > $(LANES_TWO_FAULT)/top_smoke/build.log 2>&1
+	$(call lanes_two_top,$(LANES_TWO_FAULT))
+	$(VERILATOR) $(TOP_BENCH_FLAGS) --top-module collision_resolver_tb -o bench -Mdir $(LANES_TWO_FAULT)/top/obj \
+	  $(TOP_BENCH) $(patsubst rtl/%,$(LANES_TWO_FAULT)/rtl/%,$(RTL_FILES)) \
+	  $(wildcard $(MODELS)/*.v) > $(LANES_TWO_FAULT)/top/build.log 2>&1
+	$(PYTHON) tests/unit/gen_transform_vectors.py --seed 1 --out $(LANES_TWO_FAULT)/vectors_1 > $(LANES_TWO_FAULT)/vectors_1.log
+	! scripts/run_bench.sh $(LANES_TWO_FAULT)/transform_engine/seed_1.log "^PASS: [1-9]" $(UNIT_SECONDS) \
+	  $(LANES_TWO_FAULT)/transform_engine/obj/bench +verilator+seed+1 +vectors=$(LANES_TWO_FAULT)/vectors_1 > /dev/null
+	grep -m 1 -E "result bin [0-9]+: [0-9a-f]{8}, expected [0-9a-f]{8}$$" $(LANES_TWO_FAULT)/transform_engine/seed_1.log
+	! scripts/run_bench.sh $(LANES_TWO_FAULT)/top_smoke/plain.log "^smoke PASS" $(UNIT_SECONDS) \
+	  $(LANES_TWO_FAULT)/top_smoke/obj/bench +verilator+seed+1 +plain > /dev/null
+	grep -m 1 -E "^FAIL clean bin: seen [0-9]+, expected [0-9]+$$" $(LANES_TWO_FAULT)/top_smoke/plain.log
+	for test in $(TOP_TESTS); do \
+	  ! scripts/run_bench.sh $(LANES_TWO_FAULT)/top/$$test.log "^BENCH PASS$$" $(UNIT_SECONDS) \
+	    $(LANES_TWO_FAULT)/top/obj/bench +verilator+seed+1 +test=$$test > /dev/null || \
+	    { echo "lanes-two-fails: test $$test passes with the scatter fault"; exit 1; }; \
+	  line=$$(grep -m 1 -E "^BENCH FAIL symbol record [0-9]+: expected [0-9a-f]{16}, got [0-9a-f]{16}$$" \
+	    $(LANES_TWO_FAULT)/top/$$test.log) || \
+	    { echo "lanes-two-fails: test $$test fails, but not on a symbol record"; exit 1; }; \
+	  echo "$$test: $$line"; \
+	done
+	@echo "lanes-two-fails: the scatter fault fails the transform bench, the smoke run and $(words $(TOP_TESTS)) top-level tests"
+
 # Equivalence of a scan-stitched netlist with the RTL
 # The placed netlist is checked in CI; make signoff checks the routed one with EQUIV_NETLIST. The
 # check goes in two steps. The synthesized netlist that the layout was built from (EQUIV_GOLDEN) is
@@ -663,7 +768,7 @@ ci:
 	@rm -rf $(CI_LOG)
 	@mkdir -p $(CI_LOG)
 	$(call ci_step,model,model-test generated)
-	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail)
+	$(call ci_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail lanes-two lanes-two-fails)
 	$(call ci_step,xcheck,xcheck xcheck-fails)
 	$(call ci_step,function,signoff-function)
 	$(call ci_step,flow,ci-flow)
@@ -705,9 +810,9 @@ GATESIM_SOURCE_synth := $(NETLIST)
 GATESIM_SOURCE_base := $(FLOW_BUILD)/base/6_eco.v
 GATESIM_SOURCE_narrow := $(FLOW_BUILD)/narrow/6_eco.v
 GATESIM_STARTS := ones random1 random2 random3
-GATESIM_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+GATESIM_TESTS := $(TOP_TESTS)
 GATESIM_MODELS := $(STD_CELLS)/verilog/primitives.v $(STD_CELLS)/verilog/sky130_fd_sc_hd.v $(wildcard $(MODELS)/sky130_sram_*.v)
-GATESIM_BENCH := tb/resolver_tb_pkg.sv tb/collision_resolver_tb.sv
+GATESIM_BENCH := $(TOP_BENCH)
 CORE_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 .PHONY: gatesim gatesim-fails $(addprefix gatesim-,$(GATESIM_NETLISTS))
 
@@ -1131,7 +1236,7 @@ signoff:
 	$(call signoff_step,clock_base,VARIANT=base pending-verdict clock-report clock-report-fails clock-report-pending)
 	$(call signoff_step,clock_narrow,VARIANT=narrow clock-report clock-report-fails clock-report-pending)
 	$(call signoff_step,pins,PINS_FIRST=$(FLOW_BUILD)/base/6_eco.def PINS_NARROW=$(FLOW_BUILD)/narrow/6_eco.def compare-pins compare-pins-fails pin-tables pin-tables-fails)
-	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail)
+	$(call signoff_step,unit,-j 3 unit sram-wrapper-fails ingress-mutants-fails classifier-mutants-fails defects-fail lanes-two lanes-two-fails)
 	$(call signoff_step,mutants,mutant-proofs mutant-proofs-fails)
 	$(call signoff_step,release,release-equiv release-equiv-fails)
 	$(call signoff_step,handoff,handoff,stop)

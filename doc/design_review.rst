@@ -816,3 +816,12 @@ for a tick that was in progress when it arrived, one cycle more at a tick period
 top-level testbench never runs ticks that fast, so the classifier's unit testbench catches it
 instead, and ``make classifier-mutants-fails`` applies it (``tests/mutants/classifier_92.patch``)
 to a copy of the RTL and requires that testbench to fail on the access's wait.
+
+Sign-off draws its mutants from the RTL as its bench builds it, with four lanes, so no drawn
+mutant falls in the parts of the transform that only ``LANES = 2`` elaborates, and a fault there
+shows only in a bench built with two lanes. ``make lanes-two`` runs the transform, peak search,
+smoke and top-level benches with two lanes. One such fault, the first half of each two-lane write
+losing the top bit of its second point (``tests/mutants/transform_scatter.patch``), changes every
+symbol record, and ``make lanes-two-fails`` applies it to a copy of the RTL and requires the
+transform bench, the smoke bench and each of the twelve top-level tests to fail on it, the last on
+a symbol record at the ports (run Q5).

@@ -350,8 +350,9 @@ back to back, the cycles between two records are the window's passes and two mor
 The figures were measured on the RTL with the smoke testbench of the whole block
 (``tests/unit/top_smoke_tb.sv``), whose runs at ``LANES = 4`` are part of ``make unit``: the first
 pass at every SF and the records of one-pass windows in its sizes run, and the cancelling pass and
-the records of back-to-back three-pass SF9 windows in its collision run. The same runs were made
-with ``LANES = 2`` set in a copy of the sources (run Q2, record ``runs/release-2.1.rst``). The other cancelling passes add the set-up to the
+the records of back-to-back three-pass SF9 windows in its collision run. The same runs with
+``LANES = 2`` are part of ``make lanes-two`` (first run Q2, record ``runs/release-2.1.rst``), which
+also runs every test of the top-level testbench at that size. The other cancelling passes add the set-up to the
 first pass, and the other intervals between records follow from the rule above.
 
 The 1,300-cycle limit is measured at the ports. In the testbench's workload run SF9 windows that
@@ -1673,7 +1674,10 @@ Packet table). Each has a unit test that fails without it, and the RTL is proved
 SRAM input driven from beside its pin (section SRAM inputs) and the core_clk trunk's branch copies
 taken off the routed layout (section Clocking), in runs T16, S41 and S42, and in the release run
 M15 from a clean checkout of the release commit 11dc6aa. Both end sign-off with the open items
-that the README lists.
+that the README lists. Sign-off's bench and ``make unit`` build the block with four lanes, and
+``make lanes-two`` runs the transform, peak search, smoke and top-level benches with two (section
+Units and pipeline), where a fault of the two-lane write path must fail each of them (``make
+lanes-two-fails``).
 
 Release 2.0's RTL is frozen at commit 8fda7a4. It carries release 1.1's contested-peak rule in its
 sources, with the model, the generated cases and the benches, and adds the SRAM port gates and the

@@ -63,7 +63,8 @@ with the pending rows that name their inputs, run V5 runs the tests of that verd
 changes a layout, so none has a row. Run C25 runs the clock report on T16's layouts with the
 pending rows that give their figures, run V6 the floorplan check, run V7 the tests of both
 verdicts on release 2.1's verdicts, and run S44 tries the gate-level item once more; none changes
-a layout, so none has a row.
+a layout, so none has a row. Run Q5 runs the benches with two transform lanes and their fault test,
+with no layout and no row.
 
 .. list-table::
    :header-rows: 1

@@ -347,7 +347,7 @@ simulator flags on one core: the smoke bench's plain, sizes and collision runs p
 first passes of 459, 843 and 1,867 cycles (SF7 to SF9), an SF9 cancelling pass of 1,890 cycles and
 5,649 cycles between three-pass SF9 records; the top-level bench's workload run passes with
 ``pass_cycles`` 1883. The same runs at ``LANES = 4`` give 332, 586 and 1,226 cycles and 3,726
-cycles between records (``pass_cycles`` 1242). No make target repeats run Q2.
+cycles between records (``pass_cycles`` 1242). ``make lanes-two`` repeats run Q2 (run Q5 below).
 
 Gate-level stand-in
 ===================
@@ -639,3 +639,44 @@ outline with an output folder of its own (170 s): as in S43, all 24 items fail f
 alone, at ``u_queue_high/u_macro`` (12) and ``u_queue_low/u_macro`` (12), a read and a write of
 address 255 at time zero, while all 72 runs from random starts end in ``BENCH PASS``; the item
 stays OPEN on its ``tool:`` row.
+
+Two transform lanes
+===================
+
+Every bench of ``make unit`` and sign-off's bench build the block with ``LANES = 4``, where the
+transform's scatter register and the half steps of its address generator and write path are not
+elaborated. ``tests/mutants/transform_scatter.patch`` changes the first half of each two-lane
+write to take bits 62 to 0 of the butterfly's outputs, so the top bit of the second point that it
+writes is 0; at four lanes it is not part of the design, so no bench could fail on it. ``make
+lanes-two`` now builds the transform, peak search and smoke benches with ``LANES = 2`` and the
+locked top-level bench on a copy of the RTL whose top has 2 as the default of ``LANES``; ``make
+lanes-two-fails`` builds them on a copy with the patch. Both are steps of ``make ci`` and ``make
+signoff``.
+
+Run Q5 is ``make lanes-two lanes-two-fails -j 2`` on the RTL of release 2.1 in the main checkout,
+127 s in all, on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench with ``LANES = 2``
+     - RTL of release 2.1
+     - With the patch
+   * - transform, seeds 1 to 3
+     - ``PASS: 18 cases, LANES=2`` at each seed
+     - seed 1 fails: ``result bin 16: 3b600608, expected fb600608``
+   * - peak search, seeds 1 to 3
+     - ``1 passed, 0 failed`` at each seed
+     - not run (the patch is outside the unit)
+   * - smoke, plain, sizes, collision and ticks
+     - ``smoke PASS`` in each; first passes of 459, 843 and 1,867 cycles (SF7 to SF9), 5,649
+       cycles between three-pass SF9 records, as in run Q2
+     - plain fails: ``FAIL clean bin: seen 297, expected 137``
+   * - top-level bench, all 12 tests
+     - ``BENCH PASS`` in each; workload ``FIGURE pass_cycles 1883``, as in run Q2
+     - all 12 fail on their first symbol record, e.g. smoke ``expected 1205000500185400, got
+       12050001391cee5e``
+
+The top-level bench is compiled without C++ optimization (about 40 s against 200 s); its slowest
+test, table, runs in about 19 s. The figure ``pass_cycles`` at two lanes is printed and not
+judged, since the 1,300-cycle limit holds at four lanes only (specification, section Pass length).

@@ -3,6 +3,9 @@
 
 module top_smoke_tb;
 
+  // transform lanes of the block: 4 in make unit, 2 in make lanes-two
+  parameter int LANES = 4;
+
   localparam int N = 512;
   localparam real PI = 3.14159265358979323846;
 
@@ -31,7 +34,7 @@ module top_smoke_tb;
   logic        test_mode = 1'b1;
 
   collision_resolver #(
-      .LANES(4)
+      .LANES(LANES)
   ) dut (
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),

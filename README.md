@@ -426,7 +426,10 @@ make ci
 runs the landing check: the reference model's self-test and the generated files, the unit
 testbenches with the wrapper bench's, the ingress bench's and the classifier bench's fault tests
 and the tests of release 2.1's three rules, each failing without its rule (`make defects-fail`),
-a four-state check that no control output is unknown after reset, the function sign-off (design,
+the transform, peak search, smoke and top-level benches built with two transform lanes, with a
+fault of the two-lane write path that the transform bench, a smoke run and every top-level test
+must catch (`make lanes-two`,
+`make lanes-two-fails`), a four-state check that no control output is unknown after reset, the function sign-off (design,
 bench, mutants and coverage), synthesis and placement of both outlines, the equivalence check of the placed netlists,
 a scan flush through every chain of both placed netlists with a broken copy that must fail, early
 sign-off of both placed outlines, the floorplan check with its failing input, the supply feed
@@ -451,7 +454,7 @@ three random starts on the synthesized and both routed netlists, the clock tree
 report (insertion delay, skew and slew at every sink, macro clock pins included, at each corner
 and mode, and the trunk's stage slews, with its own tables moved to a later latest sink that must
 fail the listed insertion bound, `make clock-report-pending`), the pin comparison and the integration notes' pin tables,
-the unit benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
+the unit benches and the two-lane benches, the mutant proofs, the release equivalence, the hand-off views of both layouts,
 the abstract, resolved-constraint and Liberty checks, and the slew at every SRAM input on the
 delivered views (`make sram-slew`). Each of these scripts has a target that
 feeds it a broken input and must see it fail. It passes only if both sign-off runs end in SIGNOFF
@@ -462,7 +465,8 @@ Other targets: `make synth`, `make VARIANT=base place` (or `narrow`), `groute`, 
 `route`, `eco`, `gds`, `make handoff`, `make unit`, `make check-floorplan`, `make scan-flush`,
 `make gatesim`, `make clock-report`, `make clock-heads`, `make clock-picture`, `make equiv`,
 `make equiv-fails`, `make release-equiv`, `make sram-wrapper-fails`, `make ingress-mutants-fails`,
-`make classifier-mutants-fails`, `make defects-fail`, `make VARIANT=base sram-slew`,
+`make classifier-mutants-fails`, `make defects-fail`, `make lanes-two`, `make lanes-two-fails`,
+`make VARIANT=base sram-slew`,
 `make VARIANT=base sram-slew-fails`, `make sram-slew-verdict`, `make pending-verdict`,
 `make VARIANT=base clock-report-pending`,
 `make power-groups`, `make register-survey`, `make gate-budget`, `make compare-pins`, `make
