@@ -718,6 +718,11 @@ outcome that the testbench must expect.
        comes after it, so the access is served at every tick period. So a clear issued during an
        update removes the updated entry, and a read returns the entry as the update left it. The
        reply follows the access.
+   * - A ``TABLE_STATUS`` read and a window-start update
+     - The read does not wait for the classifier and returns the flags of its cycle. The update
+       frees each released entry in the cycle in which its scan visits it, and writes its own
+       entry in the cycle after the scan, so the read can show a released entry as free that the
+       update then takes.
    * - A clear of an entry that a window in progress uses
      - The segments of a cancelling pass are fixed at the decision, so a clear after it does
        not change that pass. From the next decision on, a cleared entry is no longer a

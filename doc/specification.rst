@@ -412,11 +412,11 @@ The table has 16 entries. An entry holds:
 The table entry word that configuration reads shows neither the time nor the fractional flag.
 
 The table has one writer at a time. The classifier's state machine serves the window-start
-update first and then the decision of a pass. A symbol tick and a configuration read or clear wait
-until no update or decision is pending or in progress, and are then served in the order in which
-they became pending, the tick first when both came in the same cycle. A tick that becomes pending
-while a configuration access waits therefore comes after it, so the access is served at every tick
-period, a period of one cycle included.
+update first and then the decision of a pass. A symbol tick and a table read or clear (opcodes 3
+and 4) wait until no update or decision is pending or in progress, and are then served in the order
+in which they became pending, the tick first when both came in the same cycle. A tick that becomes
+pending while a table read or clear waits therefore comes after it, so the access is served at
+every tick period, a period of one cycle included.
 
 Window-start update
 -------------------

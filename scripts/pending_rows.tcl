@@ -10,7 +10,7 @@
 # figure is over the row's (the miss has grown), when it is under it (the row no longer states the
 # miss as measured), when the item has no figure that a row could bound, and when the row cannot be
 # read. A listed item that passes fails too, in the check that lists its stale rows.
-# Plain Tcl, so that the verdict's cases run in tclsh as well (make pending-rows-verdict).
+# Plain Tcl, so that the verdict's cases run in tclsh as well (make pending-verdict).
 
 # The project's rows of a pending list, as a dict of key and reason. A list that cannot be read is
 # an error, not an empty list.

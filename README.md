@@ -33,7 +33,7 @@ Decision):
   descriptors.
 - A decision takes `TOLERANCE` and `CONTROL` once, in the first cycle of its scan of the table,
   so a write that takes effect later in the decision applies from the next decision.
-- A configuration read or clear of the table waits only for the symbol ticks that were pending or
+- A table read or clear (opcodes 3 and 4) waits only for the symbol ticks that were pending or
   in progress when it arrived, so it is served at every tick period.
 
 Each rule has a unit test, and `make defects-fail` builds the RTL without each rule in turn and
